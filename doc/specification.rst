@@ -1,0 +1,356 @@
+=============================
+Geldrop-DSE Specification
+=============================
+
+Geldrop-DSE is a streaming DEFLATE inflate-and-scan engine for a network
+security processor. It inflates raw DEFLATE streams (RFC 1951) of up to 2,048
+flows and scans every inflated byte with a byte automaton of 256 states and 16
+byte classes. It is built in ASAP7 as one top level, ``dse_top``, that holds
+four copies of one hardened partition, ``dse_lane`` (``u_lane0`` to
+``u_lane3``). Its ports and registers are specified in the interface
+document. This document is the implementation plan: units, pipelines,
+memories, clocks, resets, modes, power, floorplan and the sizes that follow
+from them.
+
+1. Main figures
+===============
+
+The figures that set the design are derived in this table.
+
+==================================  ===========================================
+Figure                              Value and derivation
+==================================  ===========================================
+clock period                        0.888 ns (1.126 GHz): 36 Gb/s over four
+                                    lanes at one byte a cycle needs 1.125 GHz
+inflated payload                    4 x 8 bit x 1.126 GHz = 36,036 Mb/s
+page                                1,032 beats of 256 bits (33,024 bytes) in
+                                    a stride of 36 KB; 2,048 pages take 72 MB
+swap                                1,032 beats each way at one beat a cycle;
+                                    limit 1,100 cycles from the first R beat
+lane macros                         8 x 1,404.5 + 4 x 702.2 + 2 x 351.1
+                                    = 14,747 um2
+top macros                          2 x 3,387 + 2 x 2,793 = 12,360 um2
+static drop budget                  3% at 1.25 x peak = 2.4% at peak, shared
+                                    as 0.6% in a lane and 1.8% at the top
+==================================  ===========================================
+
+2. Units
+========
+
+2.1 Top level
+-------------
+
+The top's units are listed in this table. Each is one module of the same name
+with the prefix ``dse_``.
+
+=====================  ========================================================
+Module                 Function
+=====================  ========================================================
+``dse_dispatcher``     accepts the compressed stream, looks up and updates
+                       flow records, parks beats in staging buffer 0 and feeds
+                       the four input links
+``dse_flow_context``   2,048 records of 78 bits in two ``fakeram7_2048x39``;
+                       clears them after reset
+``dse_context_pager``  AXI4 master; fill, evict, swap, prefetch, rule load and
+                       completion after power loss; staging buffer 1
+``dse_merger``         round-robin merge of lane reports and dispatcher drop
+                       reports onto the report stream
+``dse_apb_regs``       APB4 slave, handshake into the core, registers, ``irq``
+``dse_power_seq``      always-on sequencer: clamps, lane resets, lane clock
+                       enables, regulator handshake, power policy
+``dse_isolation``      one kit AND gate with the active-low clamp enable on
+                       every lane output
+``dse_tap``            IEEE 1149.1 TAP controller and data registers
+``dse_bist_ctrl``      BIST start and status between ``tck`` and ``clk``; the
+                       top's March engine for its four macros
+=====================  ========================================================
+
+2.2 Lane
+--------
+
+The lane's units are listed in this table.
+
+======================  =======================================================
+Module                  Function
+======================  =======================================================
+``dse_input_staging``   ``CIN_DEPTH`` entries of 256 bits with byte counts
+``dse_bit_aligner``     bit reservoir that feeds the decoder without bubbles
+``dse_huffman_decoder`` block headers, table build, canonical decode of
+                        literal/length and distance codes, history check;
+                        two ``fakeram7_256x32`` code tables
+``dse_copy_engine``     executes tokens, one byte a cycle; eight
+                        ``fakeram_256x128`` window macros and the forwarding
+                        buffer of recent output
+``dse_scanner``         byte-class map in flops, one-cycle next-state loop
+                        through four ``fakeram_256x64`` transition macros,
+                        byte offset, report queue
+``dse_page_port``       state, window and rule beats over the page link
+``dse_lane_bist``       March C- over the lane's 14 macros
+======================  =======================================================
+
+2.3 Shared wrappers
+-------------------
+
+Every SRAM, clock gate and synchronizer sits behind one of these wrappers in
+``rtl/common``. Each SRAM wrapper multiplexes a test port for BIST onto the
+macro. Read data is valid in the cycle after a read with ``enable`` set, and
+is undefined after a cycle without it, so a reader captures it in that cycle.
+
+============================  =================================================
+Module                        Contents
+============================  =================================================
+``dse_sram_256x128``          ``fakeram_256x128``
+``dse_sram_256x64``           ``fakeram_256x64``
+``dse_sram_256x32``           ``fakeram7_256x32``
+``dse_sram_256x256``          ``fakeram7_256x256``
+``dse_sram_2048x39``          ``fakeram7_2048x39``
+``dse_clock_gate``            ``ICGx1_ASAP7_75t_R``, enable and test enable
+``dse_sync``                  two-stage synchronizer without reset
+``dse_reset_sync``            asynchronous assertion, synchronous release,
+                              bypassed in test mode
+``dse_march_engine``          March C- over a group of equal macros
+============================  =================================================
+
+3. Lane
+=======
+
+3.1 Lane ports
+--------------
+
+Every lane port is registered at the pin inside the lane. The lane's ports are
+listed in this table. The package ``dse_pkg`` holds ``CIN_DEPTH`` and
+``REPORT_CREDITS``, so that the top and the lane agree without a parameter
+override.
+
+========================  ====  =====  ========================================
+Port                      Dir   Width  Function
+========================  ====  =====  ========================================
+``clk``                   in    1      lane clock, behind the top's root gate
+``rst_n``                 in    1      lane reset from the sequencer, released
+                                       through the lane's own synchronizer
+``test_mode``             in    1      test mode
+``scan_en``               in    1      scan shift enable
+``scan_in``               in    4      four chains
+``scan_out``              out   4
+``cin_valid``             in    1      input beat
+``cin_data``              in    256
+``cin_bytes``             in    6      valid low bytes, 1 to 32
+``cin_last``              in    1      last beat of a packet
+``cin_credit``            out   1      pulse: one staging entry freed
+``page_cmd_valid``        in    1      command pulse
+``page_cmd_op``           in    2      0 START, 1 RESUME, 2 RULES
+``page_cmd_flow``         in    11     flow of START or RESUME
+``page_cmd_evict``        in    1      with START: the old window is being
+                                       evicted
+``page_wr_valid``         in    1      page or rule beat into the lane
+``page_wr_index``         in    11     page beat 0 to 1,031, or rule beat 0 to
+                                       259
+``page_wr_data``          in    256
+``page_rd_valid``         in    1      page beat read request
+``page_rd_index``         in    11     page beat 0 to 1,031
+``page_rd_data_valid``    out   1      read data, exactly 4 cycles after the
+                                       request at the pins
+``page_rd_data``          out   256
+``match_valid``           out   1      report; sent only with a credit
+``match_data``            out   64     report with LANE = 0
+``match_credit``          in    1      pulse: the top freed one report entry
+``cfg_rule_gen``          in    8      current rule generation
+``status_idle``           out   1      nothing left to do (section 3.3)
+``status_rules_valid``    out   1      all 260 rule beats received
+``status_stream``         out   2      resident stream: 0 none, 1 open,
+                                       2 ended, 3 failed
+``bist_start``            in    1      level; a rising edge starts a run
+``bist_done``             out   1
+``bist_fail``             out   14     one bit a macro, order of interface
+                                       section 5.1
+========================  ====  =====  ========================================
+
+3.2 Link protocols
+------------------
+
+The input link and the report link use credits, because both ends register
+every signal. The top starts with ``CIN_DEPTH`` input credits and spends one
+for each beat. The lane pulses ``cin_credit`` when a beat leaves staging. The
+lane starts with ``REPORT_CREDITS`` report credits, spends one for each report
+and gets one back on each ``match_credit`` pulse.
+
+The page link is driven by the context pager. The commands are:
+
+* START (op 0): the lane begins a new stream for ``page_cmd_flow``: history
+  0, offset 0, automaton state 0, rule generation ``cfg_rule_gen``, stream
+  open. With ``page_cmd_evict`` set, the old window is still being read out,
+  and the copy engine holds every write to window beat ``k`` until page beat
+  ``8 + k`` has been requested on ``page_rd``. The pager reads state beats 0
+  to 7 before it sends START.
+* RESUME (op 1): the lane takes page beats 0 to 1,031 on ``page_wr``, in any
+  order, and starts inflating once it has all of them and has rebuilt its code
+  tables. If the generation in beat 0 differs from ``cfg_rule_gen``, the
+  automaton restarts at state 0.
+* RULES (op 2): rule beats follow on ``page_wr``. Beat 0 clears
+  ``status_rules_valid`` and beat 259 sets it. The resident flow's automaton
+  restarts at state 0 and takes the generation ``cfg_rule_gen``.
+
+A page read returns the beat 4 cycles after the request. The pager never
+requests a read and writes a window beat of the same macro pair (beat index
+mod 4) in one cycle, and it reads a lane's state beats only while the lane is
+idle. The lane's own window traffic yields to the page link.
+
+3.3 Idle
+--------
+
+``status_idle`` is 1 when the lane holds no input beat, no command is in
+progress, the decoder waits for input or its stream has ended or failed, the
+copy engine and scanner are empty, the last partial window beat has been
+written, and every report has been sent. It is registered, so the pager treats
+a lane as busy for 6 cycles after it sends the lane a beat or a command.
+
+3.4 State beats
+---------------
+
+Beat 0 bits [127:0] hold the lane-level fields in this table. Bits [255:128]
+of beat 0 and beats 1 to 7 belong to the decoder (section 3.5).
+
+=========  =====================================================================
+Bits       Field
+=========  =====================================================================
+[10:0]     flow
+[12:11]    stream status, as ``status_stream``
+[52:13]    byte offset, 40 bits
+[60:53]    automaton state
+[68:61]    rule generation
+[83:69]    window write pointer, 15 bits
+[99:84]    history length, counted up to 32,768
+[127:100]  0
+=========  =====================================================================
+
+3.5 Decoder
+-----------
+
+The code length is found by comparing the next 15 bits with per-length limit
+registers, and the symbol's class (literal, end of block, length) with
+per-length boundary registers. The symbol is read from the code table one
+cycle later. Extra bits are taken in the same cycle as the code that follows
+them, so a back-reference costs at most two decode cycles and yields at least
+three bytes. Decoded tokens wait in a queue ahead of the copy engine. The
+decoder keeps the history length and rejects a distance beyond it (error 5).
+It also finishes a stream whose last code ends in the last byte received,
+without waiting for more input.
+
+The decoder saves its bit reservoir, block state, stored-block count, header
+parse state and the code lengths of the current block in its part of the
+state beats, and rebuilds its code tables from those lengths after a RESUME.
+
+The decoder hands tokens to the copy engine with the fields in this table.
+
+===========  ==================================================================
+Token        Fields
+===========  ==================================================================
+LITERAL      byte
+MATCH        length 3 to 258, distance 1 to 32,768
+END          the final block has ended
+ERROR        code 1 to 5
+===========  ==================================================================
+
+3.6 Copy engine
+---------------
+
+Window byte ``a`` lies in window beat ``a / 32``. Beat ``i`` lies in macro pair
+``i mod 4``, row ``i / 4``; the even macro of the pair holds bytes 0 to 15
+and the odd macro bytes 16 to 31. The copy engine collects output bytes in its
+forwarding buffer and writes each window beat whole. Distances up to 32 are
+served from the forwarding buffer and longer ones from the window. The first
+byte of a back-reference leaves at most five cycles after its distance code is
+decoded. On a RESUME the copy engine reloads the forwarding buffer from the
+window beats around the write pointer before it takes the first token.
+
+3.7 Scanner
+-----------
+
+The byte-class map is 256 entries of 4 bits in flops. The registered class
+selects one of the 16 entries of the current state's row, which is one 256-bit
+row across the four transition macros, and the next state returns to their
+address pins within the cycle. The scanner counts the byte offset and queues
+reports for the report link. A full report queue stalls the lane.
+
+4. Top
+======
+
+4.1 Flow records
+----------------
+
+Each record is 78 bits, split over the two context macros. It holds the fields
+in this table.
+
+=========  ====================================================================
+Field      Content
+=========  ====================================================================
+resident   the flow's page is in a lane
+lane       that lane
+page       0 no page, 1 page valid in memory, 2 eviction in progress
+stream     0 none, 1 open, 2 ended, 3 failed or lost
+length     final length of an ended stream, for error 6 reports
+=========  ====================================================================
+
+4.2 Internal signals between units
+----------------------------------
+
+The register block and the sequencer exchange the signals in this table with
+the data path (dispatcher, context manager, pager, merger). All are in the
+``clk`` domain.
+
+==========================  ==========  =======================================
+Signal                      From        Function
+==========================  ==========  =======================================
+``ctl_enable``              registers   CONTROL.ENABLE
+``ctl_page_base``           registers   PAGE_BASE[39:12]
+``ctl_rule_base``           registers   RULE_BASE[39:12]
+``cmd_rule_load``           registers   pulse, software rule load
+``sts_ready``               data path   records cleared
+``sts_rule_busy``           data path   rule load running
+``sts_rules_valid``         data path   every lane has valid rules
+``sts_rule_gen``            data path   rule generation, 8 bits
+``sts_lane_busy``           data path   4 bits
+``evt_rule_done``           data path   pulse
+``evt_flow_lost``           data path   pulse
+``evt_axi_error``           data path   pulse
+``seq_lanes_on``            sequencer   lanes powered, reset done, clamps off
+``seq_power_down_req``      sequencer   evict every page and stop using lanes
+``dp_lanes_drained``        data path   no page resident, nothing in flight
+``seq_power_lost``          sequencer   pulse: ``pwr_good`` fell while on
+``seq_rule_load``           sequencer   pulse: load rules after power-up
+``dp_activity``             data path   a beat accepted or a lane busy
+``dp_wake_req``             data path   a packet waits for lanes that are off
+``evt_power_fault``         sequencer   pulse
+==========================  ==========  =======================================
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The clocks are ``clk`` (0.888 ns, 10 ns in scan shift), ``pclk`` (10 ns) and
+``tck`` (40 ns), all mutually asynchronous. Each lane's clock passes a root
+clock gate in the top, on VDD. The lane's Liberty view carries its clock
+insertion delay, and the top's tree balances its link registers to it. APB
+transfers cross into the core by a request and acknowledge handshake. BIST
+start and status cross between ``tck`` and ``clk`` through ``dse_sync``.
+
+5.2 Resets
+----------
+
+``rst_n``, ``presetn`` and ``trst_n`` are each asserted asynchronously and
+released through ``dse_reset_sync``. Registers use synchronous resets, because
+ASAP7's scan flop has no reset pin. The TAP controller state, its instruction
+register and the BIST control register are the exception: they are cleared
+asynchronously by ``trst_n``, because IEEE 1149.1 requires the TAP to reset
+without ``tck``. The minimum reset lengths and what each reset alone does are
+given in the interface document, section 7.
+
+5.3 Modes
+---------
+
+The timing modes of the top are ``func``, ``lanes_off`` (isolation asserted,
+lane clocks stopped), ``shift`` (scan shift at 100 MHz on ``clk`` and
+``pclk``) and ``mbist`` (memory BIST at speed). The lane has ``func``,
+``shift`` and ``mbist``.
