@@ -154,8 +154,8 @@ class Case:
             raise CaseFormatError(f"{name}: every rule image has {IMAGE_BEATS} beats")
         if len(self.reloads) != len(self.images) - 1 or len(self.reloads) > RELOAD_SLOTS:
             raise CaseFormatError(f"{name}: one reload point for each image after the first")
-        if self.reloads != sorted(self.reloads) or any(not 0 <= p <= len(self.packets) for p in self.reloads):
-            raise CaseFormatError(f"{name}: reload points must be ascending packet indices")
+        if self.reloads != sorted(self.reloads) or any(not 0 < p < len(self.packets) for p in self.reloads):
+            raise CaseFormatError(f"{name}: reload points must be ascending packet indices after the first")
 
     def beats(self):
         return [word for packet in self.packets for word in packet_beats(packet)]

@@ -113,9 +113,6 @@ class HuffmanCode:
             self.index[length] = index
             index += self.counts[length]
 
-        # Largest code, so a prefix beyond it is known unused at once
-        self.last = self.first[self.max_length] + self.counts[self.max_length] - 1
-
 
 FIXED_LITERAL = HuffmanCode([8] * 144 + [9] * 112 + [7] * 24 + [8] * 8)
 FIXED_DISTANCE = HuffmanCode([5] * 32)
@@ -136,9 +133,10 @@ class Inflater:
 
     code 1  the third bit of the block header
     code 2  the last bit of NLEN
-    code 3  the HLIT field, the HDIST field, the last code length of the
-            code-length code, a code-length symbol 16, the extra bits of a
-            repeat, and the last code length of the block
+    code 3  the last bit of the HLIT field, of the HDIST field, of the
+            last code-length code length, of a code-length symbol 16 (ahead
+            of its extra bits), of a repeat's extra bits, and of the last
+            code length of the block
     code 4  the last bit of a literal/length or distance code, the first
             bit that leaves every code of the single distance code, and the
             last length extra bit when the block has no distance codes
@@ -202,8 +200,6 @@ class Inflater:
             value = value << 1 | bit
             if value - code.first[length] < code.counts[length]:
                 return code.symbols[code.index[length] + value - code.first[length]]
-            if value > code.last >> (code.max_length - length):
-                break
         raise StreamError(INVALID_SYMBOL)
 
     # -----------------------------------------------------------
@@ -332,12 +328,18 @@ class Inflater:
             self.copy(offset, length)
 
 
+class Inflated(NamedTuple):
+    output: bytes
+    ended: bool
+    error: int
+
+
 def inflate(data):
-    """Inflate one whole raw DEFLATE stream; returns (bytes, error code)."""
+    """Inflate one whole raw DEFLATE stream."""
     output = bytearray()
     inflater = Inflater(lambda byte, offset: output.append(byte))
     inflater.feed(data)
-    return bytes(output), inflater.error
+    return Inflated(bytes(output), inflater.ended, inflater.error)
 
 
 # ---------------------------------------------------------------
@@ -399,7 +401,14 @@ class Flow:
 
 
 class Engine:
-    """The engine as seen at its stream ports: packets in, reports out."""
+    """The engine as seen at its stream ports: packets in, reports out.
+
+    A packet with the start flag opens a new stream for its flow, with an
+    empty history, offset 0 and automaton state 0. A packet without it
+    continues the flow's open stream, or is dropped with one code 6 report
+    when the flow has no open stream. The reports of a packet come back in
+    stream order.
+    """
 
     def __init__(self, image):
         self.image = image
@@ -486,7 +495,12 @@ def command_run(arguments):
 def command_check(arguments):
     failures = 0
     for directory in arguments.cases:
-        case = dse_case.Case.read(directory)
+        try:
+            case = dse_case.Case.read(directory)
+        except (OSError, dse_case.CaseFormatError) as error:
+            print(f"{directory}: FAIL ({error})")
+            failures += 1
+            continue
         words = [report.word for report in run_case(case.images, case.packets, case.reloads)]
         messages = compare_reports(case.reports, words)
         for message in messages:
@@ -499,10 +513,13 @@ def command_check(arguments):
 
 def command_inflate(arguments):
     with open(arguments.file, "rb") as handle:
-        data, error = inflate(handle.read())
-    sys.stdout.buffer.write(data)
-    if error:
-        print(f"stream error {error} after {len(data)} bytes", file=sys.stderr)
+        result = inflate(handle.read())
+    sys.stdout.buffer.write(result.output)
+    if result.error:
+        print(f"stream error {result.error} after {len(result.output)} bytes", file=sys.stderr)
+        return 1
+    if not result.ended:
+        print(f"stream not ended after {len(result.output)} bytes", file=sys.stderr)
         return 1
     return 0
 

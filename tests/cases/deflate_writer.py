@@ -18,7 +18,8 @@ FIXED_DISTANCE_LENGTHS = [5] * 32
 # Tokens
 # ---------------------------------------------------------------
 # A token is a literal byte (int), a back-reference (length, distance)
-# tuple, or a Raw symbol written as it is, for malformed streams.
+# tuple, or a Raw symbol written as it is, for malformed streams. A Raw
+# token of the "bits" alphabet writes its extra bits alone.
 
 
 class Raw(NamedTuple):
@@ -28,20 +29,23 @@ class Raw(NamedTuple):
     width: int = 0
 
 
+def raw_bits(value, width):
+    return Raw("bits", 0, value, width)
+
+
 def length_symbol(length):
     """Literal/length symbol, extra value and extra width of a match length."""
-    for index in range(len(LENGTH_BASE) - 1, -1, -1):
-        if length >= LENGTH_BASE[index]:
-            if length == 258 or index < 28:
-                return 257 + index, length - LENGTH_BASE[index], LENGTH_EXTRA[index]
-    raise ValueError(f"length {length}")
+    if not 3 <= length <= 258:
+        raise ValueError(f"length {length}")
+    index = max(index for index, base in enumerate(LENGTH_BASE) if base <= length)
+    return 257 + index, length - LENGTH_BASE[index], LENGTH_EXTRA[index]
 
 
 def distance_symbol(distance):
-    for index in range(len(DISTANCE_BASE) - 1, -1, -1):
-        if distance >= DISTANCE_BASE[index]:
-            return index, distance - DISTANCE_BASE[index], DISTANCE_EXTRA[index]
-    raise ValueError(f"distance {distance}")
+    if not 1 <= distance <= 32768:
+        raise ValueError(f"distance {distance}")
+    index = max(index for index, base in enumerate(DISTANCE_BASE) if base <= distance)
+    return index, distance - DISTANCE_BASE[index], DISTANCE_EXTRA[index]
 
 
 def apply_tokens(tokens, history=b""):
@@ -90,9 +94,9 @@ class BitWriter:
         """Huffman codes go most significant bit first."""
         self.write(int(f"{code:0{length}b}"[::-1], 2) if length else 0, length)
 
-    def element(self, width_before, label):
-        """Record that the last `width_before` bits written form one element."""
-        self.spans.append((self.position - width_before, self.position, label))
+    def element(self, width, label):
+        """Record that the last `width` bits written form one element."""
+        self.spans.append((self.position - width, self.position, label))
 
     def align(self):
         if self.count:
@@ -159,11 +163,6 @@ def huffman_lengths(frequencies, limit):
         weights = [(weight + 1) // 2 if weight else 0 for weight in weights]
 
 
-def kraft_left(lengths):
-    """Unused code space in units of 2**-15; negative when over-subscribed."""
-    return (1 << 15) - sum(1 << (15 - length) for length in lengths if length)
-
-
 # ---------------------------------------------------------------
 # Dynamic header
 # ---------------------------------------------------------------
@@ -210,23 +209,26 @@ def run_length_sequence(lengths, repeats=True):
     return sequence
 
 
-def plan_header(literal_lengths, distance_lengths, repeats=True, code_lengths=None):
-    """A well-formed header for the two codes; literal lengths cover 257..286 symbols."""
-    literal_lengths = list(literal_lengths)
-    distance_lengths = list(distance_lengths)
-    sequence = run_length_sequence(literal_lengths + distance_lengths, repeats)
+def header_from_sequence(literal_count, distance_count, sequence, code_lengths=None):
+    """Header for a given code-length sequence; the code-length code is fitted to it."""
     if code_lengths is None:
         frequencies = [0] * 19
         for symbol, _ in sequence:
             frequencies[symbol] += 1
         if sum(1 for f in frequencies if f) < 2:
-            frequencies[0 if sequence[0][0] else 1] += 1
+            frequencies[1 if frequencies[0] else 0] += 1
         code_lengths = huffman_lengths(frequencies, 7)
     count = 19
     while count > 4 and code_lengths[CODE_LENGTH_ORDER[count - 1]] == 0:
         count -= 1
-    return DynamicHeader(len(literal_lengths) - 257, len(distance_lengths) - 1, count - 4,
-                         list(code_lengths), sequence)
+    return DynamicHeader(literal_count - 257, distance_count - 1, count - 4,
+                         list(code_lengths), list(sequence))
+
+
+def plan_header(literal_lengths, distance_lengths, repeats=True, code_lengths=None):
+    """Header for the two codes; literal lengths cover 257 to 286 symbols."""
+    sequence = run_length_sequence(list(literal_lengths) + list(distance_lengths), repeats)
+    return header_from_sequence(len(literal_lengths), len(distance_lengths), sequence, code_lengths)
 
 
 def write_header(writer, header):
@@ -281,6 +283,9 @@ def write_tokens(writer, tokens, literal_lengths, distance_lengths, end=True):
         if isinstance(token, int):
             put(literal_codes, literal_lengths, token, "literal")
             writer.element(writer.position - start, "literal")
+        elif isinstance(token, Raw) and token.alphabet == "bits":
+            writer.write(token.extra, token.width)
+            writer.element(token.width, "raw bits")
         elif isinstance(token, Raw):
             codes, lengths = ((literal_codes, literal_lengths) if token.alphabet == "literal"
                               else (distance_codes, distance_lengths))
@@ -322,26 +327,21 @@ def token_frequencies(tokens):
     return literal, distance
 
 
-def dynamic_codes(tokens, single_distance=True):
+def dynamic_codes(tokens):
     """Literal/length and distance code lengths fitted to the tokens.
 
     A literal/length code always gets two or more symbols so that it is
     complete. A block without back-references gets no distance codes, and
-    one with a single distance symbol gets one code of length 1 when
-    `single_distance` is set.
+    one with a single distance symbol gets one code of length 1.
     """
     literal, distance = token_frequencies(tokens)
     if sum(1 for f in literal if f) < 2:
-        literal[0 if literal[0] == 0 else 1] += 1
+        literal[0] += 1
     literal_lengths = huffman_lengths(literal, 15)
-    used = [symbol for symbol, f in enumerate(distance) if f]
-    if not used:
-        distance_lengths = [0]
-    elif len(used) == 1 and not single_distance:
-        distance[0 if used[0] else 1] += 1
+    if any(distance):
         distance_lengths = huffman_lengths(distance, 15)
     else:
-        distance_lengths = huffman_lengths(distance, 15)
+        distance_lengths = [0]
 
     # Trailing zeros dropped down to the header minimum
     while len(literal_lengths) > 257 and literal_lengths[-1] == 0:
@@ -369,24 +369,25 @@ def write_dynamic(writer, tokens, final, literal_lengths=None, distance_lengths=
 # Back-reference search
 # ---------------------------------------------------------------
 
-def find_matches(data, history=b"", chain=24, max_distance=32768, min_distance=1):
-    """Greedy LZ77 tokens for `data` with a hash chain of three-byte keys."""
+CHAIN_LENGTH = 24
+
+
+def find_matches(data, history=b""):
+    """Greedy LZ77 tokens for `data`, searching the last 24 places of each three-byte key."""
     whole = bytes(history) + bytes(data)
     heads = {}
     tokens = []
     position = len(history)
-    for start in range(max(0, position - max_distance), position):
+    for start in range(max(0, position - 32768), position):
         heads.setdefault(whole[start:start + 3], []).append(start)
     while position < len(whole):
         best_length = 0
         best_distance = 0
         candidates = heads.get(whole[position:position + 3], [])
-        for start in reversed(candidates[-chain:]):
+        for start in reversed(candidates[-CHAIN_LENGTH:]):
             distance = position - start
-            if distance > max_distance:
+            if distance > 32768:
                 break
-            if distance < min_distance:
-                continue
             length = 0
             while length < 258 and position + length < len(whole) and \
                     whole[start + length] == whole[position + length]:
