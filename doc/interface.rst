@@ -208,6 +208,11 @@ Code  Cause
       flow whose stream has ended, failed, was lost, or never started
 ====  =========================================================================
 
+A stream's end or error is found as soon as the bit that decides it has
+arrived, so it is reported for the packet that holds that bit, without waiting
+for later packets. A dynamic block whose distance code lengths are all zero is
+valid as long as it uses no distance code.
+
 The offset field of an error report is the number of bytes inflated before the
 failing block header or symbol. A failing back-reference outputs none of its
 bytes. A packet that draws error 6 is discarded, one report for each such

@@ -70,23 +70,23 @@ Module                 Function
 
 The lane's units are listed in this table.
 
-======================  =======================================================
-Module                  Function
-======================  =======================================================
-``dse_input_staging``   ``CIN_DEPTH`` entries of 256 bits with byte counts
-``dse_bit_aligner``     bit reservoir that feeds the decoder without bubbles
-``dse_huffman_decoder`` block headers, table build, canonical decode of
-                        literal/length and distance codes, history check;
-                        two ``fakeram7_256x32`` code tables
-``dse_copy_engine``     executes tokens, one byte a cycle; eight
-                        ``fakeram_256x128`` window macros and the forwarding
-                        buffer of recent output
-``dse_scanner``         byte-class map in flops, one-cycle next-state loop
-                        through four ``fakeram_256x64`` transition macros,
-                        byte offset, report queue
-``dse_page_port``       state, window and rule beats over the page link
-``dse_lane_bist``       March C- over the lane's 14 macros
-======================  =======================================================
+=======================  =======================================================
+Module                   Function
+=======================  =======================================================
+``dse_input_staging``    ``CIN_DEPTH`` entries of 256 bits with byte counts
+``dse_bit_aligner``      bit reservoir that feeds the decoder without bubbles
+``dse_huffman_decoder``  block headers, table build, canonical decode of
+                         literal/length and distance codes, history check;
+                         two ``fakeram7_256x32`` code tables
+``dse_copy_engine``      executes tokens, one byte a cycle; eight
+                         ``fakeram_256x128`` window macros and the forwarding
+                         buffer of recent output
+``dse_scanner``          byte-class map in flops, one-cycle next-state loop
+                         through four ``fakeram_256x64`` transition macros,
+                         byte offset, report queue
+``dse_page_port``        state, window and rule beats over the page link
+``dse_lane_bist``        March C- over the lane's 14 macros
+=======================  =======================================================
 
 2.3 Shared wrappers
 -------------------
