@@ -1,0 +1,6 @@
+rtl/common/dse_pkg.sv
+rtl/common/dse_clock_gate.sv
+rtl/common/dse_sram_256x128.sv
+tb/models/fakeram_256x128.sv
+rtl/lane/dse_copy_engine.sv
+tb/unit/lane/tb_copy_engine.sv
