@@ -199,7 +199,7 @@ module tb_copy_engine;
   end
 
   // -------------------------------------------------------------------------
-  // Helpers
+  // Tasks
   // -------------------------------------------------------------------------
   function automatic logic [7:0] window_byte(int position);
     int beat;

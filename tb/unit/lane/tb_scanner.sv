@@ -212,7 +212,7 @@ module tb_scanner;
   end
 
   // -------------------------------------------------------------------------
-  // Helpers
+  // Tasks
   // -------------------------------------------------------------------------
   task automatic load_rules();
     @(negedge clk);
@@ -281,7 +281,7 @@ module tb_scanner;
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
 
-    // Rate with few matches and prompt credits
+    // Rate with few matches and quick credits
     random_automaton(1);
     load_rules();
     load_state(8'd0, 0);
