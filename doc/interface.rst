@@ -167,8 +167,9 @@ next_state(e)``, and emits a match report when ``match_id(e)`` is not zero.
 The stream waits (``s_axis_tready`` low) only while the target lane's park
 ring of 64 beats is full, during a rule load, while the records are cleared,
 while CONTROL.ENABLE is 0, and while the lanes are off and no wake is allowed.
-It also waits at the start of a packet for a flow whose eviction has not
-finished, if that flow's ring is full.
+It also waits at the header of a packet for a flow that is not resident
+until a lane is free, and at the header of a flow that has just left a lane
+until that flow's eviction has been taken and its reports have left.
 
 2.2 Rule image
 --------------
@@ -234,9 +235,10 @@ packets of different flows                  processed in parallel; the order
 reports of one flow                         in stream order; every match
                                             report precedes the stream's end
                                             or error report
-a packet for a flow whose page is being     parked, and inflated after the
-evicted                                     eviction's last write response and
-                                            a fill of that page into a lane
+a packet for a flow whose page is being     waits at its header, and is
+evicted                                     inflated after the eviction's last
+                                            write response and a fill of that
+                                            page into a lane
 a packet with stream start for a flow       the open stream is abandoned; its
 that has an open stream                     page is not evicted; no report
 a packet for a flow resident in a lane      forwarded to that lane; never
@@ -319,6 +321,12 @@ through its synchronizer, lane clocks on with lane reset asserted for 16
 cycles, reset released, clamps off, rule load. The lanes take flows only after
 the rule load.
 
+A rise of ``pwr_good`` within 16 cycles of raising ``pwr_req`` is taken as the
+end of an earlier switch: the sequencer drops ``pwr_req`` again and waits for
+``pwr_good`` low, because a regulator needs far longer than 16 cycles to switch.
+STATUS.LANES_ON is 1 from the opening of the clamps, and so during the rule
+load after power-up.
+
 After a core reset, ``pwr_req`` stays low until ``pwr_good`` has been seen low
 through a synchronizer that the core reset does not clear. Only then may a
 power-up begin, so a short core reset never restarts the handshake while the
@@ -378,8 +386,16 @@ two context macros and the two staging buffers.
 
 Scan is entered with ``test_mode`` and ``scan_en`` and the lanes powered. The
 top's own flops form at least one chain per clock, and each lane has four
-chains. The chain count N of ``scan_in`` and ``scan_out`` is given by the
-specification.
+chains. ``scan_in`` and ``scan_out`` have 22 bits, mapped as in this table.
+
+=======  ======================================================================
+Bits     Chains
+=======  ======================================================================
+[15:0]   lane chains, lane k on bits [4k+3:4k]
+[19:16]  the top's ``clk`` chains
+[20]     the top's ``pclk`` chain
+[21]     the top's ``tck`` chain
+=======  ======================================================================
 
 6. Registers
 ============

@@ -55,6 +55,7 @@ Module                 Function
                        completion after power loss; staging buffer 1
 ``dse_merger``         round-robin merge of lane reports and dispatcher drop
                        reports onto the report stream
+``dse_data_path``      the four units above and their wiring
 ``dse_apb_regs``       APB4 slave, handshake into the core, registers, ``irq``
 ``dse_power_seq``      always-on sequencer: clamps, lane resets, lane clock
                        enables, regulator handshake, power policy
@@ -261,7 +262,18 @@ forwarding buffer and writes each window beat whole. Distances up to 32 are
 served from the forwarding buffer and longer ones from the window. The first
 byte of a back-reference leaves at most five cycles after its distance code is
 decoded. On a RESUME the copy engine reloads the forwarding buffer from the
-window beats around the write pointer before it takes the first token.
+window beats around the write pointer before it takes the first token, which
+takes 64 cycles.
+
+The forwarding buffer holds 64 bytes, the current and the previous window
+beat, so every source in those two beats comes from flops. A held register of
+16 window bytes lets a long copy read a macro once for every 16 source bytes,
+which leaves the macros free for the beat writes. At idle the last partial
+beat is read, merged with the new bytes and written back, because the part of
+the beat beyond the write pointer still holds history. The eviction interlock
+takes the highest window beat requested so far as its progress, so the pager
+reads window beats in ascending order. Commands arrive only while the lane is
+idle, and a page beat in the cycle of its command is taken.
 
 3.7 Scanner
 -----------
@@ -275,21 +287,32 @@ reports for the report link. A full report queue stalls the lane.
 4. Top
 ======
 
-4.1 Flow records
-----------------
+4.1 Flow records and residency
+------------------------------
 
-Each record is 78 bits, split over the two context macros. It holds the fields
-in this table.
+Residency is held in the dispatcher's four lane registers (flow and state),
+which every packet header is compared with, so that a flow can never be
+resident in two lanes. Each flow's record holds what a flow outside a lane
+needs: its stream status in bits [1:0] (as ``status_stream``) and the final
+length of an ended stream in bits [41:2]. Bits [77:42] are 0. The record is
+read in the first cycle of a header, and every write to that flow replaces the
+captured record while the header waits. Record writes use the macro port only
+in cycles without a lookup.
 
-=========  ====================================================================
-Field      Content
-=========  ====================================================================
-resident   the flow's page is in a lane
-lane       that lane
-page       0 no page, 1 page valid in memory, 2 eviction in progress
-stream     0 none, 1 open, 2 ended, 3 failed or lost
-length     final length of an ended stream, for error 6 reports
-=========  ====================================================================
+A flow that leaves a lane keeps an entry on that lane until its record is
+written, the pager has taken its eviction, and the reports it left in the
+merger have gone. A header of that flow waits meanwhile, which orders every
+later fill of the flow behind its eviction and keeps one flow's reports in
+order across lanes. The pager runs one operation at a time, and a table of
+evictions whose write responses are still due holds back any read, eviction
+or START of that flow.
+
+Each lane's park ring holds only that lane's current flow. A header of a flow
+that is not resident waits until some lane is free: ring empty, all credits
+back, ``status_idle`` for 10 cycles and no page operation. Empty lanes are
+chosen first, then lanes whose stream ended or failed, then any free lane.
+Staging buffer 1 holds up to 240 prefetched beats in rows 0 to 239 and a
+ring of evicted beats under W stalls in rows 240 to 255.
 
 4.2 Internal signals between units
 ----------------------------------
@@ -313,7 +336,8 @@ Signal                      From        Function
 ``evt_rule_done``           data path   pulse
 ``evt_flow_lost``           data path   pulse
 ``evt_axi_error``           data path   pulse
-``seq_lanes_on``            sequencer   lanes powered, reset done, clamps off
+``seq_lanes_on``            sequencer   lanes powered, reset done, clamps off;
+                                        rises with ``seq_rule_load``
 ``seq_power_down_req``      sequencer   evict every page and stop using lanes
 ``dp_lanes_drained``        data path   no page resident, nothing in flight
 ``seq_power_lost``          sequencer   pulse: ``pwr_good`` fell while on
