@@ -1,0 +1,55 @@
+# -----------------------------------------------------------------
+# dse_lane.toml  Sign-off configuration of the lane partition
+# -----------------------------------------------------------------
+include = "signoff/dse_lane.limits.toml"
+design  = "designs/dse_lane.json"
+
+[files]
+synth = "build/dse_lane/synth/dse_lane.v"
+def   = "build/dse_lane/final.def"
+gds   = "build/dse_lane/final.gds"
+
+# -----------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# -----------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/dse_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dse_lane.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/dse_lane.sdc"]
+
+# -----------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "the four chains are stitched by location after global placement"
+
+# -----------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "the lane reset comes from the top's sequencer and is released through the lane's own synchronizer"
