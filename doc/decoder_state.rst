@@ -19,9 +19,9 @@ encoding, its part of the state beats and the decisions taken in its design.
 ---------------
 
 The aligner keeps a reservoir of up to 96 bits, whose bit 0 is the next bit
-of the stream. An input beat stays at the port while its words are taken,
-one 32-bit word a cycle, into a word register; the word moves into the
-reservoir whenever the reservoir holds 64 bits or fewer. A beat is accepted
+of the stream. An input beat stays at the port while its words are taken into
+a word register, one 32-bit word a cycle. The word moves into the reservoir
+whenever the reservoir holds 64 bits or fewer. A beat is accepted
 (``in_ready``) in the cycle its last word is taken. Once the reservoir holds
 28 bits it keeps at least 28 while full words arrive, which covers the
 longest step of the decoder: 13 extra bits of a distance followed by a code of
@@ -46,10 +46,10 @@ cycle, so it comes from small register tables indexed by the symbol's rank
 among the length (or distance) codes, not from the code tables. The literal
 byte and the distance base come from the code tables:
 
-* the literal table holds, at the rank of each literal among the literals
-  sorted by code length and value, the literal's byte;
-* the distance table holds, at the rank of each distance code, the base
-  distance of its symbol (RFC 1951, section 3.2.5).
+* The literal table holds the byte of each literal at the literal's rank
+  among the literals, sorted by code length and value.
+* The distance table holds the base distance of each distance symbol
+  (RFC 1951, section 3.2.5) at the rank of its code.
 
 Fixed-code blocks load their limit, boundary and rank registers with
 constants in one cycle and take literal bytes and distance bases from the
@@ -62,7 +62,7 @@ The header parser takes one field a cycle and waits only for the bits of that
 field: the block header (3 bits), the stored block's LEN and NLEN, HLIT,
 HDIST, HCLEN, each 3-bit code length of the code-length code, each
 code-length symbol and each repeat count. A repeat of the previous length
-(symbol 16) writes one length a cycle; repeats of zero only advance the
+(symbol 16) writes one length a cycle. Repeats of zero only advance the
 position, because the lengths are cleared when a dynamic header starts.
 
 After the last length of a dynamic header, the builder walks the code lengths
@@ -86,12 +86,13 @@ Code  Checked when
 ====  =================================================================
 1     the 3 bits of the block header are taken
 2     NLEN is taken
-3     HLIT or HDIST is taken; a symbol 16 is decoded at the first
-      position; a repeat count is taken; the code-length code is set up
-      after its last length; the codes are set up after the last length
+3     HLIT or HDIST is taken, a symbol 16 is decoded at the first
+      position, or a repeat count is taken, and in the setup of the
+      code-length code after its last length and of the codes after the
+      last length
 4     a literal/length or distance code is taken (fixed codes 286, 287,
-      30 and 31); the first bit of the single distance code of length 1
-      is 1; the extra bits of a length are taken in a block without
+      30 and 31), the first bit of the single distance code of length 1
+      is 1, or the extra bits of a length are taken in a block without
       distance codes
 5     the extra bits of the distance are taken
 ====  =================================================================
@@ -112,12 +113,13 @@ Port                   Behaviour
 =====================  ========================================================
 ``in_ready``           1 in the cycle that the beat's last word is taken, or
                        that the beat is discarded after the stream's end. It
-                       depends on ``in_valid`` and on registers. The beat must
-                       stay unchanged while ``in_valid`` is 1 and ``in_ready``
-                       is 0.
-``stream_start``       one-cycle pulse; clears the decoder, its reservoir and
-                       its token queue. A beat offered in the same cycle is
-                       taken from the next cycle on.
+                       depends on ``in_valid``, ``stream_start`` and
+                       registers. The beat must stay unchanged while
+                       ``in_valid`` is 1 and ``in_ready`` is 0.
+``stream_start``       one-cycle pulse, only while ``decoder_idle`` is 1. The
+                       decoder, its reservoir and its token queue are cleared
+                       in the next cycle. Input offered in these two cycles
+                       waits.
 ``restore_valid``      state beats in any order, only while
                        ``decoder_idle`` is 1. No input beat may be offered
                        from the first state beat until ``restore_done``.
@@ -130,19 +132,19 @@ Port                   Behaviour
 ``save_data``          in the previous cycle. It is valid only while
                        ``decoder_idle`` is 1, because table builds also use
                        this register.
-``decoder_idle``       registered; 1 one cycle after the decoder has found
-                       that it needs more bits than it holds and no input is
-                       offered or held, or that its stream has ended or failed
-                       and its input is drained; no token may be queued or in
-                       flight and no table build may be running.
+``decoder_idle``       registered. It is 1 one cycle after the decoder has
+                       found that it needs more bits than it holds and no
+                       input is offered or held, or that its stream has ended
+                       or failed and its input is drained, with no token
+                       queued or in flight and no table build running.
 ``stream_status``      ``STREAM_NONE`` after reset, ``STREAM_OPEN`` after
                        ``stream_start``, ``STREAM_ENDED`` from the END token,
-                       ``STREAM_FAILED`` from an ERROR token of code 1 to 5;
-                       restored from state beat 6.
+                       ``STREAM_FAILED`` from an ERROR token of code 1 to 5.
+                       It is restored from state beat 6.
 ``token_*``            the head of an 8-entry queue. A literal enters it two
                        cycles after its code is taken, a back-reference one
                        cycle after its distance's extra bits are taken.
-``bist_*``             test port of both tables, as ``dse_sram_256x32``;
+``bist_*``             test port of both tables, as ``dse_sram_256x32``.
                        ``bist_read_data`` is {distance table, literal table}.
 =====================  ========================================================
 
@@ -150,7 +152,7 @@ Port                   Behaviour
 =========
 
 A token is valid while ``token_valid`` is 1 and leaves when ``token_ready`` is
-1. Its fields are listed in this table; fields not named for a kind are 0,
+1. Its fields are listed in this table. Fields not named for a kind are 0,
 except that ``token_literal`` and ``token_error`` both show the low byte of
 ``token_distance``.
 
@@ -158,9 +160,10 @@ except that ``token_literal`` and ``token_error`` both show the low byte of
 Kind         Fields
 ===========  =================================================================
 LITERAL (0)  ``token_literal``: the byte
-MATCH (1)    ``token_length``: 3 to 258; ``token_distance``: 1 to 32,768, the
-             distance itself in 16 bits (not the distance minus 1)
-END (2)      none; the final block has ended
+MATCH (1)    ``token_length``: 3 to 258, and ``token_distance``: 1 to
+             32,768, the distance itself in 16 bits (not the distance minus
+             1)
+END (2)      none (the final block has ended)
 ERROR (3)    ``token_error``: code 1 to 6 of ``dse_pkg``
 ===========  =================================================================
 
@@ -178,7 +181,7 @@ The decoder's fields of beat 0 are listed in this table.
 Bits        Field
 ==========  ===================================================================
 [99:84]     history: bytes inflated so far, counted up to 32,768
-[223:128]   reservoir bits; bit 128 is the next bit of the stream
+[223:128]   reservoir bits, with the next bit of the stream at bit 128
 [230:224]   number of reservoir bits held, 0 to 96
 [233:231]   position of the next bit within its byte, 0 to 7
 [245:234]   packet ends: bit 234 + k is 1 if the k-th byte that the reservoir
@@ -193,8 +196,8 @@ as in this table. Lengths not yet decoded in a header are 0.
 Beat      Content
 ========  ===================================================================
 1 to 4    literal/length symbol 64 (k - 1) + i at bits [4i+3:4i] of beat k
-5         literal/length symbol 256 + i at bits [4i+3:4i] (i = 0 to 29);
-          distance symbol i at bits [128+4i+3:128+4i] (i = 0 to 29)
+5         literal/length symbol 256 + i at bits [4i+3:4i] and distance
+          symbol i at bits [128+4i+3:128+4i] (i = 0 to 29)
 ========  ===================================================================
 
 Beat 6 holds the block and header state, as in this table. Beat 7 is 0.
@@ -224,7 +227,7 @@ Bits        Field
 [181:178]   previous length, for symbol 16
 [183:182]   pending repeat: 0 symbol 16, 1 symbol 17, 2 symbol 18
 [186:184]   lengths left to write for symbol 16
-[243:187]   code-length code lengths; symbol s at bits [187+3s+2:187+3s]
+[243:187]   code-length code lengths, symbol s at bits [187+3s+2:187+3s]
 ==========  ===================================================================
 
 The header parser states are listed in this table. Only the states that wait
@@ -259,12 +262,12 @@ table with their reasons.
 Decision                         Reason
 ===============================  ==============================================
 extra-bit counts of length and   the next cycle's code starts after these
-distance symbols come from       bits; a table read would put the macro's
-register tables by rank          access time inside the one-cycle loop
-length symbols are kept in a     a dynamic block has up to 256 literals, which
-29-entry register table; the     fill the 256 words; the length's base is
-literal table holds literals     needed one cycle after its code and comes
-only                             from this table
+distance symbols come from       bits, and a table read would put the
+register tables by rank          macro's access time inside the loop
+length symbols are kept in a     a dynamic block has up to 256 literals,
+29-entry register table, and     which fill the 256 words, and the length's
+the literal table holds          base is needed one cycle after its code
+literals only
 the distance table uses 30 of    one word per distance code keeps the base
 its 256 words                    distance one read away from the code
 code lengths are kept in         ``save_data`` must give a whole beat one
@@ -289,8 +292,8 @@ reservoir and its packet ends    fit in beat 0 as they are
 ===================
 
 The unit testbench (``tb/unit/decoder``) measures these figures on streams
-offered without gaps and with ``token_ready`` held at 1. They are cycle
-counts of the RTL and carry no timing of the macros.
+offered without gaps and with ``token_ready`` held at 1, with the vectors of
+seed 1. They are cycle counts of the RTL and carry no timing of the macros.
 
 ============================================  =================================
 Figure                                        Value
@@ -298,7 +301,7 @@ Figure                                        Value
 fixed-code literals, 20,000                   1.0001 cycles a literal
 stored bytes, 20,000                          1.0001 cycles a byte
 back-references of length 3, 4,000            2.0 decode cycles each
-dynamic header and table build, 10 blocks     681 cycles a block
+dynamic header and table build, 10 blocks     683 cycles a block on average
 rebuild after ``restore_done``, longest       609 cycles in a dynamic body
 back-references and literals, dynamic codes   1.5 cycles a token
 ============================================  =================================
