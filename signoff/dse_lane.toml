@@ -37,11 +37,23 @@ name = "mbist"
 sdc  = ["constraints/dse_lane.sdc"]
 
 # -----------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------
+# Every lane port is registered at its pin, and the top takes 60% of the
+# period on each link.
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+# -----------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the four chains are stitched by location after global placement"
 

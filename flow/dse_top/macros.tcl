@@ -1,0 +1,115 @@
+# -----------------------------------------------------------------
+# macros.tcl  Top placement of lanes, context and staging macros
+# -----------------------------------------------------------------
+# fakeram pins lie on the left edge (M4): R0 faces them west, MY east.
+#
+#   north band   context macros and dispatcher | link registers and clamps
+#                over each lane, staging buffers under the AXI4 pins | APB,
+#                TAP, sequencer
+#   south row    west column with the stream logic | lane 0 to 3
+#
+# The lanes' pins are on their north edges, under the link registers.
+# The two context macros face each other around the dispatcher, and the
+# two staging buffers around the pager.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_left   [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right  [expr {double([$core xMax]) / $dbu}]
+set core_top    [expr {double([$core yMax]) / $dbu}]
+
+# The flow may source this file inside a procedure: top_place reads the
+# grid from the namespace.
+set site_width 0.054
+set row_height 0.270
+set ::top_grid [list $core_left $core_bottom $site_width $row_height]
+
+proc top_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+# Place on the site and row grid; place_macro then moves the macro onto the
+# tracks of its pins. Returns the box it took.
+proc top_place {inst x y orientation} {
+  lassign $::top_grid core_left core_bottom site_width row_height
+  set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
+  set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}
+}
+
+proc top_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+set lanes    [top_instances dse_lane]
+set contexts [top_instances fakeram7_2048x39]
+set staging  [top_instances fakeram7_256x256]
+if {[llength $lanes] != 4 || [llength $contexts] != 2 || [llength $staging] != 2} {
+  error "Top macros: expected 4 lanes, 2 context and 2 staging macros, found\
+    [llength $lanes], [llength $contexts] and [llength $staging]"
+}
+
+# -----------------------------------------------------------------
+# Lanes
+# -----------------------------------------------------------------
+# Lane 3 ends at the core's east edge. place_macro moves each lane onto
+# the M5 tracks of its pins, so a lane that lands too far from the last is
+# placed again one track to the west until its channel is within the limit.
+lassign [top_size [lindex $lanes 0]] lane_width lane_height
+set channel_limit $::env(TOP_LANE_CHANNEL)
+set channel [expr {floor($channel_limit / $site_width) * $site_width}]
+set lane_sites [expr {ceil($lane_width / $site_width - 1e-6)}]
+set x [expr {$core_left + floor(($core_right - $core_left) / $site_width) * $site_width \
+             - 4 * $lane_sites * $site_width - 3 * $channel}]
+set west_edge $x
+set previous ""
+foreach inst $lanes {
+  set box [top_place $inst $x $core_bottom R0]
+  for {set try 0} {$previous ne "" && [lindex $box 0] - [lindex $previous 2] > $channel_limit && $try < 8} {incr try} {
+    set x [expr {$x - 0.048}]
+    set box [top_place $inst $x $core_bottom R0]
+  }
+  set previous $box
+  set x [expr {[lindex $box 2] + $channel}]
+}
+set lane_top [lindex $box 3]
+puts [format "Top macros: lanes from x %.3f, channels %.3f um, lane tops at %.3f" $west_edge $channel $lane_top]
+
+# -----------------------------------------------------------------
+# Context macros in the west column
+# -----------------------------------------------------------------
+# Upright at the top of the west column, a mirrored pair facing the
+# dispatcher between them: a record is read from both at once, and the
+# dispatcher's results go on to the lane links in the north band. The
+# stream pins enter the west edge below them.
+lassign [top_size [lindex $contexts 0]] context_width context_height
+set y [expr {$core_top - 8 * $row_height - $context_height}]
+top_place [lindex $contexts 0] $core_left $y MY
+top_place [lindex $contexts 1] [expr {$west_edge - 2 * 1.08 - $context_width}] $y R0
+
+# -----------------------------------------------------------------
+# Staging buffers under the AXI4 pins
+# -----------------------------------------------------------------
+# A mirrored pair around the pager at the middle of the north band, with
+# 16 rows above them for the AXI4 pin registers. The pager's channel takes
+# the 256-bit write and read words of both buffers.
+lassign [top_size [lindex $staging 0]] staging_width staging_height
+set pager_channel 30.0
+set middle [expr {($core_left + $core_right) / 2}]
+set y [expr {$core_top - 16 * $row_height - $staging_height}]
+top_place [lindex $staging 0] [expr {$middle - $pager_channel / 2 - $staging_width}] $y MY
+top_place [lindex $staging 1] [expr {$middle + $pager_channel / 2}] $y R0
