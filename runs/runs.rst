@@ -1,0 +1,32 @@
+==================
+Geldrop-DSE Runs
+==================
+
+This table lists the layout runs that decided something. Timing is setup at
+the slow corner with 5% OCV and 27 ps of uncertainty; before the clock tree
+it uses placement parasitics and ideal clocks. The records beside this file
+give the cause and the fix of each step. "Commit" names the commit whose
+files the run used; a run made on files that were committed later names that
+commit.
+
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+Run    Level      Stage       WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Cells     Commit
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+L1     dse_lane   placement   -85.8      -25,981   n/a      n/a       n/a    38,785    before
+                                                                                       0e09803
+L2     dse_lane   placement   -15.3      -156      n/a      n/a       n/a    38,785    before
+                                                                                       0e09803
+L3     dse_lane   placement   -47.7      -8,288    n/a      n/a       n/a    36,314    before
+                                                                                       0e09803
+L4     dse_lane   placement   -27.0      -994      n/a      n/a       n/a    36,829    before
+                                                                                       0e09803
+L5     dse_lane   placement   -63.5      -5,150    n/a      n/a       n/a    37,143    before
+                                                                                       0e09803
+L6     dse_lane   placement   +37.0      0         +18.8    n/a       n/a    34,422    6bc498c
+T1     dse_top    placement   -46.3      -2,009    n/a      n/a       n/a    29,762    before
+                                                                                       6bc498c
+T2     dse_top    placement   +27.2      0         n/a      n/a       n/a    29,499    6bc498c
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+
+Hold before the clock tree is with ideal clocks. Overflow and DRC are
+reported from global and detailed routing, which these runs did not reach.
