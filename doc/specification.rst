@@ -368,7 +368,10 @@ released through ``dse_reset_sync``. Registers use synchronous resets, because
 ASAP7's scan flop has no reset pin. The TAP controller state, its instruction
 register and the BIST control register are the exception: they are cleared
 asynchronously by ``trst_n``, because IEEE 1149.1 requires the TAP to reset
-without ``tck``. The minimum reset lengths and what each reset alone does are
+without ``tck``. These nine flops (TAP state, instruction and
+BIST run bit) use ASAP7's flop with asynchronous reset, which has no scan
+twin, so they stay off the scan chains together with the reset
+synchronizers. The minimum reset lengths and what each reset alone does are
 given in the interface document, section 7.
 
 5.3 Modes
