@@ -314,7 +314,34 @@ chosen first, then lanes whose stream ended or failed, then any free lane.
 Staging buffer 1 holds up to 240 prefetched beats in rows 0 to 239 and a
 ring of evicted beats under W stalls in rows 240 to 255.
 
-4.2 Internal signals between units
+4.2 Page protocol rules
+-----------------------
+
+The page protocol was model-checked before its RTL was written
+(``model/murphi/README.rst``). The rules that the models showed to be needed
+are these:
+
+* The eviction of beat i is read from the lane before the fill writes beat i,
+  also when the beat passes through staging buffer 1.
+* A lane that starts a new stream writes window beat k only after beat k of
+  the old page has been read for the eviction, state beats first.
+* No read of a flow's page (fill or prefetch) is issued until its last
+  eviction has sent every W beat and every B response has returned. A count
+  of outstanding responses is not enough, because it is zero before the
+  eviction has issued any AW.
+* A lane begins a new stream of a flow only after every eviction of that flow
+  is complete, so two evictions of one page never write in parallel.
+* A flow is bound to its lane from the moment the swap is asked for.
+* The dispatcher binds only an idle lane. When none is idle the stream waits,
+  and the pager may prefetch the waiting packet's flow.
+* A fall of ``pwr_good`` discards every parked beat and marks lost every flow
+  that was in a lane or had parked beats, and every flow whose eviction had
+  beats not yet read. Evictions that had read every beat complete normally.
+* After a core reset no record is looked up until the clear walk has written
+  every record, and no AXI4 transaction survives the reset, since ``rst_n`` is
+  the interconnect's ARESETn.
+
+4.3 Internal signals between units
 ----------------------------------
 
 The register block and the sequencer exchange the signals in this table with
