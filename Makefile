@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+include tools/checks.mk
 
 .PHONY: help cases model-tests model bench ci early signoff lane-signoff top-signoff
 

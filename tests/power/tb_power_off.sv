@@ -1,0 +1,642 @@
+// ---------------------------------------------------------------------------
+// tb_power_off.sv  Four-state proof of the lane clamps and wake
+// ---------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module tb_power_off;
+
+  localparam real          CLK_HALF     = 0.444;
+  localparam real          PCLK_HALF    = 5.0;
+  localparam real          TCK_HALF     = 20.0;
+  localparam logic [39:0]  PAGE_BASE    = 40'h1A_2340_0000;
+  localparam logic [39:0]  RULE_BASE    = 40'h05_6780_0000;
+  localparam int           LANES        = 4;
+  localparam int           CLAMPS       = 346;
+  localparam int           READ_VALID   = 1;
+  localparam int           READ_DATA    = 2;
+  localparam int           MATCH_VALID  = 258;
+  localparam int           MATCH_DATA   = 259;
+  localparam int           RESET_CYCLES = 16;
+  localparam int           RULE_BEATS   = 260;
+  localparam logic [31:0]  IDLE_TIMEOUT = 32'd3000;
+  localparam real          OFF_NS       = 1500.0;
+  localparam real          WATCHDOG_NS  = 1_000_000.0;
+
+  // -------------------------------------------------------------------------
+  // Ports
+  // -------------------------------------------------------------------------
+  logic          clk  = 1'b0;
+  logic          pclk = 1'b0;
+  logic          tck  = 1'b0;
+  logic          rst_n;
+  logic          presetn;
+  logic          trst_n;
+  logic [21:0]   scan_out;
+  logic          s_axis_tvalid;
+  logic          s_axis_tready;
+  logic [255:0]  s_axis_tdata;
+  logic [31:0]   s_axis_tkeep;
+  logic          s_axis_tlast;
+  logic [11:0]   s_axis_tuser;
+  logic          m_axis_tvalid;
+  logic          m_axis_tready;
+  logic [63:0]   m_axis_tdata;
+  logic          m_axis_tlast;
+  logic          m_axi_awvalid;
+  logic          m_axi_awready;
+  logic [39:0]   m_axi_awaddr;
+  logic [7:0]    m_axi_awlen;
+  logic          m_axi_wvalid;
+  logic          m_axi_wready;
+  logic [255:0]  m_axi_wdata;
+  logic [31:0]   m_axi_wstrb;
+  logic          m_axi_wlast;
+  logic          m_axi_bvalid;
+  logic          m_axi_bready;
+  logic [1:0]    m_axi_bresp;
+  logic          m_axi_arvalid;
+  logic          m_axi_arready;
+  logic [39:0]   m_axi_araddr;
+  logic [7:0]    m_axi_arlen;
+  logic          m_axi_rvalid;
+  logic          m_axi_rready;
+  logic [255:0]  m_axi_rdata;
+  logic [1:0]    m_axi_rresp;
+  logic          m_axi_rlast;
+  logic          apb_psel    = 1'b0;
+  logic          apb_penable = 1'b0;
+  logic          apb_pwrite  = 1'b0;
+  logic [11:0]   apb_paddr   = '0;
+  logic [31:0]   apb_pwdata  = '0;
+  logic [3:0]    apb_pstrb   = '0;
+  logic [2:0]    apb_pprot   = 3'b001;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic          irq;
+  logic          tms = 1'b1;
+  logic          tdi = 1'b0;
+  logic          tdo;
+  logic          pwr_req;
+  logic          pwr_good;
+
+  dse_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_pstrb     (apb_pstrb),
+    .apb_pprot     (apb_pprot),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .irq           (irq),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .pwr_req       (pwr_req),
+    .pwr_good      (pwr_good)
+  );
+
+  // -------------------------------------------------------------------------
+  // Clocks, memory, regulator, stream and reports
+  // -------------------------------------------------------------------------
+  initial forever #(CLK_HALF) clk = ~clk;
+
+  initial begin
+    #3.1;
+    forever #(PCLK_HALF) pclk = ~pclk;
+  end
+
+  initial begin
+    #7.7;
+    forever #(TCK_HALF) tck = ~tck;
+  end
+
+  bench_memory #(
+    .RULE_BASE (RULE_BASE)
+  ) u_memory (
+    .clk           (clk),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast)
+  );
+
+  bench_regulator #(
+    .UP_NS   (2000.0),
+    .DOWN_NS (400.0)
+  ) u_regulator (
+    .pwr_req  (pwr_req),
+    .pwr_good (pwr_good)
+  );
+
+  bench_case u_case (
+    .clk           (clk),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast)
+  );
+
+  // -------------------------------------------------------------------------
+  // Lane supply
+  // -------------------------------------------------------------------------
+  // With VDD_LANE off every lane output is unknown. When it comes up, every
+  // lane register and memory starts unknown (tasks generated from the RTL).
+  `include "lane_state.svh"
+
+  int  errors      = 0;
+  bit  supply_on   = 0;
+  int  power_ups   = 0;
+  int  power_downs = 0;
+
+  function automatic void error(string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR %0t: %s", $time, message);
+    end
+  endfunction
+
+  task automatic lane_outputs_unknown();
+    force dut.lane_cin_credit         = 'x;
+    force dut.lane_page_rd_data_valid = 'x;
+    force dut.lane_page_rd_data       = 'x;
+    force dut.lane_match_valid        = 'x;
+    force dut.lane_match_data         = 'x;
+    force dut.lane_status_idle        = 'x;
+    force dut.lane_status_rules_valid = 'x;
+    force dut.lane_status_stream      = 'x;
+    force dut.lane_bist_done_pin      = 'x;
+    force dut.lane_bist_fail_pin      = 'x;
+    force dut.lane_scan_out           = 'x;
+  endtask
+
+  task automatic lane_outputs_driven();
+    release dut.lane_cin_credit;
+    release dut.lane_page_rd_data_valid;
+    release dut.lane_page_rd_data;
+    release dut.lane_match_valid;
+    release dut.lane_match_data;
+    release dut.lane_status_idle;
+    release dut.lane_status_rules_valid;
+    release dut.lane_status_stream;
+    release dut.lane_bist_done_pin;
+    release dut.lane_bist_fail_pin;
+    release dut.lane_scan_out;
+  endtask
+
+  function automatic logic [CLAMPS-1:0] lane_side(int lane);
+    case (lane)
+      0:       return dut.u_link0.lane_outputs;
+      1:       return dut.u_link1.lane_outputs;
+      2:       return dut.u_link2.lane_outputs;
+      default: return dut.u_link3.lane_outputs;
+    endcase
+  endfunction
+
+  function automatic logic [CLAMPS-1:0] top_side(int lane);
+    case (lane)
+      0:       return dut.u_link0.clamped;
+      1:       return dut.u_link1.clamped;
+      2:       return dut.u_link2.clamped;
+      default: return dut.u_link3.clamped;
+    endcase
+  endfunction
+
+  // Supply off at the start, and again whenever pwr_good falls
+  initial begin
+    lane_outputs_unknown();
+  end
+
+  always @(negedge pwr_good) begin
+    if (supply_on) begin
+      supply_on = 0;
+      power_downs++;
+      capture_known();
+      lane_outputs_unknown();
+      #0.01;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_side(lane) !== {CLAMPS{1'bx}}) begin
+          error($sformatf("lane %0d outputs are not all unknown with the supply off", lane));
+        end
+      end
+    end
+  end
+
+  int reset_cycles [LANES];
+  longint rule_beats_at_up = 0;
+
+  always @(posedge pwr_good) begin
+    supply_on = 1;
+    power_ups++;
+    rule_beats_at_up = u_memory.rule_beats_read;
+    lane_outputs_driven();
+    for (int lane = 0; lane < LANES; lane++) begin
+      int known;
+      lane_state_unknown(lane);
+      reset_cycles[lane] = 0;
+      known = lane_state_known(lane);
+      if (known != 0) begin
+        error($sformatf("lane %0d: %0d registers or words stayed known at power-up", lane, known));
+      end
+    end
+    $display("%0t: VDD_LANE up (%0d), %0d registers of %0d bits and %0d memories a lane made unknown",
+             $time, power_ups, LANE_REGISTERS, LANE_REGISTER_BITS, LANE_MEMORIES);
+  end
+
+  // -------------------------------------------------------------------------
+  // Clamps: nothing unknown on the top's side, and the order of the sequence
+  // -------------------------------------------------------------------------
+  bit           checking = 0;
+  logic [255:0] outputs_known_at_off;
+  longint       clamp_checks = 0;
+  longint       output_checks = 0;
+  longint       cycle = 0;
+  longint       clamp_closed_at [LANES];
+  longint       reset_asserted_at [LANES];
+  longint       clock_stopped_at [LANES];
+  longint       clamp_opened_at [LANES];
+  int           clamp_openings = 0;
+  int           ordered_downs = 0;
+  longint       unknown_read_beats = 0;
+
+  // Every output bit that matters at the pins, as one word per group
+  function automatic logic [1023:0] all_outputs();
+    return {s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tlast, m_axi_awvalid, m_axi_awaddr,
+            m_axi_awlen, m_axi_wvalid, m_axi_wdata, m_axi_wstrb, m_axi_wlast, m_axi_bready, m_axi_arvalid,
+            m_axi_araddr, m_axi_arlen, m_axi_rready, apb_prdata, apb_pready, apb_pslverr, irq, tdo, pwr_req,
+            scan_out};
+  endfunction
+
+  function automatic logic [11:0] control_outputs();
+    return {s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axi_awvalid, m_axi_wvalid, m_axi_bready,
+            m_axi_arvalid, m_axi_rready, apb_pready, apb_pslverr, irq, pwr_req};
+  endfunction
+
+  logic [1023:0] known_at_off = '0;
+
+  function automatic void capture_known();
+    logic [1023:0] now;
+    now = all_outputs();
+    for (int index = 0; index < 1024; index++) begin
+      known_at_off[index] = !$isunknown(now[index]);
+    end
+  endfunction
+
+  always @(posedge clk or negedge clk) begin
+    if (checking) begin
+      logic [1023:0] now;
+      output_checks++;
+      if ($isunknown(control_outputs())) begin
+        error($sformatf("control output unknown: %b", control_outputs()));
+      end
+      if (m_axi_awvalid === 1'b1 && $isunknown({m_axi_awaddr, m_axi_awlen})) error("AW address unknown");
+      if (m_axi_arvalid === 1'b1 && $isunknown({m_axi_araddr, m_axi_arlen})) error("AR address unknown");
+      if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) error("report unknown");
+
+      // Known outputs stay known while the lanes are off
+      if (!supply_on) begin
+        now = all_outputs();
+        for (int index = 0; index < 1024; index++) begin
+          if (known_at_off[index] && $isunknown(now[index])) begin
+            error($sformatf("output bit %0d became unknown with the lanes off", index));
+            break;
+          end
+        end
+      end
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [CLAMPS-1:0] lane_bits;
+        logic [CLAMPS-1:0] top_bits;
+        lane_bits = lane_side(lane);
+        top_bits  = top_side(lane);
+        clamp_checks++;
+        if (!supply_on && dut.lane_clamp_n[lane] !== 1'b0) begin
+          error($sformatf("lane %0d clamp is open with the supply off", lane));
+        end
+        if (dut.lane_clamp_n[lane] === 1'b0 && top_bits !== '0) begin
+          error($sformatf("lane %0d: a closed clamp passes %h", lane, top_bits));
+        end
+        if ($isunknown(top_bits)) begin
+          for (int index = 0; index < CLAMPS; index++) begin
+            if ($isunknown(top_bits[index]) && !(index >= READ_DATA && index < READ_DATA + 256)
+                && !(index >= MATCH_DATA && index < MATCH_DATA + 64 && top_bits[MATCH_VALID] === 1'b0)) begin
+              error($sformatf("lane %0d: bit %0d on the top's side of the clamp is unknown", lane, index));
+              break;
+            end
+          end
+          if (top_bits[READ_VALID] === 1'b1 && $isunknown(top_bits[READ_DATA +: 256])) begin
+            unknown_read_beats++;
+          end
+        end
+      end
+    end
+  end
+
+  // Every edge of the sequence is taken from samples at the rising clock
+  // edge, so that events of one cycle never race each other
+  logic       last_request;
+  logic [3:0] last_clamp_n;
+  logic [3:0] last_reset_n;
+  logic [3:0] last_clock_enable;
+
+  always @(posedge clk) begin
+    cycle++;
+    for (int lane = 0; lane < LANES; lane++) begin
+      // Lane clocks run with reset asserted for 16 cycles after power-up
+      if (supply_on && dut.lane_rst_n[lane] === 1'b0 && dut.lane_clock_enable[lane] === 1'b1) begin
+        reset_cycles[lane]++;
+      end
+      if (checking && dut.lane_cin_valid[lane] === 1'b1
+          && (dut.lane_status_rules_valid[lane] !== 1'b1 || u_memory.rule_beats_read < rule_beats_at_up + RULE_BEATS)) begin
+        error($sformatf("lane %0d gets input before the rule load after power-up", lane));
+      end
+
+      if (last_clamp_n[lane] === 1'b1 && dut.lane_clamp_n[lane] === 1'b0) begin
+        clamp_closed_at[lane] = cycle;
+        if (checking && pwr_good !== 1'b1) begin
+          error($sformatf("lane %0d clamp closed after the supply fell", lane));
+        end
+      end
+      if (last_reset_n[lane] === 1'b1 && dut.lane_rst_n[lane] === 1'b0) begin
+        reset_asserted_at[lane] = cycle;
+      end
+      if (last_clock_enable[lane] === 1'b1 && dut.lane_clock_enable[lane] === 1'b0) begin
+        clock_stopped_at[lane] = cycle;
+      end
+
+      // The cycle the clamp opens: every lane output known, the lane reset
+      // for 16 clocked cycles since power-up and released before
+      if (checking && last_clamp_n[lane] === 1'b0 && dut.lane_clamp_n[lane] === 1'b1) begin
+        clamp_openings++;
+        clamp_opened_at[lane] = cycle;
+        if (!supply_on) begin
+          error($sformatf("lane %0d clamp opened with the supply off", lane));
+        end
+        if (last_reset_n[lane] !== 1'b1) begin
+          error($sformatf("lane %0d clamp opened no later than its reset was released", lane));
+        end
+        if (reset_cycles[lane] < RESET_CYCLES) begin
+          error($sformatf("lane %0d clamp opened after %0d clocked reset cycles", lane, reset_cycles[lane]));
+        end
+        if ($isunknown(lane_side(lane))) begin
+          logic [CLAMPS-1:0] bits;
+          bits = lane_side(lane);
+          for (int index = 0; index < CLAMPS; index++) begin
+            if ($isunknown(bits[index])) begin
+              error($sformatf("lane %0d output bit %0d of the clamp is unknown as the clamp opens", lane, index));
+              break;
+            end
+          end
+        end
+      end
+    end
+
+    // Power-down: clamps, lane reset, lane clock, then pwr_req, each in a
+    // later cycle than the one before
+    if (checking && last_request === 1'b1 && pwr_req === 1'b0) begin
+      bit ordered;
+      ordered = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (dut.lane_clamp_n[lane] !== 1'b0 || dut.lane_rst_n[lane] !== 1'b0 || dut.lane_clock_enable[lane] !== 1'b0) begin
+          error($sformatf("lane %0d: pwr_req fell with clamp_n %b, reset_n %b, clock enable %b", lane,
+                          dut.lane_clamp_n[lane], dut.lane_rst_n[lane], dut.lane_clock_enable[lane]));
+          ordered = 0;
+        end else if (!(clamp_closed_at[lane] < reset_asserted_at[lane] && reset_asserted_at[lane] < clock_stopped_at[lane]
+                       && clock_stopped_at[lane] < cycle)) begin
+          error($sformatf("lane %0d: clamp closed at cycle %0d, reset at %0d, clock stopped at %0d, pwr_req fell at %0d",
+                          lane, clamp_closed_at[lane], reset_asserted_at[lane], clock_stopped_at[lane], cycle));
+          ordered = 0;
+        end
+      end
+      if (ordered) begin
+        ordered_downs++;
+        $display("%0t: pwr_req fell %0d cycles after the clamps closed, after lane reset and clock stop",
+                 $time, cycle - clamp_closed_at[0]);
+      end
+    end
+
+    last_request      = pwr_req;
+    last_clamp_n      = dut.lane_clamp_n;
+    last_reset_n      = dut.lane_rst_n;
+    last_clock_enable = dut.lane_clock_enable;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    $fatal(1, "FAIL power-off proof: watchdog at %0.0f ns", WATCHDOG_NS);
+  end
+
+  // -------------------------------------------------------------------------
+  // Register access
+  // -------------------------------------------------------------------------
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data);
+    @(posedge pclk);
+    #1;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write_data;
+    apb_pstrb   = write ? 4'hF : 4'h0;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    do begin
+      @(posedge pclk);
+    end while (apb_pready !== 1'b1);
+    read_data = apb_prdata;
+    #1;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    apb_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    apb_access(1'b0, address, '0, data);
+  endtask
+
+  // STATUS until records, rules and lanes are all ready
+  task automatic wait_lanes_on(string when);
+    logic [31:0] status;
+    for (int poll = 0; poll < 200; poll++) begin
+      apb_read(12'h00C, status);
+      if (status[2:0] === 3'b111) begin
+        $display("%0t: STATUS %h %s", $time, status, when);
+        return;
+      end
+      #500;
+    end
+    error($sformatf("STATUS %h %s: records, rules and lanes are not all ready", status, when));
+  endtask
+
+  task automatic wait_supply(bit level, string what);
+    fork
+      wait (pwr_good === level);
+      begin
+        #200_000;
+        error($sformatf("no %s within 200 us", what));
+      end
+    join_any
+    disable fork;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Run
+  // -------------------------------------------------------------------------
+  string case_directory = "tests/cases/stream_end";
+
+  initial begin
+    int first_packets;
+
+    void'($value$plusargs("case=%s", case_directory));
+    u_case.load(case_directory);
+    u_memory.load_rules({case_directory, "/rules.hex"});
+    u_case.stall = 1;
+    first_packets = u_case.packet_count / 2;
+
+    // Resets at their minimum length, lanes off
+    #1;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    trst_n  = 1'b0;
+    repeat (2) @(posedge tck);
+    #0.1;
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    trst_n  = 1'b1;
+    repeat (4) @(posedge clk);
+    capture_known();
+    checking = 1;
+
+    // Automatic policy: the first half of the packets waits for the wake
+    apb_write(12'h018, PAGE_BASE[31:0]);
+    apb_write(12'h01C, 32'(PAGE_BASE[39:32]));
+    apb_write(12'h020, RULE_BASE[31:0]);
+    apb_write(12'h024, 32'(RULE_BASE[39:32]));
+    apb_write(12'h028, IDLE_TIMEOUT);
+    apb_write(12'h004, 32'h0000_0005);
+    if (pwr_good !== 1'b0) begin
+      error("the lanes came up before the registers were set");
+    end
+    u_case.send_packets(first_packets);
+    wait_supply(1'b1, "first power-up");
+    wait_lanes_on("after the first wake");
+
+    // Idle timeout: evict, clamp, reset, stop, drop pwr_req
+    wait_supply(1'b0, "power-down by idle timeout");
+    $display("%0t: lanes off after %0d of %0d packets, %0d reports", $time, u_case.packets_sent,
+             u_case.packet_count, u_case.received);
+    #(OFF_NS);
+
+    // A packet arrives with the lanes off and wakes them
+    u_case.send_packets(u_case.packet_count - first_packets);
+    wait_supply(1'b1, "wake on traffic");
+    fork
+      wait (u_case.reports_left() == 0);
+      begin
+        #400_000;
+        error($sformatf("%0d reports missing", u_case.reports_left()));
+      end
+    join_any
+    disable fork;
+    wait_lanes_on("after the second wake");
+
+    // Always off: the lanes power down once more
+    apb_write(12'h004, 32'h0000_0003);
+    wait_supply(1'b0, "power-down by policy");
+    #(OFF_NS);
+
+    $display("%0d power-ups, %0d power-downs (%0d in order), %0d clamp openings, %0d reports, %0d rule beats read, %0d page beats read, %0d written",
+             power_ups, power_downs, ordered_downs, clamp_openings, u_case.received, u_memory.rule_beats_read,
+             u_memory.page_beats_read, u_memory.page_beats_written);
+    $display("%0d output checks, %0d clamp checks, %0d page read half-cycles with unknown data", output_checks,
+             clamp_checks, unknown_read_beats);
+    errors += u_memory.errors + u_case.errors;
+    u_case.show_missing();
+    if (power_ups != 2 || power_downs != 2 || ordered_downs != 2 || clamp_openings != 2 * LANES
+        || u_case.reports_left() != 0 || u_memory.rule_beats_read < 2 * RULE_BEATS) begin
+      error("the run did not go through two power cycles with every report");
+    end
+    if (errors == 0) begin
+      $display("PASS power-off proof: clamps held every lane output, lanes resumed with correct reports, case %s",
+               case_directory);
+    end else begin
+      $fatal(1, "FAIL power-off proof: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
