@@ -18,7 +18,7 @@ The findings are listed in this table.
 No.  Failing case                                Severity  Fix                               Test or run
 ===  ==========================================  ========  ================================  ==================================
 1    The lane reset was applied before the lane  serious   Lane clocks run with reset        Power-off four-state simulation
-     clock ran. Registers reset synchronously,             asserted for 16 cycles, then      (``signoff/scripts``), every lane
+     clock ran. Registers reset synchronously,             asserted for 16 cycles, then      (``make power-off-proof``), lane  
      so they kept their power-up values and                reset is released, then the       flop unknown at power-up, lane
      passed unknowns when the clamps opened.               clamps open (interface 4.2).      outputs checked when clamps open.
 2    A wake by timeout found no rules: the       serious   The pager loads the rule image    Bench ``power``: match, power down
@@ -78,6 +78,10 @@ No.  Failing case                                Severity  Fix                  
      handshake while ``pwr_good`` was still                stays low until ``pwr_good`` is   the lanes on.
      high, so the lanes stayed clamped or woke             seen low through a synchronizer
      on a false edge.                                      that reset does not clear.
+17   A new stream's page carries window beats    moderate  None yet. Open: evict only the    None yet (listed in the README).
+     that it never wrote, which still hold the             beats that the stream has
+     previous flow's bytes, so one flow's data             written, or write zeros in their
+     reaches another flow's page in memory.                place.
 ===  ==========================================  ========  ================================  ==================================
 
 2. Checked and found sound
