@@ -173,6 +173,8 @@ module dse_context_pager
   logic [10:0]            evict_next_q;
   logic [10:0]            landed_q;
   logic                   state_done;
+  logic [10:0]            staged_index;
+  logic                   staged_permit;
   logic                   rd_go;
   logic                   rd_conflict;
   logic [10:0]            in_flight;
@@ -810,6 +812,21 @@ module dse_context_pager
   // -------------------------------------------------------------------------
   // Fill from staging and R
   // -------------------------------------------------------------------------
+  // Permission to write the next staged beat into the lane: the old page's
+  // beat of that index has been requested, and the old state beats are back.
+  assign staged_index = {3'd0, staged_read_q};
+
+  always_comb begin
+    if (!cmd_sent_q) begin
+      staged_permit = 1'b0;
+    end else if (staged_index < 11'(STATE_BEATS)) begin
+      staged_permit = state_done;
+    end else begin
+      staged_permit = (old_mode_q != OLD_EVICT) || (evict_next_q > staged_index)
+                      || (staged_index >= PAGE_END);
+    end
+  end
+
   assign staged_done = !uses_prefetch_q || (staged_read_q == staged_total_q);
   assign next_is_op  = (r_discard_q == '0) && (r_stage_q == '0) && (r_op_q != '0);
 
@@ -818,7 +835,7 @@ module dse_context_pager
   // none of its bursts is out yet, or other beats come before them.
   assign stage_read_go = op_active_q && !op_setup_q && !loss_q && (new_mode_q == NEW_RESUME)
                          && uses_prefetch_q && !staged_done && (r_stage_q == '0)
-                         && fill_permit({3'd0, staged_read_q}) && !spill_write_go
+                         && staged_permit && !spill_write_go
                          && !spill_read_go && !(rready_q && next_is_op);
 
   // Beats up to two past the next one to leave R can arrive before this
