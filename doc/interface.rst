@@ -358,7 +358,11 @@ the clock. The lanes must be powered before ``test_mode`` is set.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n``
 resets the controller to Test-Logic-Reset, and the instruction and the BIST
-control register to their reset values, without ``tck``. The instructions are
+control register to their reset values, without ``tck``. The release of
+``trst_n`` is synchronized to ``tck``, so the controller stays in
+Test-Logic-Reset for the first two rising edges of ``tck`` after ``trst_n``
+rises. ``tms`` must be held at 1 over those edges, as the standard's pull-up
+on ``tms`` does. The instructions are
 listed in this table.
 
 ==========  ======  ====================  =====================================

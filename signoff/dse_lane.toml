@@ -21,6 +21,13 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The top's memories, which the lane's bench simulates around u_lane0
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x256"
+
 # -----------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------
@@ -65,3 +72,11 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "mbist"]
 reason = "the lane reset comes from the top's sequencer and is released through the lane's own synchronizer"
+
+# -----------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cin_bytes[5]"]
+reason = "a beat holds 1 to 32 bytes, and the bit aligner needs only the count less one modulo 32, which bit 5 does not change"
