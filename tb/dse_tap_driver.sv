@@ -1,0 +1,77 @@
+// ---------------------------------------------------------------
+// dse_tap_driver.sv  IEEE 1149.1 TAP controller driver
+// ---------------------------------------------------------------
+
+module dse_tap_driver
+  import dse_tb_pkg::*;
+(
+  input  logic tck,
+  output logic tms,
+  output logic tdi,
+  input  logic tdo
+);
+
+  bit abort = 0;
+
+  initial begin
+    tms = 1;
+    tdi = 0;
+  end
+
+  // ===============================================================
+  // One tck cycle
+  // ===============================================================
+  // TMS and TDI change on the falling edge; TDO, which changes on the
+  // falling edge, is sampled on the rising edge.
+
+  // While `abort` is set the driver stops clocking its sequence
+  task automatic clock(input bit mode, input bit data, output bit sampled);
+    sampled = 0;
+    if (abort) return;
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    sampled = tdo;
+  endtask
+
+  task automatic step(input bit mode);
+    bit unused;
+    clock(mode, 0, unused);
+  endtask
+
+  // Five ones reach Test-Logic-Reset from any state; then Run-Test/Idle
+  task automatic reset_by_tms();
+    repeat (5) step(1);
+    step(0);
+  endtask
+
+  // Shift `length` bits from Run-Test/Idle through IR or DR, back to Run-Test/Idle
+  task automatic shift(input bit instruction, input int length, input logic [63:0] data_in,
+                       output logic [63:0] data_out);
+    bit sampled;
+    data_out = '0;
+    step(1);
+    if (instruction) step(1);
+    step(0);
+    step(0);
+    for (int index = 0; index < length; index++) begin
+      clock(index == length - 1, data_in[index], sampled);
+      data_out[index] = sampled;
+    end
+    step(1);
+    step(0);
+  endtask
+
+  task automatic instruction(input logic [3:0] code);
+    logic [63:0] captured;
+    shift(1, 4, 64'(code), captured);
+    if (!abort && captured[1:0] != 2'b01)
+      fail($sformatf("instruction register captured %04b; IEEE 1149.1 requires 01 in its low bits", captured[3:0]));
+  endtask
+
+  task automatic data(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    shift(0, length, data_in, data_out);
+  endtask
+
+endmodule

@@ -1,0 +1,1987 @@
+// ---------------------------------------------------------------
+// dse_tb.sv  Self-checking top-level testbench of dse_top
+// ---------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module dse_tb;
+  import dse_tb_pkg::*;
+
+  // ===============================================================
+  // Clocks, resets and test pins
+  // ===============================================================
+
+  real  clk_period_ns = 0.888;
+  logic clk   = 0;
+  logic pclk  = 0;
+  logic tck   = 0;
+  bit   tck_running = 1;
+
+  logic rst_n   = 0;
+  logic presetn = 0;
+  logic trst_n  = 0;
+  logic test_mode = 0;
+  logic scan_en   = 0;
+
+  // ===============================================================
+  // Ports of the design
+  // ===============================================================
+
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [255:0] s_axis_tdata;
+  logic [31:0]  s_axis_tkeep;
+  logic         s_axis_tlast;
+  logic [11:0]  s_axis_tuser;
+
+  logic         m_axis_tvalid;
+  logic         m_axis_tready;
+  logic [63:0]  m_axis_tdata;
+  logic         m_axis_tlast;
+
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [39:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [3:0]   apb_pstrb;
+  logic [2:0]   apb_pprot;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         irq;
+
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+  logic         pwr_req;
+  logic         pwr_good;
+
+  dse_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       ('0),
+    .scan_out      (),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_pstrb     (apb_pstrb),
+    .apb_pprot     (apb_pprot),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .irq           (irq),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .pwr_req       (pwr_req),
+    .pwr_good      (pwr_good)
+  );
+
+  // ===============================================================
+  // Bench components
+  // ===============================================================
+
+  dse_stream_source u_source (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser)
+  );
+
+  dse_report_sink u_sink (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast)
+  );
+
+  dse_axi_memory u_memory (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast)
+  );
+
+  dse_apb_driver u_apb (
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  dse_regulator u_regulator (
+    .pwr_req  (pwr_req),
+    .pwr_good (pwr_good)
+  );
+
+  dse_tap_driver u_tap (
+    .tck (tck),
+    .tms (tms),
+    .tdi (tdi),
+    .tdo (tdo)
+  );
+
+  // ===============================================================
+  // Clock generation
+  // ===============================================================
+  // The three clocks start at unrelated phases and their periods share
+  // no small multiple, so every phase relation occurs.
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.888;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  initial begin
+    #7.7;
+    forever begin
+      #20.0;
+      if (tck_running) tck = ~tck;
+      else tck = 0;
+    end
+  end
+
+  // ===============================================================
+  // Run settings and bookkeeping
+  // ===============================================================
+
+  string  test_name = "workload";
+  string  case_directory = "tests/cases";
+  int     seed = 1;
+  real    watchdog_ns = 200000.0;
+  longint core_cycle = 0;
+
+  localparam longint PAGE_BASE = 40'h1A_2340_0000;
+  localparam longint RULE_AREA = 40'h05_6780_0000;
+  localparam longint RULE_SLOT = 40'h4000;
+
+  always @(posedge clk) core_cycle <= core_cycle + 1;
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns)
+        fail($sformatf("watchdog: run %s exceeded %0.0f ns", test_name, watchdog_ns));
+    end
+  end
+
+  // ===============================================================
+  // Reset monitors
+  // ===============================================================
+  // Synchronous resets act on the clock edges after the asynchronous
+  // assertion, so each check starts at the third edge of the reset.
+
+  int     core_reset_edges = 0;
+  int     record_clear_left = 0;
+  int     apb_reset_edges = 0;
+  longint core_resets = 0;
+
+  function automatic void check_core_quiet(string when);
+    if (s_axis_tready) fail($sformatf("s_axis_tready is 1 %s", when));
+    if (m_axis_tvalid) fail($sformatf("m_axis_tvalid is 1 %s", when));
+    if (m_axi_awvalid || m_axi_wvalid || m_axi_arvalid)
+      fail($sformatf("an AXI4 valid is 1 %s (aw %0d w %0d ar %0d)", when, m_axi_awvalid, m_axi_wvalid,
+                     m_axi_arvalid));
+    if (m_axi_bready || m_axi_rready)
+      fail($sformatf("an AXI4 ready is 1 %s (b %0d r %0d)", when, m_axi_bready, m_axi_rready));
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_edges++;
+      record_clear_left = 2048;
+      if (core_reset_edges > 2) check_core_quiet("while rst_n is low");
+    end else begin
+      core_reset_edges = 0;
+      if (record_clear_left > 0) begin
+        record_clear_left--;
+        check_core_quiet("during the 2,048-cycle record clear after rst_n");
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_reset_edges++;
+      if (apb_reset_edges > 2 && apb_pready) fail("apb_pready is 1 while presetn is low");
+      if (apb_reset_edges > 2 && irq) fail("irq is 1 while presetn is low");
+    end else begin
+      apb_reset_edges = 0;
+    end
+  end
+
+  // Rule loads need a powered lane supply
+  always @(posedge clk) begin
+    if (rst_n && m_axi_arvalid && m_axi_arready && u_memory.flow_of(longint'(m_axi_araddr) >> 5) < 0 && !pwr_good)
+      fail($sformatf("rule image read at %010h while pwr_good is low", m_axi_araddr));
+  end
+
+  // A stream beat must not pass while a requested rule load has not read its image
+  longint rule_beats_due = -1;
+
+  always @(posedge clk) begin
+    if (rst_n && s_axis_tvalid && s_axis_tready && rule_beats_due >= 0 && u_memory.rule_read_beats < rule_beats_due)
+      fail($sformatf("stream beat accepted while a requested rule load had read %0d of %0d image beats",
+                     u_memory.rule_read_beats - (rule_beats_due - IMAGE_BEATS), IMAGE_BEATS));
+  end
+
+  // ===============================================================
+  // Reference of the bench's own flows
+  // ===============================================================
+
+  rule_image      hardware_image;
+  deflate_stream  flow_stream [FLOW_COUNT];
+  int             flow_sent   [FLOW_COUNT];
+  int             flow_event  [FLOW_COUNT];
+  int             flow_scanned [FLOW_COUNT];
+  logic [7:0]     flow_state  [FLOW_COUNT];
+  int             flow_status [FLOW_COUNT];
+  longint         flow_length [FLOW_COUNT];
+  bit             flow_bench  [FLOW_COUNT];
+  bit             flow_used   [FLOW_COUNT];
+
+  localparam int STATUS_NONE   = 0;
+  localparam int STATUS_OPEN   = 1;
+  localparam int STATUS_ENDED  = 2;
+  localparam int STATUS_FAILED = 3;
+
+  initial begin
+    for (int flow = 0; flow < FLOW_COUNT; flow++) begin
+      flow_sent[flow] = 0;
+      flow_event[flow] = 0;
+      flow_scanned[flow] = 0;
+      flow_state[flow] = 0;
+      flow_status[flow] = STATUS_NONE;
+      flow_length[flow] = 0;
+      flow_bench[flow] = 0;
+      flow_used[flow] = 0;
+    end
+  end
+
+  function automatic void expect_report(int kind, int flow, int code, longint offset);
+    u_sink.expect_word(report_word(kind, flow, code, offset));
+  endfunction
+
+  function automatic void scan_output(int flow, int upto);
+    deflate_stream stream;
+    stream = flow_stream[flow];
+    while (flow_scanned[flow] < upto) begin
+      logic [15:0] entry;
+      entry = hardware_image.step(flow_state[flow], stream.produced[flow_scanned[flow]]);
+      flow_state[flow] = entry[7:0];
+      if (entry[15:8] != 0) expect_report(KIND_MATCH, flow, int'(entry[15:8]), flow_scanned[flow]);
+      flow_scanned[flow]++;
+    end
+  endfunction
+
+  // One packet in arrival order: bytes [first, last) of the flow's stream
+  function automatic void reference_packet(int flow, bit start, int last);
+    deflate_stream stream;
+    stream = flow_stream[flow];
+    if (start) begin
+      flow_status[flow] = STATUS_OPEN;
+      flow_event[flow] = 0;
+      flow_scanned[flow] = 0;
+      flow_state[flow] = 0;
+      flow_length[flow] = 0;
+    end else if (flow_status[flow] != STATUS_OPEN) begin
+      expect_report(KIND_ERROR, flow, 6, flow_length[flow]);
+      return;
+    end
+    while (flow_event[flow] < stream.events.size() && stream.events[flow_event[flow]].end_bit <= 8 * longint'(last)) begin
+      stream_event_t item;
+      item = stream.events[flow_event[flow]];
+      flow_event[flow]++;
+      scan_output(flow, item.output_count);
+      flow_length[flow] = item.output_count;
+      if (item.kind == EVENT_END) begin
+        expect_report(KIND_END, flow, 0, item.output_count);
+        flow_status[flow] = STATUS_ENDED;
+        break;
+      end
+      if (item.kind == EVENT_ERROR) begin
+        expect_report(KIND_ERROR, flow, item.code, item.output_count);
+        flow_status[flow] = STATUS_FAILED;
+        break;
+      end
+    end
+  endfunction
+
+  // A load restarts every automaton at state 0 from its next byte
+  function automatic void reference_rule_load(rule_image image);
+    hardware_image = image;
+    for (int flow = 0; flow < FLOW_COUNT; flow++) flow_state[flow] = 0;
+  endfunction
+
+  // A core reset clears every record
+  function automatic void reference_core_reset();
+    for (int flow = 0; flow < FLOW_COUNT; flow++) begin
+      flow_status[flow] = STATUS_NONE;
+      flow_length[flow] = 0;
+      flow_state[flow] = 0;
+      flow_sent[flow] = 0;
+      u_sink.may_lose[flow] = 0;
+      u_sink.must_lose[flow] = 0;
+      u_sink.lost_seen[flow] = 0;
+    end
+    u_sink.cut_all();
+  endfunction
+
+  // Lost flows draw error 6 with offset 0 from their next packet
+  function automatic void reference_lose(int flow);
+    flow_status[flow] = STATUS_FAILED;
+    flow_length[flow] = 0;
+    u_sink.may_lose[flow] = 1;
+    u_sink.must_lose[flow] = 1;
+    u_sink.lost_seen[flow] = 0;
+  endfunction
+
+  // ===============================================================
+  // Packets
+  // ===============================================================
+
+  function automatic void push_packet(int flow, bit start, byte unsigned data [$]);
+    int count;
+    count = data.size();
+    if (u_sink.lost_seen[flow]) u_sink.may_lose[flow] = 0;
+    for (int first = 0; first < count; first += 32) begin
+      logic [255:0] beat_data;
+      logic [31:0] keep;
+      int bytes;
+      bytes = count - first > 32 ? 32 : count - first;
+      beat_data = '0;
+      keep = '0;
+      for (int index = 0; index < bytes; index++) begin
+        beat_data[8 * index +: 8] = data[first + index];
+        keep[index] = 1;
+      end
+      u_source.push_beat(beat_data, keep, first + 32 >= count, {start, 11'(flow)});
+    end
+    flow_used[flow] = 1;
+  endfunction
+
+  function automatic void open_stream(int flow, deflate_stream stream);
+    flow_stream[flow] = stream;
+    flow_sent[flow] = 0;
+    flow_bench[flow] = 1;
+  endfunction
+
+  function automatic int remaining(int flow);
+    if (flow_stream[flow] == null) return 0;
+    return flow_stream[flow].data.size() - flow_sent[flow];
+  endfunction
+
+  // Next `count` bytes of the flow's stream as one packet
+  function automatic void send_bytes(int flow, int count);
+    byte unsigned data [$];
+    bit start;
+    int first;
+    first = flow_sent[flow];
+    if (count > remaining(flow)) count = remaining(flow);
+    if (count <= 0) return;
+    start = first == 0;
+    for (int index = 0; index < count; index++) data.push_back(flow_stream[flow].data[first + index]);
+    push_packet(flow, start, data);
+    flow_sent[flow] = first + count;
+    reference_packet(flow, start, first + count);
+  endfunction
+
+  // Packet of random bytes without stream start for a flow with no open stream
+  function automatic void send_after_end(int flow, int count);
+    byte unsigned data [$];
+    if (flow_status[flow] == STATUS_OPEN) fail($sformatf("bench error: flow %0d is open", flow));
+    for (int index = 0; index < count; index++) data.push_back(byte'(random_below(256)));
+    push_packet(flow, 0, data);
+    expect_report(KIND_ERROR, flow, 6, flow_length[flow]);
+  endfunction
+
+  function automatic void send_round_robin(int flows [$], int packet_bytes);
+    bit more;
+    more = 1;
+    while (more) begin
+      more = 0;
+      foreach (flows[index]) begin
+        if (remaining(flows[index]) > 0) begin
+          send_bytes(flows[index], packet_bytes);
+          more = 1;
+        end
+      end
+    end
+  endfunction
+
+  // Random packet sizes in a random merge that keeps each flow in order
+  function automatic void send_interleaved(int flows [$], int low, int high);
+    int live [$];
+    foreach (flows[index]) if (remaining(flows[index]) > 0) live.push_back(flows[index]);
+    while (live.size() > 0) begin
+      int pick;
+      pick = random_below(live.size());
+      send_bytes(live[pick], random_range(low, high));
+      if (remaining(live[pick]) == 0) live.delete(pick);
+    end
+  endfunction
+
+  // ===============================================================
+  // Waiting
+  // ===============================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_idle(real timeout_ns, string what);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    forever begin
+      @(negedge clk);
+      if (u_source.pending() == 0 && !s_axis_tvalid && u_sink.outstanding() == 0 && u_memory.idle_cycles() >= 64)
+        break;
+      if ($realtime > deadline)
+        fail($sformatf("%s: not done after %0.0f ns; %0d beats wait to be sent, %0d open AXI4 transactions;%s",
+                       what, timeout_ns, u_source.pending(), u_memory.open_transactions(), u_sink.missing_text()));
+    end
+  endtask
+
+  task automatic wait_accepted(real timeout_ns, string what);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (u_source.pending() > 0 || s_axis_tvalid) begin
+      @(negedge clk);
+      if ($realtime > deadline)
+        fail($sformatf("%s: stream still holds %0d beats after %0.0f ns", what, u_source.pending(), timeout_ns));
+    end
+  endtask
+
+  // ===============================================================
+  // Registers
+  // ===============================================================
+
+  longint rule_generation = 0;
+  longint current_rule_address = RULE_AREA;
+  int     next_rule_slot = 0;
+  int     policy_setting = 0;
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    bit error;
+    u_apb.write(address, data, error);
+    if (error) fail($sformatf("APB write of %08h to %03h ended with PSLVERR", data, address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    u_apb.read(address, data, error);
+    if (error) fail($sformatf("APB read of %03h ended with PSLVERR", address));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+    if (status[2] && !pwr_good) fail("STATUS.LANES_ON is 1 while pwr_good is low");
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, real timeout_ns, string what);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    forever begin
+      read_status(status);
+      if ((status & mask) == value) break;
+      if ($realtime > deadline)
+        fail($sformatf("%s: STATUS is %08h after %0.0f ns, waiting for %08h under mask %08h", what, status,
+                       timeout_ns, value, mask));
+    end
+  endtask
+
+  // Place an image in its own slot of system memory
+  function automatic longint place_image(rule_image image);
+    longint address;
+    address = RULE_AREA + RULE_SLOT * next_rule_slot;
+    next_rule_slot = (next_rule_slot + 1) % 64;
+    for (int beat = 0; beat < IMAGE_BEATS; beat++) u_memory.preload(address + 32 * beat, image.beats[beat]);
+    return address;
+  endfunction
+
+  // Registers after a core reset; waits for the records and, when the
+  // policy keeps the lanes on, for the lanes and rules
+  task automatic configure(int policy, int idle_timeout);
+    logic [31:0] status;
+    wait_cycles(8);
+    reg_write(REG_PAGE_BASE_LO, PAGE_BASE[31:0]);
+    reg_write(REG_PAGE_BASE_HI, {24'h0, PAGE_BASE[39:32]});
+    reg_write(REG_RULE_BASE_LO, current_rule_address[31:0]);
+    reg_write(REG_RULE_BASE_HI, {24'h0, current_rule_address[39:32]});
+    if (idle_timeout > 0) reg_write(REG_IDLE_TIMEOUT, idle_timeout);
+    reg_write(REG_CONTROL, 32'(1 | policy << 1));
+    policy_setting = policy;
+    wait_status(STATUS_READY, STATUS_READY, 20000.0, "record clear after reset");
+    if (policy == 0 || policy == 3)
+      wait_status(STATUS_READY | STATUS_RULES_VALID | STATUS_LANES_ON,
+                  STATUS_READY | STATUS_RULES_VALID | STATUS_LANES_ON, 40000.0, "lanes on with valid rules");
+    read_status(status);
+    rule_generation = status[23:16];
+  endtask
+
+  // Software rule load at the current point of the packet sequence
+  // The stream is drained first, so the load falls between two packets
+  task automatic software_rule_load(rule_image image, bit wait_done);
+    longint due;
+    wait_accepted(400000.0, "stream before a rule load");
+
+    // A command during a running load, such as the one after power-up, is ignored
+    wait_status(STATUS_RULE_BUSY | STATUS_RULES_VALID | STATUS_LANES_ON, STATUS_RULES_VALID | STATUS_LANES_ON, 60000.0,
+                "lanes on and no rule load running");
+    software_rule_load_inside(image, due);
+    rule_beats_due = due;
+    if (wait_done) wait_rule_load(due);
+  endtask
+
+  // Without the stream guard, for a load requested inside a packet
+  task automatic software_rule_load_inside(rule_image image, output longint due);
+    current_rule_address = place_image(image);
+    reg_write(REG_RULE_BASE_LO, current_rule_address[31:0]);
+    reg_write(REG_RULE_BASE_HI, {24'h0, current_rule_address[39:32]});
+    due = u_memory.rule_read_beats + IMAGE_BEATS;
+    reg_write(REG_COMMAND, 32'h1);
+    reference_rule_load(image);
+    rule_generation = (rule_generation + 1) % 256;
+  endtask
+
+  task automatic wait_rule_load(longint due);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + 40000.0;
+    while (u_memory.rule_read_beats < due) begin
+      @(negedge clk);
+      if ($realtime > deadline)
+        fail($sformatf("rule load read %0d of %0d image beats in 40 us", u_memory.rule_read_beats - (due - IMAGE_BEATS),
+                       IMAGE_BEATS));
+    end
+    wait_status(STATUS_RULE_BUSY | STATUS_RULES_VALID, STATUS_RULES_VALID, 40000.0, "rule load");
+    read_status(status);
+    if (status[23:16] != rule_generation[7:0])
+      fail($sformatf("STATUS.RULE_GEN is %0d after a rule load, expected %0d", status[23:16], rule_generation));
+  endtask
+
+  // ===============================================================
+  // Resets
+  // ===============================================================
+
+  task automatic assert_core_reset();
+    reference_core_reset();
+    u_source.flush();
+    rule_beats_due = -1;
+    rst_n = 0;
+    core_resets++;
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    assert_core_reset();
+    wait_cycles(cycles);
+    rst_n = 1;
+  endtask
+
+  // All three resets from power-up, then registers
+  task automatic bring_up(int policy, int idle_timeout);
+    hardware_image = new();
+    hardware_image.build_random(seed * 7 + 3, 96);
+    u_memory.page_base = PAGE_BASE;
+    current_rule_address = place_image(hardware_image);
+    rst_n = 0;
+    presetn = 0;
+    trst_n = 0;
+    #200.0;
+    trst_n = 1;
+    @(negedge pclk);
+    presetn = 1;
+    @(negedge clk);
+    rst_n = 1;
+    u_regulator.checking = 1;
+    configure(policy, idle_timeout);
+  endtask
+
+  // ===============================================================
+  // Case files (written by the case generator, checked by the model)
+  // ===============================================================
+
+  localparam int CASE_MAX_BEATS   = 8192;
+  localparam int CASE_MAX_REPORTS = 8192;
+  localparam int CASE_MAX_IMAGES  = 12;
+
+  logic [31:0]  case_header  [16];
+  logic [255:0] case_rules   [CASE_MAX_IMAGES * IMAGE_BEATS];
+  logic [303:0] case_beats   [CASE_MAX_BEATS];
+  logic [63:0]  case_reports [CASE_MAX_REPORTS];
+
+  // Match-report rates of the last measured case, summed over its flows
+  real case_rate_mbps = 0.0;
+  int  case_rate_flows = 0;
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  // Byte rate of one flow between its first and last match report
+  function automatic real flow_rate_mbps(int flow);
+    int count;
+    count = u_sink.match_time[flow].size();
+    if (count < 2) fail($sformatf("flow %0d gave %0d match reports; two are needed to measure its rate", flow, count));
+    if (u_sink.match_offset[flow][count - 1] - u_sink.match_offset[flow][0] < 4000)
+      fail($sformatf("flow %0d: match reports only %0d bytes apart", flow,
+                     u_sink.match_offset[flow][count - 1] - u_sink.match_offset[flow][0]));
+    return 8000.0 * real'(u_sink.match_offset[flow][count - 1] - u_sink.match_offset[flow][0]) /
+           (u_sink.match_time[flow][count - 1] - u_sink.match_time[flow][0]);
+  endfunction
+
+  task automatic play_case(string name, bit measure, real timeout_ns);
+    string directory;
+    int beat_count;
+    int packet_count;
+    int report_count;
+    int image_count;
+    int reloads [$];
+    int flow_offset;
+    bit case_flows [FLOW_COUNT];
+    rule_image images [$];
+    int packet;
+    int next_reload;
+    bit packet_start;
+
+    directory = {case_directory, "/", name};
+    foreach (case_flows[flow]) case_flows[flow] = 0;
+    if (!file_exists({directory, "/header.hex"}) || !file_exists({directory, "/rules.hex"}) ||
+        !file_exists({directory, "/beats.hex"}) || !file_exists({directory, "/reports.hex"}))
+      fail($sformatf("case %s: its files are missing from %s", name, directory));
+    $readmemh({directory, "/header.hex"}, case_header);
+    beat_count = int'(case_header[1]);
+    packet_count = int'(case_header[2]);
+    report_count = int'(case_header[3]);
+    image_count = int'(case_header[4]);
+    if (case_header[0] != 1) fail($sformatf("case %s: header format %0d, the bench reads format 1", name, case_header[0]));
+    if (beat_count > CASE_MAX_BEATS || report_count > CASE_MAX_REPORTS || image_count > CASE_MAX_IMAGES ||
+        image_count < 1)
+      fail($sformatf("case %s: %0d beats, %0d reports, %0d images exceed the bench's arrays", name, beat_count,
+                     report_count, image_count));
+    for (int slot = 0; slot < image_count - 1; slot++) reloads.push_back(int'(case_header[5 + slot]));
+    $readmemh({directory, "/rules.hex"}, case_rules, 0, image_count * IMAGE_BEATS - 1);
+    $readmemh({directory, "/beats.hex"}, case_beats, 0, beat_count - 1);
+    if (report_count > 0) $readmemh({directory, "/reports.hex"}, case_reports, 0, report_count - 1);
+
+    // Fresh flow numbers, moved past flows used earlier in this run
+    for (int index = 0; index < beat_count; index++) case_flows[int'(case_beats[index][299:289])] = 1;
+    flow_offset = 0;
+    for (int attempt = 0; attempt < FLOW_COUNT; attempt++) begin
+      bit clash;
+      clash = 0;
+      for (int flow = 0; flow < FLOW_COUNT; flow++)
+        if (case_flows[flow] && flow_used[(flow + attempt) % FLOW_COUNT]) clash = 1;
+      if (!clash) begin
+        flow_offset = attempt;
+        break;
+      end
+      if (attempt == FLOW_COUNT - 1) fail($sformatf("case %s: no free flow numbers left", name));
+    end
+    for (int flow = 0; flow < FLOW_COUNT; flow++) begin
+      if (case_flows[flow]) begin
+        flow_used[(flow + flow_offset) % FLOW_COUNT] = 1;
+        flow_bench[(flow + flow_offset) % FLOW_COUNT] = 0;
+      end
+    end
+
+    for (int index = 0; index < image_count; index++) begin
+      rule_image image;
+      image = new();
+      for (int beat = 0; beat < IMAGE_BEATS; beat++) image.beats[beat] = case_rules[index * IMAGE_BEATS + beat];
+      image.unpack();
+      images.push_back(image);
+    end
+    note($sformatf("case %s: %0d packets, %0d beats, %0d reports, %0d images, flows moved by %0d", name,
+                   packet_count, beat_count, report_count, image_count, flow_offset));
+
+    software_rule_load(images[0], 0);
+    for (int index = 0; index < report_count; index++) begin
+      logic [63:0] word;
+      word = case_reports[index];
+      word[60:50] = 11'((int'(word[60:50]) + flow_offset) % FLOW_COUNT);
+      u_sink.expect_word(word);
+    end
+    if (measure) begin
+      u_sink.clear_matches();
+      u_sink.record_matches = 1;
+    end
+
+    packet = 0;
+    next_reload = 0;
+    packet_start = 1;
+    for (int index = 0; index < beat_count; index++) begin
+      logic [303:0] word;
+      logic [11:0] user;
+      word = case_beats[index];
+      if (packet_start) begin
+        while (next_reload < reloads.size() && reloads[next_reload] == packet) begin
+          wait_accepted(timeout_ns, $sformatf("case %s before reload %0d", name, next_reload + 1));
+          software_rule_load(images[next_reload + 1], 0);
+          next_reload++;
+        end
+      end
+      user = word[300:289];
+      user[10:0] = 11'((int'(user[10:0]) + flow_offset) % FLOW_COUNT);
+      u_source.push_beat(word[255:0], word[287:256], word[288], user);
+      packet_start = word[288];
+      if (word[288]) packet++;
+    end
+    wait_idle(timeout_ns, $sformatf("case %s", name));
+
+    if (measure) begin
+      u_sink.record_matches = 0;
+      case_rate_mbps = 0.0;
+      case_rate_flows = 0;
+      for (int flow = 0; flow < FLOW_COUNT; flow++) begin
+        if (u_sink.match_time[flow].size() > 0) begin
+          real rate;
+          rate = flow_rate_mbps(flow);
+          note($sformatf("case %s: flow %0d inflates %0.0f Mb/s", name, flow, rate));
+          case_rate_mbps += rate;
+          case_rate_flows++;
+        end
+      end
+    end
+  endtask
+
+  // ===============================================================
+  // End of a run
+  // ===============================================================
+
+  task automatic finish_run();
+    wait_idle(200000.0, "end of run");
+    wait_cycles(2000);
+
+    // An automatic power-down may have started evictions meanwhile
+    wait_idle(200000.0, "end of run after the drain");
+    if (u_sink.outstanding() != 0) fail($sformatf("reports missing at the end:%s", u_sink.missing_text()));
+    if (u_memory.open_transactions() != 0)
+      fail($sformatf("%0d AXI4 transactions open at the end", u_memory.open_transactions()));
+    for (int flow = 0; flow < FLOW_COUNT; flow++)
+      if (u_sink.must_lose[flow] && !u_sink.lost_seen[flow])
+        fail($sformatf("flow %0d was resident at a power loss but got no flow-lost report", flow));
+    if (failures != 0) fail("failures were counted");
+    $display("FIGURE cycles %0d", core_cycle);
+    note($sformatf("run %s: %0d reports, %0d beats accepted, %0d read and %0d written AXI4 beats", test_name,
+                   u_sink.received, u_source.accepted_beats, u_memory.read_beats_total, u_memory.write_beats_total));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ===============================================================
+  // Shared scenario steps
+  // ===============================================================
+
+  task automatic memory_full_rate();
+    u_memory.aw_ready_percent = 100;
+    u_memory.w_ready_percent = 100;
+    u_memory.ar_ready_percent = 100;
+    u_memory.r_gap_percent = 0;
+    u_memory.r_latency = 10;
+    u_memory.b_latency = 10;
+    u_memory.b_extra_max = 0;
+  endtask
+
+  task automatic memory_back_pressure();
+    u_memory.aw_ready_percent = random_range(40, 90);
+    u_memory.w_ready_percent = random_range(40, 90);
+    u_memory.ar_ready_percent = random_range(40, 90);
+    u_memory.r_gap_percent = random_range(5, 40);
+    u_memory.r_latency = random_range(4, 40);
+    u_memory.b_latency = random_range(4, 40);
+    u_memory.b_extra_max = random_range(0, 200);
+  endtask
+
+  // Open streams on `flows` and let each one's first packet reach a lane
+  task automatic open_resident(int flows [$], int kind, int output_bytes, int first_bytes);
+    foreach (flows[index]) begin
+      open_stream(flows[index], make_stream(kind, output_bytes, 1, 3000));
+      send_bytes(flows[index], first_bytes);
+      if (remaining(flows[index]) == 0) fail($sformatf("bench error: flow %0d sent its whole stream at once", flows[index]));
+    end
+    wait_idle(200000.0, "first packets of the resident flows");
+  endtask
+
+  // Flow of `flows` whose page was written since the snapshot
+  function automatic int evicted_flow(int flows [$], longint writes_seen [FLOW_COUNT]);
+    int found;
+    found = -1;
+    foreach (flows[index]) begin
+      if (u_memory.page_write_beats[flows[index]] - writes_seen[flows[index]] >= PAGE_BEATS) begin
+        if (found >= 0) fail($sformatf("flows %0d and %0d were both evicted", found, flows[index]));
+        found = flows[index];
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic void snapshot_writes(output longint writes_seen [FLOW_COUNT]);
+    for (int flow = 0; flow < FLOW_COUNT; flow++) writes_seen[flow] = u_memory.page_write_beats[flow];
+  endfunction
+
+  // ===============================================================
+  // Run: workload
+  // ===============================================================
+  // Four resident flows give the byte rate; the peak case has four lanes
+  // start new flows while their old pages leave and queued pages arrive.
+
+  bit  peak_watch = 0;
+  real peak_end_ns = -1.0;
+
+  always @(negedge clk) begin
+    if (peak_watch && peak_end_ns < 0 && u_memory.measured_write_beats >= 4 * PAGE_BEATS)
+      peak_end_ns = u_memory.last_write_ns;
+  end
+
+  task automatic run_workload();
+    watchdog_ns = 900000.0;
+    bring_up(0, 0);
+    memory_full_rate();
+
+    play_case("throughput", 1, 200000.0);
+    if (case_rate_flows != 4) fail($sformatf("throughput case measured %0d flows, expected 4", case_rate_flows));
+    $display("FIGURE payload_mbps %0d", $rtoi(case_rate_mbps));
+
+    u_memory.start_measure();
+    peak_watch = 1;
+    play_case("peak", 0, 300000.0);
+    peak_watch = 0;
+    if (peak_end_ns < 0)
+      fail($sformatf("peak case wrote %0d page beats, expected the eviction of four pages", u_memory.measured_write_beats));
+    if (u_memory.measured_read_beats == 0) fail("peak case read no page back");
+    $display("FIGURE peak_start_ns %0d", $rtoi(u_memory.first_write_ns));
+    $display("FIGURE peak_end_ns %0d", $rtoi(peak_end_ns));
+
+    play_case("len3_matches", 1, 200000.0);
+    $display("FIGURE payload_len3_mbps %0d", $rtoi(case_rate_mbps));
+
+    play_case("dynamic_per_packet", 1, 200000.0);
+    $display("FIGURE payload_dynamic_mbps %0d", $rtoi(case_rate_mbps));
+    finish_run();
+  endtask
+
+  // ===============================================================
+  // Run: swap
+  // ===============================================================
+  // Four open flows fill the lanes; a fifth pushes one out; the flow
+  // pushed out returns to idle lanes and is swapped back in, alone, with
+  // the memory answering one beat a cycle each way.
+
+  task automatic run_swap();
+    int flows [$];
+    int all_flows [$];
+    longint writes_seen [FLOW_COUNT];
+    int victim;
+    longint swap_end;
+    longint cycles;
+
+    watchdog_ns = 400000.0;
+    bring_up(0, 0);
+    memory_full_rate();
+    flows = '{11, 12, 13, 14};
+    open_resident(flows, STREAM_MIXED, 9000, 600);
+
+    snapshot_writes(writes_seen);
+    open_stream(15, make_stream(STREAM_MIXED, 9000, 1, 3000));
+    send_bytes(15, 600);
+    wait_idle(200000.0, "new flow onto a full set of lanes");
+    victim = evicted_flow(flows, writes_seen);
+    if (victim < 0) fail("a new flow onto four occupied lanes evicted no page");
+
+    u_memory.start_measure();
+    send_bytes(victim, 600);
+    wait_idle(200000.0, "swap back of the evicted flow");
+    u_memory.measuring = 0;
+    if (u_memory.measured_read_beats != PAGE_BEATS || u_memory.measured_write_beats != PAGE_BEATS)
+      fail($sformatf("swap moved %0d beats in and %0d out, expected %0d each way", u_memory.measured_read_beats,
+                     u_memory.measured_write_beats, PAGE_BEATS));
+    swap_end = u_memory.last_write_cycle > u_memory.last_read_cycle ? u_memory.last_write_cycle : u_memory.last_read_cycle;
+    cycles = swap_end - u_memory.first_read_cycle;
+    note($sformatf("swap of flow %0d: first read beat at cycle %0d, last read %0d, last write %0d", victim,
+                   u_memory.first_read_cycle, u_memory.last_read_cycle, u_memory.last_write_cycle));
+    $display("FIGURE swap_cycles %0d", cycles);
+
+    all_flows = '{11, 12, 13, 14, 15};
+    send_round_robin(all_flows, 1500);
+    finish_run();
+  endtask
+
+  // ===============================================================
+  // Run: streams
+  // ===============================================================
+  // Every block type and error code, with back-pressure on every port,
+  // then the case files.
+
+  task automatic run_streams();
+    int flows [$];
+    string names [$];
+    string only;
+
+    watchdog_ns = 3000000.0;
+    bring_up(0, 0);
+    u_source.gap_percent = 30;
+    u_sink.ready_percent = 60;
+    memory_back_pressure();
+
+    // One case alone, for investigating a failure
+    if ($value$plusargs("case=%s", only)) begin
+      play_case(only, 0, 600000.0);
+      finish_run();
+    end
+
+    for (int kind = 0; kind < STREAM_KINDS; kind++) begin
+      int length;
+      length = kind >= STREAM_ERROR1 ? random_range(200, 3000) : random_range(2000, 7000);
+      open_stream(20 + kind, make_stream(kind, length, 1, 2500));
+      flows.push_back(20 + kind);
+    end
+    open_stream(40, make_stream(STREAM_FIXED, 5000, 1, 2500));
+    send_bytes(40, 700);
+    send_interleaved(flows, 1, 700);
+
+    // A new stream abandons the open one without a report
+    open_stream(40, make_stream(STREAM_DYNAMIC, 3000, 1, 1500));
+    send_bytes(40, 400);
+    wait_idle(400000.0, "stream kinds");
+    send_bytes(40, remaining(40));
+
+    // Data after the end: ended, failed and never-started flows
+    foreach (flows[index]) send_after_end(flows[index], random_range(1, 90));
+    send_after_end(41, 5);
+    send_after_end(41, 40);
+    wait_idle(200000.0, "packets after the end");
+
+    names = '{"stored_blocks", "fixed_literals", "short_matches", "long_matches", "dynamic_blocks",
+              "mixed_blocks", "odd_splits", "zlib_streams", "stream_end", "multi_flow", "restart",
+              "random_automaton", "errors_header", "errors_data", "errors_after_end"};
+    foreach (names[index]) play_case(names[index], 0, 600000.0);
+    finish_run();
+  endtask
+
+  // ===============================================================
+  // Run: resets
+  // ===============================================================
+
+  // Background traffic on flows first .. first + count - 1
+  task automatic start_traffic(int first, int count, int output_bytes);
+    int flows [$];
+    for (int flow = first; flow < first + count; flow++) begin
+      open_stream(flow, make_stream(STREAM_MIXED, output_bytes, 1, 2500));
+      flows.push_back(flow);
+    end
+    send_interleaved(flows, 200, 1500);
+  endtask
+
+  // IDCODE from Test-Logic-Reset, entered in the first tck cycle
+  task automatic check_idcode(string when);
+    logic [63:0] captured;
+    u_tap.step(0);
+    u_tap.data(32, 64'h0, captured);
+    if (captured[31:0] != 32'h1D5E_0001)
+      fail($sformatf("IDCODE read %08h %s, expected 1D5E0001", captured[31:0], when));
+  endtask
+
+  task automatic check_register(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, data, value, mask));
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    bit error;
+    int outcome;
+    int refused;
+    int completed;
+    logic [31:0] control_value;
+
+    watchdog_ns = 1500000.0;
+    bring_up(0, 0);
+    memory_back_pressure();
+    u_sink.ready_percent = 80;
+    u_source.gap_percent = 20;
+
+    // Core reset at its minimum length in mid-traffic, with a packet
+    // presented in the first cycle after it
+    begin
+      int flows [$];
+      real deadline;
+      for (int flow = 40; flow < 46; flow++) begin
+        open_stream(flow, make_stream(STREAM_STORED, 12000, 1, 12000));
+        flows.push_back(flow);
+      end
+      send_interleaved(flows, 600, 1500);
+      deadline = $realtime + 200000.0;
+      while (u_memory.write_beats_total < 300 || u_source.accepted_beats < 150) begin
+        @(negedge clk);
+        if ($realtime > deadline)
+          fail($sformatf("no page traffic before the mid-traffic reset: %0d beats accepted, %0d page beats written",
+                         u_source.accepted_beats, u_memory.write_beats_total));
+      end
+    end
+    note($sformatf("core reset of 32 cycles in mid-traffic, %0d beats waiting", u_source.pending()));
+    @(negedge clk);
+    assert_core_reset();
+    wait_cycles(32);
+    rst_n = 1;
+    open_stream(50, make_stream(STREAM_STORED, 900, 1, 900));
+    send_bytes(50, remaining(50));
+    send_after_end(41, 20);
+    configure(0, 0);
+    wait_idle(200000.0, "traffic after a core reset");
+
+    // Accesses that start while the core is in reset
+    @(negedge clk);
+    assert_core_reset();
+    u_apb.access(0, REG_ID, 0, 4'h0, 3'b001, data, error, outcome);
+    if (outcome != 0 || !error || data != 0)
+      fail($sformatf("read during core reset: outcome %0d, pslverr %0d, data %08h; expected PSLVERR and 0", outcome,
+                     error, data));
+    u_apb.access(1, REG_IDLE_TIMEOUT, 32'h1234, 4'hF, 3'b001, data, error, outcome);
+    if (outcome != 0 || !error) fail("write during core reset did not end with PSLVERR");
+    wait_cycles(32);
+
+    // An access in the first pclk cycle after the core reset
+    rst_n = 1;
+    u_apb.access(0, REG_ID, 0, 4'h0, 3'b001, data, error, outcome);
+    if (outcome != 0) fail("read in the first cycle after a core reset did not complete");
+    if (!error && data != 32'h4453_4501) fail($sformatf("ID read %08h in the first cycle after a core reset", data));
+    if (error && data != 0) fail($sformatf("refused ID read returned %08h", data));
+    check_register(REG_IDLE_TIMEOUT, 32'h00FF_FFFF, 32'h0001_0000, "write during reset had an effect");
+    check_register(REG_CONTROL, 32'h7, 32'h0, "CONTROL after a core reset");
+
+    // A core reset in each cycle of an APB transfer
+    refused = 0;
+    completed = 0;
+    for (int delay = 0; delay < 140; delay++) begin
+      bit write;
+      write = delay % 2;
+      fork
+        u_apb.access(write, write ? REG_IDLE_TIMEOUT : REG_ID, 32'(delay + 1), 4'hF, 3'b001, data, error, outcome);
+        begin
+          wait (apb_psel);
+          @(negedge clk);
+          wait_cycles(delay);
+          assert_core_reset();
+          wait_cycles(32);
+          rst_n = 1;
+        end
+      join
+      if (outcome != 0) fail($sformatf("APB transfer with a core reset %0d cycles in did not complete", delay));
+      if (!error && !write && data != 32'h4453_4501)
+        fail($sformatf("ID read %08h with a core reset %0d cycles into the transfer", data, delay));
+      if (error) refused++;
+      else completed++;
+    end
+    note($sformatf("core reset inside APB transfers: %0d refused, %0d completed", refused, completed));
+    if (refused == 0) fail("no APB transfer in flight at a core reset ended with PSLVERR");
+    if (completed == 0) fail("every APB transfer ended with PSLVERR, even with the core reset after it");
+    wait_cycles(40);
+    check_register(REG_IDLE_TIMEOUT, 32'h00FF_FFFF, 32'h0001_0000, "IDLE_TIMEOUT after core resets");
+    configure(0, 0);
+
+    // presetn alone, in mid-traffic and in each pclk cycle of a transfer
+    software_rule_load(hardware_image, 1);
+    reg_write(REG_IRQ_ENABLE, IRQ_RULE_DONE);
+    repeat (4) @(negedge pclk);
+    if (!irq) fail("irq is 0 with IRQ_STATUS.RULE_LOAD_DONE and IRQ_ENABLE set");
+    start_traffic(60, 4, 9000);
+    control_value = 32'h1;
+    for (int delay = 0; delay < 12; delay++) begin
+      logic [31:0] old_timeout;
+      reg_read(REG_IDLE_TIMEOUT, old_timeout);
+      fork
+        u_apb.access(1, REG_IDLE_TIMEOUT, 32'h0000_0100 + delay, 4'hF, 3'b001, data, error, outcome);
+        begin
+          wait (apb_psel);
+          repeat (delay) @(negedge pclk);
+          #1.3;
+          presetn = 0;
+          u_apb.abort = 1;
+        end
+      join
+      repeat (4) @(negedge pclk);
+      presetn = 1;
+      u_apb.abort = 0;
+      u_apb.access(0, REG_CONTROL, 0, 4'h0, 3'b001, data, error, outcome);
+      if (outcome != 0 || error || data[2:0] != control_value[2:0])
+        fail($sformatf("CONTROL read %08h (pslverr %0d) in the first cycle after presetn, expected %08h", data, error,
+                       control_value));
+      reg_read(REG_IDLE_TIMEOUT, data);
+      if (data[23:0] != old_timeout[23:0] && data[23:0] != 24'h100 + delay)
+        fail($sformatf("IDLE_TIMEOUT reads %06h after a dropped write; neither old %06h nor new %06h", data[23:0],
+                       old_timeout[23:0], 24'h100 + delay));
+      repeat (4) @(negedge pclk);
+      if (!irq) fail("irq did not return after presetn");
+    end
+
+    // A transfer attempted during presetn is never accepted
+    presetn = 0;
+    fork
+      u_apb.access(0, REG_ID, 0, 4'h0, 3'b001, data, error, outcome);
+      begin
+        repeat (8) @(negedge pclk);
+        u_apb.abort = 1;
+      end
+    join
+    repeat (2) @(negedge pclk);
+    presetn = 1;
+    u_apb.abort = 0;
+    reg_write(REG_IRQ_ENABLE, 0);
+    reg_write(REG_IDLE_TIMEOUT, 32'h0001_0000);
+
+    // trst_n alone, at its minimum length, in the middle of a shift
+    u_tap.reset_by_tms();
+    fork
+      begin
+        logic [63:0] captured;
+        u_tap.instruction(4'b1111);
+        u_tap.data(40, 64'h5A5A, captured);
+      end
+      begin
+        repeat (9) @(posedge tck);
+        #3.0;
+        trst_n = 0;
+        u_tap.abort = 1;
+      end
+    join
+    #80.0;
+    @(posedge tck);
+    #2.0;
+    trst_n = 1;
+    u_tap.abort = 0;
+    check_idcode("in the first tck cycle after trst_n");
+    wait_idle(400000.0, "traffic across presetn and trst_n");
+
+    // All three resets together at their minimum lengths, from mid-traffic
+    start_traffic(70, 5, 8000);
+    begin
+      longint first_beats;
+      first_beats = u_source.accepted_beats;
+      while (u_source.accepted_beats < first_beats + 100) @(negedge clk);
+    end
+    wait_cycles(random_range(0, 300));
+    note("all three resets at their minimum lengths");
+    assert_core_reset();
+    presetn = 0;
+    trst_n = 0;
+    u_tap.abort = 1;
+    fork
+      begin
+        wait_cycles(32);
+        rst_n = 1;
+        open_stream(80, make_stream(STREAM_FIXED, 700, 1, 700));
+        send_bytes(80, remaining(80));
+      end
+      begin
+        repeat (4) @(posedge pclk);
+        #1.0;
+        presetn = 1;
+      end
+      begin
+        #80.0;
+        trst_n = 1;
+        u_tap.abort = 0;
+      end
+    join
+    check_idcode("after all three resets");
+    configure(0, 0);
+    start_traffic(81, 3, 4000);
+    finish_run();
+  endtask
+
+  // ===============================================================
+  // Run: power
+  // ===============================================================
+
+  // Every open flow's page must be in memory before the lane supply is cut
+  bit eviction_check = 1;
+
+  always @(negedge pwr_req) begin
+    if (eviction_check && u_regulator.checking && rst_n) begin
+      for (int flow = 0; flow < FLOW_COUNT; flow++)
+        if (flow_bench[flow] && flow_status[flow] == STATUS_OPEN && !u_memory.page_complete(flow))
+          fail($sformatf("pwr_req fell while open flow %0d had no complete page in memory", flow));
+    end
+  end
+
+  task automatic wait_power_off(real timeout_ns, string what);
+    real deadline;
+    logic [31:0] status;
+    deadline = $realtime + timeout_ns;
+    while (pwr_req || pwr_good) begin
+      @(negedge clk);
+      if ($realtime > deadline) fail($sformatf("%s: lanes not powered down after %0.0f ns", what, timeout_ns));
+    end
+    read_status(status);
+    if (status[2]) fail($sformatf("%s: STATUS.LANES_ON is 1 with the lanes powered down", what));
+  endtask
+
+  task automatic wait_lanes_on(string what);
+    wait_status(STATUS_RULES_VALID | STATUS_LANES_ON, STATUS_RULES_VALID | STATUS_LANES_ON, 60000.0, what);
+  endtask
+
+  function automatic deflate_stream copy_stream(deflate_stream source);
+    deflate_stream copy;
+    copy = new();
+    copy.data = source.data;
+    copy.produced = source.produced;
+    copy.events = source.events;
+    copy.closed = 1;
+    return copy;
+  endfunction
+
+  task automatic run_power();
+    deflate_stream first;
+    int flows [$];
+    int lost [$];
+    longint writes_before;
+    logic [31:0] data;
+    int sweep;
+    real deadline;
+
+    watchdog_ns = 2500000.0;
+    u_regulator.up_delay_ns = 600.0;
+    u_regulator.down_delay_ns = 300.0;
+    bring_up(2, 400);
+    memory_full_rate();
+
+    // A match, power-down by time-out, and a wake by a packet with the same match
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      first = make_stream(STREAM_FIXED, 20000, 1, 3000);
+      open_stream(200, first);
+      send_bytes(200, 1200);
+      if (u_sink.outstanding_flow(200) > 0) break;
+      wait_idle(100000.0, "first packet");
+    end
+    if (u_sink.outstanding_flow(200) == 0) fail("bench error: no stream with a match in its first packet");
+    if (remaining(200) < 1500) fail("bench error: the first stream is too short to stay open");
+    wait_idle(100000.0, "packet with a match");
+    wait_power_off(100000.0, "automatic policy after the idle time-out");
+    open_stream(201, copy_stream(first));
+    send_bytes(201, 1200);
+    send_bytes(200, 1500);
+    wait_idle(200000.0, "wake by a packet with the same match");
+    if (!pwr_good) fail("lanes off after the wake");
+
+    // Wake in each cycle of the regulator's switching delay
+    u_regulator.down_delay_ns = 40.0;
+    u_regulator.up_delay_ns = 100.0;
+    reg_write(REG_IDLE_TIMEOUT, 64);
+    sweep = $rtoi(u_regulator.down_delay_ns / clk_period_ns) + 4;
+    for (int delay = 0; delay < sweep; delay++) begin
+      deadline = $realtime + 100000.0;
+      while (pwr_req) begin
+        @(negedge clk);
+        if ($realtime > deadline) fail("lanes not powered down in the wake sweep");
+      end
+      wait_cycles(delay);
+      open_stream(230 + delay, make_stream(STREAM_STORED, 400, 1, 400));
+      send_bytes(230 + delay, remaining(230 + delay));
+      wait_idle(100000.0, $sformatf("wake %0d cycles after pwr_req fell", delay));
+    end
+    note($sformatf("woke the lanes in each of %0d cycles after pwr_req fell", sweep));
+
+    // Loss of pwr_good during a page transfer
+    u_regulator.down_delay_ns = 300.0;
+    u_regulator.up_delay_ns = 600.0;
+    reg_write(REG_CONTROL, 32'h1);
+    wait_lanes_on("policy always on");
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    flows = '{210, 211, 212, 213};
+    open_resident(flows, STREAM_MIXED, 9000, 600);
+    open_stream(214, make_stream(STREAM_MIXED, 9000, 1, 3000));
+    writes_before = u_memory.write_beats_total;
+    send_bytes(214, 1500);
+    deadline = $realtime + 100000.0;
+    while (u_memory.write_beats_total < writes_before + 300) begin
+      @(negedge clk);
+      if ($realtime > deadline) fail("no eviction after a new flow onto four open flows");
+    end
+    // Flows whose page is whole in memory are not lost; the others are
+    flows = '{210, 211, 212, 213, 214};
+    foreach (flows[index]) if (!u_memory.page_complete(flows[index])) lost.push_back(flows[index]);
+    if (lost.size() < 4) fail($sformatf("only %0d flows without a page at the power loss, expected 4 or 5", lost.size()));
+    foreach (lost[index]) reference_lose(lost[index]);
+    u_memory.fault_cycle = u_memory.cycle;
+    u_regulator.fault = 1;
+    note("pwr_good lost during an eviction");
+    wait_cycles(3000);
+    if (u_memory.open_transactions() != 0)
+      fail($sformatf("%0d AXI4 transactions still open 3,000 cycles after the power loss", u_memory.open_transactions()));
+    foreach (lost[index]) begin
+      if (!u_sink.lost_seen[lost[index]]) fail($sformatf("no flow-lost report for resident flow %0d", lost[index]));
+      u_memory.invalidate_page(lost[index]);
+    end
+    reg_read(REG_IRQ_STATUS, data);
+    if ((data & (IRQ_POWER_FAULT | IRQ_FLOW_LOST)) != (IRQ_POWER_FAULT | IRQ_FLOW_LOST))
+      fail($sformatf("IRQ_STATUS is %08h after a power loss with resident flows", data));
+    u_regulator.fault = 0;
+    wait_lanes_on("lanes on again after the power loss");
+    u_memory.fault_cycle = -1;
+    foreach (lost[index]) send_after_end(lost[index], random_range(1, 60));
+    open_stream(214, make_stream(STREAM_FIXED, 3000, 1, 3000));
+    send_bytes(214, remaining(214));
+    wait_idle(200000.0, "packets after the power loss");
+    reg_write(REG_IRQ_STATUS, 32'hF);
+
+    // Core reset with the lanes on: pwr_req waits until pwr_good is seen low
+    u_regulator.down_delay_ns = 3000.0;
+    core_reset(32);
+    deadline = $realtime + 10000.0;
+    while (pwr_good) begin
+      @(negedge clk);
+      if (pwr_req) fail("pwr_req is 1 after a core reset while pwr_good is still high");
+      if ($realtime > deadline) fail("regulator did not power down after the core reset");
+    end
+    configure(0, 0);
+    start_traffic(220, 3, 3000);
+    finish_run();
+  endtask
+
+  // ===============================================================
+  // Run: pages
+  // ===============================================================
+
+  task automatic run_pages();
+    int flows [$];
+    int all_flows [$];
+    longint writes_seen [FLOW_COUNT];
+    int victim;
+    int base;
+    int points [$];
+
+    watchdog_ns = 3000000.0;
+    u_regulator.up_delay_ns = 600.0;
+    u_regulator.down_delay_ns = 300.0;
+    bring_up(0, 0);
+    memory_full_rate();
+
+    // A new stream onto an occupied lane, then the old flows at once,
+    // with write responses delayed, without and with W back-pressure
+    for (int variant = 0; variant < 2; variant++) begin
+      base = 300 + 10 * variant;
+      u_memory.b_latency = 300;
+      u_memory.b_extra_max = 300;
+      u_memory.w_ready_percent = variant ? 30 : 100;
+      flows = '{base, base + 1, base + 2, base + 3};
+      open_resident(flows, STREAM_MIXED, 8000, 600);
+      open_stream(base + 4, make_stream(STREAM_MIXED, 8000, 1, 3000));
+      send_bytes(base + 4, 600);
+      foreach (flows[index]) send_bytes(flows[index], 600);
+      wait_idle(300000.0, "re-dispatch of an evicted flow");
+      all_flows = '{base, base + 1, base + 2, base + 3, base + 4};
+      send_round_robin(all_flows, 1500);
+      wait_idle(300000.0, "old flows again");
+    end
+
+    // A prefetched swap whose lane frees late
+    memory_full_rate();
+    flows = '{320, 321, 322, 323};
+    open_resident(flows, STREAM_FIXED, 12000, 600);
+    snapshot_writes(writes_seen);
+    open_stream(324, make_stream(STREAM_FIXED, 12000, 1, 3000));
+    send_bytes(324, 600);
+    wait_idle(200000.0, "new flow onto full lanes");
+    victim = evicted_flow(flows, writes_seen);
+    if (victim < 0) fail("no page evicted for the new flow");
+    all_flows = '{320, 321, 322, 323, 324};
+    foreach (all_flows[index]) if (all_flows[index] != victim) send_bytes(all_flows[index], 1500);
+    foreach (all_flows[index]) if (all_flows[index] != victim) send_bytes(all_flows[index], 1500);
+    foreach (all_flows[index]) if (all_flows[index] != victim) send_bytes(all_flows[index], 1500);
+    send_bytes(victim, 1500);
+    wait_cycles(1500);
+    note($sformatf("queued flow %0d: %0d beats of its page read while every lane was busy", victim,
+                   u_memory.page_read_beats[victim]));
+    wait_idle(300000.0, "prefetched swap");
+    send_round_robin(all_flows, 1500);
+    wait_idle(300000.0, "flows after the prefetched swap");
+
+    // Core reset at points of a swap, then both flows again from the start
+    points = '{0, 1, 350, 1031};
+    foreach (points[point]) begin
+      longint reads_before;
+      real deadline;
+      base = 330 + 10 * point;
+      flows = '{base, base + 1, base + 2, base + 3};
+      open_resident(flows, STREAM_MIXED, 8000, 600);
+      snapshot_writes(writes_seen);
+      open_stream(base + 4, make_stream(STREAM_MIXED, 8000, 1, 3000));
+      send_bytes(base + 4, 600);
+      wait_idle(200000.0, "new flow before the reset");
+      victim = evicted_flow(flows, writes_seen);
+      if (victim < 0) fail("no page evicted for the new flow");
+      reads_before = u_memory.read_beats_total;
+      send_bytes(victim, 600);
+      deadline = $realtime + 100000.0;
+      while (u_memory.read_beats_total == reads_before) begin
+        @(negedge clk);
+        if ($realtime > deadline) fail("swap read no beat");
+      end
+      wait_cycles(points[point]);
+      note($sformatf("core reset %0d cycles after the first read beat of a swap", points[point]));
+      core_reset(32);
+      configure(0, 0);
+      all_flows = '{base, base + 1, base + 2, base + 3, base + 4};
+      foreach (all_flows[index]) send_after_end(all_flows[index], 20);
+      foreach (all_flows[index]) open_stream(all_flows[index], make_stream(STREAM_MIXED, 5000, 1, 2500));
+      send_round_robin(all_flows, 1500);
+      wait_idle(300000.0, "both flows after a core reset in mid-swap");
+    end
+    finish_run();
+  endtask
+
+  // ===============================================================
+  // Run: rules
+  // ===============================================================
+
+  function automatic void send_interleaved_some(int flows [$], int low, int high, int packets);
+    int live [$];
+    foreach (flows[index]) if (remaining(flows[index]) > 0) live.push_back(flows[index]);
+    while (live.size() > 0 && packets > 0) begin
+      int pick;
+      pick = random_below(live.size());
+      send_bytes(live[pick], random_range(low, high));
+      if (remaining(live[pick]) == 0) live.delete(pick);
+      packets--;
+    end
+  endfunction
+
+  task automatic run_rules();
+    rule_image second;
+    rule_image third;
+    rule_image fourth;
+    int flows [$];
+    int all_flows [$];
+    longint writes_seen [FLOW_COUNT];
+    longint due;
+    longint first_beats;
+    longint beats_before;
+    longint generation_before;
+    int victim;
+    int chosen;
+    logic [31:0] data;
+
+    watchdog_ns = 2000000.0;
+    bring_up(0, 0);
+    memory_back_pressure();
+    u_source.gap_percent = 20;
+    u_sink.ready_percent = 80;
+    second = new();
+    second.build_random(seed * 11 + 5, 40);
+    third = new();
+    third.build_random(seed * 13 + 7, 60);
+    fourth = new();
+    fourth.build_random(seed * 17 + 9, 80);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+
+    // A load requested inside a packet during traffic
+    flows = '{400, 401, 402, 403, 404, 405};
+    foreach (flows[index]) open_stream(flows[index], make_stream(STREAM_STORED, 9000, 1, 3000));
+    send_interleaved_some(flows, 200, 1000, 14);
+    wait_accepted(200000.0, "traffic before the load");
+    chosen = -1;
+    foreach (flows[index]) if (remaining(flows[index]) >= 300 && chosen < 0) chosen = flows[index];
+    if (chosen < 0) fail("bench error: no flow with data left");
+    first_beats = u_source.accepted_beats;
+    send_bytes(chosen, 300);
+    while (u_source.accepted_beats == first_beats) @(negedge clk);
+    u_source.hold = 1;
+    software_rule_load_inside(second, due);
+    u_source.hold = 0;
+    wait_accepted(200000.0, "rest of the packet after the load request");
+    rule_beats_due = due;
+    send_interleaved(flows, 200, 1500);
+    wait_rule_load(due);
+    wait_idle(400000.0, "traffic after a load inside a packet");
+    reg_read(REG_IRQ_STATUS, data);
+    if (!data[1]) fail("IRQ_STATUS.RULE_LOAD_DONE not set after a rule load");
+    reg_write(REG_IRQ_STATUS, IRQ_RULE_DONE);
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[1]) fail("IRQ_STATUS.RULE_LOAD_DONE not cleared by writing 1");
+
+    // A flow evicted under the old image and filled under the new one
+    flows = '{420, 421, 422, 423};
+    open_resident(flows, STREAM_MIXED, 9000, 600);
+    snapshot_writes(writes_seen);
+    open_stream(424, make_stream(STREAM_MIXED, 9000, 1, 3000));
+    send_bytes(424, 600);
+    wait_idle(200000.0, "eviction under the old image");
+    victim = evicted_flow(flows, writes_seen);
+    if (victim < 0) fail("no page evicted for the new flow");
+    software_rule_load(third, 1);
+    send_bytes(victim, 1500);
+    wait_idle(200000.0, "fill under the new image");
+    all_flows = '{420, 421, 422, 423, 424};
+    send_round_robin(all_flows, 1500);
+    wait_idle(300000.0, "flows after the reload");
+
+    // RULE_LOAD while a load runs is ignored
+    memory_full_rate();
+    u_memory.r_gap_percent = 90;
+    beats_before = u_memory.rule_read_beats;
+    generation_before = rule_generation;
+    software_rule_load(fourth, 0);
+    read_status(data);
+    if (!data[3]) fail("STATUS.RULE_LOAD_BUSY is 0 during a slow rule load");
+    reg_write(REG_COMMAND, 32'h1);
+    read_status(data);
+    if (!data[3]) fail("slow rule load ended before the second command; the bench cannot test it");
+    wait_rule_load(beats_before + IMAGE_BEATS);
+    wait_cycles(3000);
+    if (u_memory.rule_read_beats != beats_before + IMAGE_BEATS)
+      fail($sformatf("RULE_LOAD during a load was not ignored: %0d image beats read",
+                     u_memory.rule_read_beats - beats_before));
+    read_status(data);
+    if (data[23:16] != (generation_before + 1) % 256)
+      fail($sformatf("RULE_GEN moved from %0d to %0d for two commands during one load", generation_before, data[23:16]));
+    memory_back_pressure();
+
+    play_case("rule_reload", 0, 600000.0);
+    finish_run();
+  endtask
+
+  // ===============================================================
+  // Run: regs
+  // ===============================================================
+
+  task automatic expect_refused_write(logic [11:0] address, logic [31:0] data, logic [2:0] protection, string what);
+    logic [31:0] unused;
+    bit error;
+    int outcome;
+    u_apb.access(1, address, data, 4'hF, protection, unused, error, outcome);
+    if (outcome != 0) fail($sformatf("%s: transfer did not complete", what));
+    if (!error) fail($sformatf("%s: no PSLVERR", what));
+  endtask
+
+  task automatic run_regs();
+    logic [31:0] data;
+    bit error;
+    int outcome;
+    logic [11:0] unmapped [$];
+    logic [31:0] status;
+    longint due;
+    bit seen_busy;
+    bit seen_lane;
+
+    watchdog_ns = 1500000.0;
+    hardware_image = new();
+    hardware_image.build_random(seed * 7 + 3, 96);
+    u_memory.page_base = PAGE_BASE;
+    current_rule_address = place_image(hardware_image);
+    memory_full_rate();
+
+    // The supply stays off while the base registers hold test values, so no
+    // power-up rule load reads from them
+    u_regulator.fault = 1;
+    #200.0;
+    trst_n = 1;
+    @(negedge pclk);
+    presetn = 1;
+    @(negedge clk);
+    rst_n = 1;
+    u_regulator.checking = 1;
+    wait_cycles(8);
+
+    // Reset values
+    check_register(REG_ID, 32'hFFFF_FFFF, 32'h4453_4501, "ID");
+    check_register(REG_CONTROL, 32'h0000_0007, 32'h0, "CONTROL reset value");
+    check_register(REG_IRQ_ENABLE, 32'h0000_000F, 32'h0, "IRQ_ENABLE reset value");
+    check_register(REG_IDLE_TIMEOUT, 32'h00FF_FFFF, 32'h0001_0000, "IDLE_TIMEOUT reset value");
+    check_register(REG_COMMAND, 32'hFFFF_FFFF, 32'h0, "COMMAND reads 0");
+    check_register(REG_ID | 12'h1, 32'hFFFF_FFFF, 32'h4453_4501, "address bit 0 ignored");
+    check_register(REG_ID | 12'h3, 32'hFFFF_FFFF, 32'h4453_4501, "address bits 1:0 ignored");
+
+    // Read and write
+    reg_write(REG_PAGE_BASE_LO, 32'hFFFF_FFFF);
+    check_register(REG_PAGE_BASE_LO, 32'hFFFF_FFFF, 32'hFFFF_F000, "PAGE_BASE_LO all ones");
+    reg_write(REG_PAGE_BASE_HI, 32'h0000_00A5);
+    check_register(REG_PAGE_BASE_HI, 32'h0000_00FF, 32'h0000_00A5, "PAGE_BASE_HI");
+    reg_write(REG_RULE_BASE_LO, 32'h1234_5FFF);
+    check_register(REG_RULE_BASE_LO, 32'hFFFF_FFFF, 32'h1234_5000, "RULE_BASE_LO");
+    reg_write(REG_RULE_BASE_HI, 32'h0000_005A);
+    check_register(REG_RULE_BASE_HI, 32'h0000_00FF, 32'h0000_005A, "RULE_BASE_HI");
+    reg_write(REG_IDLE_TIMEOUT, 32'hFFFF_FFFF);
+    check_register(REG_IDLE_TIMEOUT, 32'h00FF_FFFF, 32'h00FF_FFFF, "IDLE_TIMEOUT all ones");
+    reg_write(REG_IRQ_ENABLE, 32'h0000_000A);
+    check_register(REG_IRQ_ENABLE, 32'h0000_000F, 32'h0000_000A, "IRQ_ENABLE");
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0005);
+    check_register(REG_IRQ_ENABLE, 32'h0000_000F, 32'h0000_0005, "IRQ_ENABLE");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    for (int value = 0; value < 8; value++) begin
+      reg_write(REG_CONTROL, value);
+      check_register(REG_CONTROL, 32'h7, value, "CONTROL");
+    end
+    reg_write(REG_CONTROL, 32'h0);
+
+    // Byte strobes
+    reg_write(REG_IDLE_TIMEOUT, 32'h0012_3456);
+    u_apb.access(1, REG_IDLE_TIMEOUT, 32'hAABB_CCDD, 4'b0101, 3'b001, data, error, outcome);
+    if (error) fail("strobed write ended with PSLVERR");
+    check_register(REG_IDLE_TIMEOUT, 32'h00FF_FFFF, 32'h00BB_34DD, "IDLE_TIMEOUT after a write with pstrb 0101");
+    u_apb.access(1, REG_IDLE_TIMEOUT, 32'h0000_0000, 4'b0000, 3'b001, data, error, outcome);
+    check_register(REG_IDLE_TIMEOUT, 32'h00FF_FFFF, 32'h00BB_34DD, "IDLE_TIMEOUT after a write with pstrb 0000");
+    u_apb.access(1, REG_PAGE_BASE_LO, 32'h0000_0000, 4'b1000, 3'b001, data, error, outcome);
+    check_register(REG_PAGE_BASE_LO, 32'hFFFF_FFFF, 32'h00FF_F000, "PAGE_BASE_LO after a write with pstrb 1000");
+
+    // Unmapped, read-only and unprivileged accesses
+    unmapped = '{12'h02C, 12'h030, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[index]) begin
+      u_apb.access(0, unmapped[index], 0, 4'h0, 3'b001, data, error, outcome);
+      if (!error || data != 0)
+        fail($sformatf("read of unmapped %03h: pslverr %0d data %08h, expected PSLVERR and 0", unmapped[index], error, data));
+      expect_refused_write(unmapped[index], 32'hFFFF_FFFF, 3'b001, $sformatf("write to unmapped %03h", unmapped[index]));
+    end
+    expect_refused_write(REG_ID, 32'h0, 3'b001, "write to ID");
+    check_register(REG_ID, 32'hFFFF_FFFF, 32'h4453_4501, "ID after a write");
+    reg_read(REG_STATUS, status);
+    expect_refused_write(REG_STATUS, 32'hFFFF_FFFF, 3'b001, "write to STATUS");
+    expect_refused_write(REG_IDLE_TIMEOUT, 32'h0000_0777, 3'b000, "unprivileged write");
+    expect_refused_write(REG_CONTROL, 32'h0000_0007, 3'b010, "unprivileged write");
+    check_register(REG_IDLE_TIMEOUT, 32'h00FF_FFFF, 32'h00BB_34DD, "IDLE_TIMEOUT after an unprivileged write");
+    check_register(REG_CONTROL, 32'h7, 32'h0, "CONTROL after an unprivileged write");
+    u_apb.access(0, REG_ID, 0, 4'h0, 3'b000, data, error, outcome);
+    if (error || data != 32'h4453_4501) fail("unprivileged read refused");
+
+    // Function: records, power, rules
+    u_regulator.fault = 0;
+    configure(0, 0);
+    read_status(status);
+    if (!status[0] || !status[1] || !status[2]) fail($sformatf("STATUS %08h after configuration", status));
+
+    // RULE_LOAD_DONE, W1C and irq
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    check_register(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after clearing");
+    reg_write(REG_IRQ_ENABLE, IRQ_RULE_DONE);
+    software_rule_load(hardware_image, 1);
+    check_register(REG_IRQ_STATUS, 32'hF, IRQ_RULE_DONE, "IRQ_STATUS after a rule load");
+    repeat (4) @(negedge pclk);
+    if (!irq) fail("irq is 0 with RULE_LOAD_DONE enabled and set");
+    reg_write(REG_IRQ_STATUS, 32'h0);
+    check_register(REG_IRQ_STATUS, 32'hF, IRQ_RULE_DONE, "IRQ_STATUS after writing 0");
+    u_apb.access(1, REG_IRQ_STATUS, 32'hF, 4'b0000, 3'b001, data, error, outcome);
+    check_register(REG_IRQ_STATUS, 32'hF, IRQ_RULE_DONE, "IRQ_STATUS after a write with pstrb 0000");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    repeat (4) @(negedge pclk);
+    if (irq) fail("irq is 1 with IRQ_ENABLE clear");
+    reg_write(REG_IRQ_ENABLE, IRQ_RULE_DONE);
+    repeat (4) @(negedge pclk);
+    if (!irq) fail("irq is 0 after IRQ_ENABLE set again");
+    reg_write(REG_IRQ_STATUS, IRQ_RULE_DONE);
+    repeat (4) @(negedge pclk);
+    if (irq) fail("irq is 1 after IRQ_STATUS was cleared");
+    check_register(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after writing 1");
+
+    // RULE_LOAD_BUSY during a slow load, RULE_GEN counts software loads
+    u_memory.r_gap_percent = 90;
+    seen_busy = 0;
+    software_rule_load(hardware_image, 0);
+    due = rule_beats_due;
+    for (int poll = 0; poll < 6; poll++) begin
+      read_status(status);
+      if (status[3]) seen_busy = 1;
+    end
+    if (!seen_busy) fail("STATUS.RULE_LOAD_BUSY never 1 during a slow rule load");
+    wait_rule_load(due);
+    u_memory.r_gap_percent = 0;
+
+    // AXI4 error responses
+    reg_write(REG_IRQ_ENABLE, IRQ_AXI_ERROR);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    u_memory.r_error_count = 1;
+    software_rule_load(hardware_image, 1);
+    check_register(REG_IRQ_STATUS, IRQ_AXI_ERROR, IRQ_AXI_ERROR, "IRQ_STATUS after a read with SLVERR");
+    repeat (4) @(negedge pclk);
+    if (!irq) fail("irq is 0 with AXI_ERROR enabled and set");
+    reg_write(REG_IRQ_STATUS, IRQ_AXI_ERROR);
+    check_register(REG_IRQ_STATUS, IRQ_AXI_ERROR, 32'h0, "IRQ_STATUS.AXI_ERROR after clearing");
+
+    // LANE_BUSY during traffic, and a write error on an eviction
+    seen_lane = 0;
+    begin
+      int flows [$];
+      longint writes;
+      real deadline;
+      flows = '{500, 501, 502, 503};
+      foreach (flows[index]) open_stream(flows[index], make_stream(STREAM_STORED, 20000, 1, 20000));
+      foreach (flows[index]) send_bytes(flows[index], 1400);
+      for (int poll = 0; poll < 10; poll++) begin
+        read_status(status);
+        if (status[7:4] != 0) seen_lane = 1;
+      end
+      if (!seen_lane) fail("STATUS.LANE_BUSY never set with four lanes inflating");
+      wait_idle(200000.0, "four open flows");
+      u_memory.b_error_count = 1;
+      writes = u_memory.write_beats_total;
+      open_stream(504, make_stream(STREAM_STORED, 3000, 1, 3000));
+      send_bytes(504, remaining(504));
+      deadline = $realtime + 100000.0;
+      while (u_memory.write_beats_total < writes + PAGE_BEATS) begin
+        @(negedge clk);
+        if ($realtime > deadline) fail("no eviction for a new flow onto four open flows");
+      end
+      wait_idle(200000.0, "eviction with a write error");
+      check_register(REG_IRQ_STATUS, IRQ_AXI_ERROR, IRQ_AXI_ERROR, "IRQ_STATUS after a write response with SLVERR");
+    end
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    finish_run();
+  endtask
+
+  // ===============================================================
+  // Run: tap
+  // ===============================================================
+
+  task automatic run_tap();
+    logic [63:0] captured;
+    real deadline;
+    bit done;
+
+    watchdog_ns = 1500000.0;
+    bring_up(0, 0);
+
+    // IDCODE after trst_n with tck stopped, then running
+    tck_running = 0;
+    #100.0;
+    trst_n = 0;
+    #100.0;
+    trst_n = 1;
+    #50.0;
+    tck_running = 1;
+    check_idcode("after trst_n with tck stopped");
+
+    // Instruction capture, BYPASS and unknown instructions
+    u_tap.reset_by_tms();
+    u_tap.instruction(4'b1111);
+    u_tap.data(16, 64'hA5C3, captured);
+    if (captured[15:0] != {16'hA5C3} << 1) fail($sformatf("BYPASS shifted %04h for A5C3", captured[15:0]));
+    u_tap.instruction(4'b0110);
+    u_tap.data(16, 64'h3C5A, captured);
+    if (captured[15:0] != {16'h3C5A} << 1) fail($sformatf("unknown instruction shifted %04h, not as BYPASS", captured[15:0]));
+    u_tap.instruction(4'b0001);
+    u_tap.data(32, 64'h0, captured);
+    if (captured[31:0] != 32'h1D5E_0001) fail($sformatf("IDCODE instruction read %08h", captured[31:0]));
+
+    // Memory BIST of all 60 macros
+    u_tap.instruction(4'b1000);
+    u_tap.data(2, 64'h1, captured);
+    u_tap.data(2, 64'h1, captured);
+    if (captured[1] != 0) fail("MBIST_CTRL reserved bit reads 1");
+    u_tap.instruction(4'b1001);
+    deadline = $realtime + 800000.0;
+    done = 0;
+    while (!done) begin
+      u_tap.data(62, 64'h0, captured);
+      done = captured[0];
+      if ($realtime > deadline) fail("memory BIST not done after 800 us");
+    end
+    if (captured[1] || captured[61:2] != 0)
+      fail($sformatf("memory BIST reports FAIL %0d, failing macros %015h", captured[1], captured[61:2]));
+    note("memory BIST passed");
+    u_tap.instruction(4'b1000);
+    u_tap.data(2, 64'h0, captured);
+
+    // Core reset and rule load before functional use
+    core_reset(40);
+    configure(0, 0);
+    start_traffic(600, 4, 3000);
+    wait_idle(200000.0, "traffic after the memory BIST");
+
+    // trst_n stops a BIST run; the engine then works after a core reset
+    u_tap.reset_by_tms();
+    u_tap.instruction(4'b1000);
+    u_tap.data(2, 64'h1, captured);
+    wait_cycles(2000);
+    trst_n = 0;
+    #80.0;
+    trst_n = 1;
+    wait_cycles(8);
+    core_reset(40);
+    configure(0, 0);
+    check_idcode("after trst_n during memory BIST");
+    start_traffic(610, 4, 3000);
+    finish_run();
+  endtask
+
+  // ===============================================================
+  // Runs: random mixes
+  // ===============================================================
+
+  task automatic run_random();
+    int flows [$];
+    int flow_count;
+    int base;
+    int policy;
+
+    watchdog_ns = 3000000.0;
+    u_regulator.up_delay_ns = real'(random_range(100, 800));
+    u_regulator.down_delay_ns = real'(random_range(50, 400));
+    policy = random_percent(40) ? 2 : 0;
+    bring_up(policy, policy == 2 ? random_range(300, 3000) : 0);
+    memory_back_pressure();
+    u_source.gap_percent = random_range(0, 50);
+    u_sink.ready_percent = random_range(30, 100);
+    flow_count = random_range(5, 10);
+    base = 700 + random_below(1000);
+    for (int flow = base; flow < base + flow_count; flow++) flows.push_back(flow);
+    note($sformatf("random mix: %0d flows from %0d, policy %0d", flow_count, base, policy));
+
+    for (int round = 0; round < 3; round++) begin
+      foreach (flows[index]) begin
+        int kind;
+        if (flow_status[flows[index]] == STATUS_OPEN && remaining(flows[index]) > 0 && random_percent(60)) continue;
+        kind = random_percent(80) ? random_below(STREAM_ERROR1) : random_range(STREAM_ERROR1, STREAM_KINDS - 1);
+        open_stream(flows[index], make_stream(kind, random_range(300, 7000), random_percent(85), random_range(500, 4000)));
+      end
+      send_interleaved_some(flows, 1, 1500, random_range(5, 30));
+      if (policy == 0 && random_percent(50))
+        software_rule_load(random_percent(50) ? hardware_image : new_random_image(), 0);
+      send_interleaved(flows, 1, 1500);
+      foreach (flows[index])
+        if (flow_status[flows[index]] != STATUS_OPEN && random_percent(30)) send_after_end(flows[index], random_range(1, 80));
+      if (random_percent(40)) memory_back_pressure();
+    end
+    finish_run();
+  endtask
+
+  function automatic rule_image new_random_image();
+    rule_image image;
+    image = new();
+    image.build_random(random32(), random_range(20, 200));
+    return image;
+  endfunction
+
+  // ===============================================================
+  // Run selection
+  // ===============================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("case_dir=%s", case_directory)) case_directory = "tests/cases";
+    seed_random(seed);
+    note($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns));
+    case (test_name)
+      "workload": run_workload();
+      "swap":     run_swap();
+      "streams":  run_streams();
+      "resets":   run_resets();
+      "power":    run_power();
+      "pages":    run_pages();
+      "rules":    run_rules();
+      "regs":     run_regs();
+      "tap":      run_tap();
+      "random":   run_random();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
