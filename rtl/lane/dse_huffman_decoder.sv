@@ -150,6 +150,7 @@ module dse_huffman_decoder (
   logic                start_setup;
   logic                start_build;
   logic                start_histogram;
+  logic                clear_counts;
   logic                build_literal_write;
   logic [7:0]          build_literal_address;
   logic [31:0]         build_literal_data;
@@ -205,6 +206,23 @@ module dse_huffman_decoder (
   end
 
   // -------------------------------------------------------------------------
+  // Port contract
+  // -------------------------------------------------------------------------
+  // A stream starts and a restore begins only while idle, no beat is offered
+  // from the first state beat until restore_done, and an offered beat stays
+  // unchanged until it is taken
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!stream_start || decoder_idle);
+      assert (!restore_valid || restoring || decoder_idle);
+      assert (!(restore_valid || restoring) || !in_valid);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (in_valid && !in_ready) |=> (in_valid && $stable({in_data, in_bytes, in_last})));
+
+  // -------------------------------------------------------------------------
   // Bit aligner
   // -------------------------------------------------------------------------
   // A restore starts only while idle, so its first beat needs no hold
@@ -256,7 +274,7 @@ module dse_huffman_decoder (
     .clk             (clk),
     .rst_n           (rst_n),
     .clear           (start),
-    .enable          (phase == PHASE_HEADER),
+    .enable          (header_flag),
     .room            (room),
     .next_block      (next_block),
     .window          (window[15:0]),
@@ -310,7 +328,7 @@ module dse_huffman_decoder (
     .clk                  (clk),
     .rst_n                (rst_n),
     .clear                (start),
-    .clear_counts         (start || clear_lengths),
+    .clear_counts         (clear_counts),
     .load_fixed           (load_fixed),
     .start_setup          (start_setup),
     .start_build          (start_build),
@@ -520,11 +538,14 @@ module dse_huffman_decoder (
   assign body_progress = code_fire || none_out || (take_extra && extra_pending);
 
 
+  // A header restored before its first code length still finds the length
+  // counts of the stream that ran last, so they are cleared
   always_comb begin
     load_fixed      = header && parser_fixed;
     start_setup     = phase == PHASE_SETUP && !setup_started;
     start_build     = setup_done && (setup_checked || !setup_error);
     start_histogram = 1'b0;
+    clear_counts    = start || clear_lengths;
     parser_rebuild  = 1'b0;
     if (phase == PHASE_REBUILD && !rebuild_wait) begin
       if (resume_phase == PHASE_BODY) begin
@@ -532,20 +553,24 @@ module dse_huffman_decoder (
         start_histogram = !fixed;
       end else if (resume_phase == PHASE_HEADER) begin
         start_histogram = parser_holds_lengths;
+        clear_counts    = !parser_holds_lengths;
         parser_rebuild  = 1'b1;
       end
     end
   end
 
   // The body and header flags are registered beside the phase, because the
-  // reservoir's shift amounts hang on them
+  // reservoir's shift amounts hang on them. Both stay low during a restore,
+  // so that the old phase decodes nothing from the state beats as they land.
   always_ff @(posedge clk) begin
     phase_t next;
-    next = phase;
+    logic   paused;
+    next   = phase;
+    paused = restoring;
     if (!rst_n) begin
       next          = PHASE_NONE;
+      paused        = 1'b0;
       resume_phase  <= PHASE_NONE;
-      restoring     <= 1'b0;
       rebuild_wait  <= 1'b0;
       setup_checked <= 1'b0;
       setup_started <= 1'b0;
@@ -553,15 +578,15 @@ module dse_huffman_decoder (
       fixed         <= 1'b0;
     end else if (start) begin
       next          = PHASE_HEADER;
-      restoring     <= 1'b0;
+      paused        = 1'b0;
       setup_checked <= 1'b0;
       stream_status <= STREAM_OPEN;
     end else if (restore_done) begin
       next         = PHASE_REBUILD;
-      restoring    <= 1'b0;
+      paused       = 1'b0;
       rebuild_wait <= 1'b0;
     end else if (restore_valid) begin
-      restoring <= 1'b1;
+      paused = 1'b1;
       if (restore_index == 3'd6) begin
         stream_status <= restore_data[1:0];
         resume_phase  <= phase_t'(restore_data[4:2]);
@@ -610,8 +635,10 @@ module dse_huffman_decoder (
             end
           end else if (!builder_busy && !parser_rebuilding) begin
             rebuild_wait <= 1'b0;
+            // The last stream may have left the setup marked as started
             if (resume_phase == PHASE_BODY) begin
               setup_checked <= 1'b1;
+              setup_started <= 1'b0;
               next = PHASE_SETUP;
             end else begin
               next = PHASE_HEADER;
@@ -629,8 +656,9 @@ module dse_huffman_decoder (
     end
 
     phase       <= next;
-    body_flag   <= next == PHASE_BODY;
-    header_flag <= next == PHASE_HEADER;
+    restoring   <= paused;
+    body_flag   <= next == PHASE_BODY && !paused;
+    header_flag <= next == PHASE_HEADER && !paused;
   end
 
   // -------------------------------------------------------------------------

@@ -11,7 +11,7 @@ module dse_input_staging (
   input  logic [255:0]  in_data,
   input  logic [5:0]    in_bytes,
   input  logic          in_last,
-  output logic          credit,
+  output logic          taken,
 
   // Beats to the decoder
   output logic          out_valid,
@@ -19,6 +19,7 @@ module dse_input_staging (
   output logic [5:0]    out_bytes,
   output logic          out_last,
   input  logic          out_ready,
+  input  logic          hold,
 
   output logic          empty
 );
@@ -34,7 +35,6 @@ module dse_input_staging (
   logic [POINTER_WIDTH-1:0] write_pointer_q;
   logic [POINTER_WIDTH-1:0] read_pointer_q;
   logic [COUNT_WIDTH-1:0]   count_q;
-  logic                     credit_q;
   logic                     leave;
 
   assign leave = out_valid && out_ready;
@@ -60,14 +60,13 @@ module dse_input_staging (
   end
 
   // -------------------------------------------------------------------------
-  // Pointers and credits
+  // Pointers
   // -------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer_q <= '0;
       read_pointer_q  <= '0;
       count_q         <= '0;
-      credit_q        <= 1'b0;
     end else begin
       if (in_valid) begin
         write_pointer_q <= (write_pointer_q == LAST_ENTRY) ? '0 : write_pointer_q + 1'b1;
@@ -75,8 +74,7 @@ module dse_input_staging (
       if (leave) begin
         read_pointer_q <= (read_pointer_q == LAST_ENTRY) ? '0 : read_pointer_q + 1'b1;
       end
-      count_q  <= count_q + COUNT_WIDTH'(in_valid) - COUNT_WIDTH'(leave);
-      credit_q <= leave;
+      count_q <= count_q + COUNT_WIDTH'(in_valid) - COUNT_WIDTH'(leave);
     end
   end
 
@@ -87,9 +85,9 @@ module dse_input_staging (
   // -------------------------------------------------------------------------
   // Outputs
   // -------------------------------------------------------------------------
-  assign out_valid = count_q != '0;
+  assign out_valid = (count_q != '0) && !hold;
   assign {out_last, out_bytes, out_data} = entry_word[read_pointer_q];
-  assign credit    = credit_q;
+  assign taken     = leave;
   assign empty     = count_q == '0;
 
 endmodule

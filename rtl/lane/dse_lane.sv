@@ -46,6 +46,8 @@ module dse_lane (
   output logic [13:0]    bist_fail
 );
 
+  import dse_pkg::*;
+
   // -------------------------------------------------------------------------
   // Declarations
   // -------------------------------------------------------------------------
@@ -68,11 +70,25 @@ module dse_lane (
   logic          match_credit_q;
   logic [7:0]    cfg_rule_gen_q;
   logic          bist_start_q;
+
+  // Output pin registers
+  logic          cin_credit_q;
+  logic          page_rd_data_valid_q;
+  logic [255:0]  page_rd_data_q;
+  logic          page_rd_clk;
+  logic          match_valid_q;
+  logic [63:0]   match_data_q;
+  logic          match_clk;
   logic          status_idle_q;
+  logic          status_rules_valid_q;
+  logic [1:0]    status_stream_q;
+  logic          bist_done_q;
+  logic [13:0]   bist_fail_q;
 
   // Input staging to decoder
   logic          staging_empty;
-  logic          staging_credit;
+  logic          staging_taken;
+  logic          input_hold;
   logic          in_valid;
   logic [255:0]  in_data;
   logic [5:0]    in_bytes;
@@ -81,6 +97,7 @@ module dse_lane (
 
   // Decoder
   logic          decoder_idle;
+  logic [1:0]    stream_status;
   logic          token_valid;
   logic [1:0]    token_kind;
   logic [7:0]    token_literal;
@@ -127,8 +144,18 @@ module dse_lane (
   logic [7:0]    state;
   logic [39:0]   offset;
   logic          scanner_idle;
+  logic          report_valid;
+  logic [63:0]   report_data;
   logic [10:0]   flow;
   logic          page_busy;
+  logic          page_read_valid;
+  logic [255:0]  page_read_data;
+  logic          rules_clear;
+  logic          rules_set;
+
+  // Memory test results
+  logic          test_done;
+  logic [13:0]   test_fail;
 
   // Memory test
   logic          window_test_select;
@@ -205,12 +232,13 @@ module dse_lane (
     .in_data     (cin_data_q),
     .in_bytes    (cin_bytes_q),
     .in_last     (cin_last_q),
-    .credit      (staging_credit),
+    .taken       (staging_taken),
     .out_valid   (in_valid),
     .out_data    (in_data),
     .out_bytes   (in_bytes),
     .out_last    (in_last),
     .out_ready   (in_ready),
+    .hold        (input_hold),
     .empty       (staging_empty)
   );
 
@@ -228,7 +256,7 @@ module dse_lane (
     .save_index      (save_index),
     .save_data       (save_data),
     .decoder_idle    (decoder_idle),
-    .stream_status   (status_stream),
+    .stream_status   (stream_status),
     .in_valid        (in_valid),
     .in_data         (in_data),
     .in_bytes        (in_bytes),
@@ -316,8 +344,8 @@ module dse_lane (
     .idle             (scanner_idle),
     .flow             (flow),
     .match_credit     (match_credit_q),
-    .match_valid      (match_valid),
-    .match_data       (match_data),
+    .report_valid     (report_valid),
+    .report_data      (report_data),
     .mbist_select     (transition_test_select),
     .mbist_enable     (transition_test_enable),
     .mbist_write      (transition_test_write),
@@ -343,12 +371,14 @@ module dse_lane (
     .read_valid        (page_rd_valid_q),
     .read_index        (page_rd_index_q),
     .rule_generation   (cfg_rule_gen_q),
-    .read_data_valid   (page_rd_data_valid),
-    .read_data         (page_rd_data),
+    .read_data_valid   (page_read_valid),
+    .read_data         (page_read_data),
     .flow              (flow),
-    .stream_status     (status_stream),
-    .rules_valid       (status_rules_valid),
+    .stream_status     (stream_status),
+    .rules_clear       (rules_clear),
+    .rules_set         (rules_set),
     .busy              (page_busy),
+    .input_hold        (input_hold),
     .decoder_start     (decoder_start),
     .restore_valid     (restore_valid),
     .restore_index     (restore_index),
@@ -386,8 +416,8 @@ module dse_lane (
     .clk                   (clk),
     .rst_n                 (reset_n),
     .bist_start            (bist_start_q),
-    .bist_done             (bist_done),
-    .bist_fail             (bist_fail),
+    .bist_done             (test_done),
+    .bist_fail             (test_fail),
     .window_select         (window_test_select),
     .window_enable         (window_test_enable),
     .window_write          (window_test_write),
@@ -422,10 +452,79 @@ module dse_lane (
   end
 
   // -------------------------------------------------------------------------
+  // Output pin registers
+  // -------------------------------------------------------------------------
+  // Every output leaves from a register of its own, so that the register can
+  // stand at the pin
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cin_credit_q         <= 1'b0;
+      page_rd_data_valid_q <= 1'b0;
+      match_valid_q        <= 1'b0;
+      status_rules_valid_q <= 1'b0;
+      status_stream_q      <= STREAM_NONE;
+      bist_done_q          <= 1'b0;
+      bist_fail_q          <= '0;
+    end else begin
+      cin_credit_q         <= staging_taken;
+      page_rd_data_valid_q <= page_read_valid;
+      match_valid_q        <= report_valid;
+      status_stream_q      <= stream_status;
+      bist_done_q          <= test_done;
+      bist_fail_q          <= test_fail;
+
+      if (rules_clear) begin
+        status_rules_valid_q <= 1'b0;
+      end else if (rules_set) begin
+        status_rules_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  // The wide registers load only with their valid, and once in reset
+  dse_clock_gate u_page_rd_gate (
+    .clk         (clk),
+    .enable      (page_read_valid || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (page_rd_clk)
+  );
+
+  always_ff @(posedge page_rd_clk) begin
+    if (!reset_n) begin
+      page_rd_data_q <= '0;
+    end else begin
+      page_rd_data_q <= page_read_data;
+    end
+  end
+
+  dse_clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (report_valid || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    if (!reset_n) begin
+      match_data_q <= '0;
+    end else begin
+      match_data_q <= report_data;
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Outputs
   // -------------------------------------------------------------------------
-  assign cin_credit  = staging_credit;
-  assign status_idle = status_idle_q;
+  assign cin_credit         = cin_credit_q;
+  assign page_rd_data_valid = page_rd_data_valid_q;
+  assign page_rd_data       = page_rd_data_q;
+  assign match_valid        = match_valid_q;
+  assign match_data         = match_data_q;
+  assign status_idle        = status_idle_q;
+  assign status_rules_valid = status_rules_valid_q;
+  assign status_stream      = status_stream_q;
+  assign bist_done          = bist_done_q;
+  assign bist_fail          = bist_fail_q;
 
   // Scan chains are stitched after placement
   assign scan_out = 4'b0000;

@@ -35,7 +35,7 @@ module dse_lane_bist (
 
   logic        start_level_q;
   logic        start;
-  logic        done_q;
+  logic        engine_rst_n;
   logic        window_done;
   logic        transition_done;
   logic        table_done;
@@ -47,14 +47,16 @@ module dse_lane_bist (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_level_q <= 1'b0;
-      done_q        <= 1'b0;
     end else begin
       start_level_q <= bist_start;
-      done_q        <= !start && window_done && transition_done && table_done;
     end
   end
 
   assign start = bist_start && !start_level_q;
+
+  // The engines are held in reset while the start level is low, so that a
+  // TAP reset, which drops it, stops a run in progress
+  assign engine_rst_n = rst_n && bist_start;
 
   // Window
   dse_march_engine #(
@@ -63,7 +65,7 @@ module dse_lane_bist (
     .DATA_WIDTH (128)
   ) u_window (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (engine_rst_n),
     .start           (start),
     .busy            (),
     .done            (window_done),
@@ -83,7 +85,7 @@ module dse_lane_bist (
     .DATA_WIDTH (64)
   ) u_transition (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (engine_rst_n),
     .start           (start),
     .busy            (),
     .done            (transition_done),
@@ -103,7 +105,7 @@ module dse_lane_bist (
     .DATA_WIDTH (32)
   ) u_table (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (engine_rst_n),
     .start           (start),
     .busy            (),
     .done            (table_done),
@@ -116,7 +118,7 @@ module dse_lane_bist (
     .read_data       (table_read_data)
   );
 
-  assign bist_done = done_q;
+  assign bist_done = window_done && transition_done && table_done;
   assign bist_fail = {table_fail, transition_fail, window_fail};
 
 endmodule

@@ -23,8 +23,10 @@ module dse_page_port (
   // Status
   output logic [10:0]    flow,
   input  logic [1:0]     stream_status,
-  output logic           rules_valid,
+  output logic           rules_clear,
+  output logic           rules_set,
   output logic           busy,
+  output logic           input_hold,
 
   // Decoder state
   output logic           decoder_start,
@@ -90,7 +92,6 @@ module dse_page_port (
   logic          rules_active_q;
   logic [10:0]   resume_count_q;
   logic          complete_q;
-  logic          rules_valid_q;
   logic [10:0]   flow_q;
   logic [7:0]    generation_q;
   logic          evict_active_q;
@@ -103,12 +104,9 @@ module dse_page_port (
   logic          read1_first_q;
   logic          read2_valid_q;
   logic [255:0]  read2_data_q;
-  logic          read_data_valid_q;
-  logic [255:0]  read_data_q;
   logic [127:0]  lane_fields;
   logic [255:0]  state_word;
   logic          read2_clk;
-  logic          read3_clk;
 
   // -------------------------------------------------------------------------
   // Commands and beats
@@ -132,20 +130,17 @@ module dse_page_port (
       rules_active_q  <= 1'b0;
       resume_count_q  <= '0;
       complete_q      <= 1'b0;
-      rules_valid_q   <= 1'b0;
     end else begin
       resume_active_q <= resume_mode && !resume_complete;
       rules_active_q  <= rules_mode && !(rule_beat && (write_index == LAST_RULE_BEAT));
       resume_count_q  <= beats_before + {10'd0, page_beat};
       complete_q      <= resume_complete;
-
-      if (rule_beat && (write_index == 11'd0)) begin
-        rules_valid_q <= 1'b0;
-      end else if (rule_beat && (write_index == LAST_RULE_BEAT)) begin
-        rules_valid_q <= 1'b1;
-      end
     end
   end
+
+  // The rules-valid flag is the lane's pin register
+  assign rules_clear = rule_beat && (write_index == 11'd0);
+  assign rules_set   = rule_beat && (write_index == LAST_RULE_BEAT);
 
   // -------------------------------------------------------------------------
   // Lane fields of state beat 0
@@ -222,8 +217,9 @@ module dse_page_port (
   // -------------------------------------------------------------------------
   // Page reads
   // -------------------------------------------------------------------------
-  // Request register, macro or decoder read, stage register, pin register:
-  // data reaches the pins PAGE_READ_LATENCY cycles after the request.
+  // Request register, macro or decoder read, stage register, and the lane's
+  // pin register: data reaches the pins PAGE_READ_LATENCY cycles after the
+  // request.
   assign read_state       = read_index[10:3] == 8'd0;
   assign window_read      = read_valid && !read_state;
   assign window_read_pair = read_index[1:0];
@@ -235,13 +231,11 @@ module dse_page_port (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read1_valid_q     <= 1'b0;
-      read2_valid_q     <= 1'b0;
-      read_data_valid_q <= 1'b0;
+      read1_valid_q <= 1'b0;
+      read2_valid_q <= 1'b0;
     end else begin
-      read1_valid_q     <= read_valid;
-      read2_valid_q     <= read1_valid_q;
-      read_data_valid_q <= read2_valid_q;
+      read1_valid_q <= read_valid;
+      read2_valid_q <= read1_valid_q;
     end
   end
 
@@ -261,32 +255,19 @@ module dse_page_port (
     read2_data_q <= read1_state_q ? state_word : window_read_data;
   end
 
-  // The data register drives the pins, so it is cleared by reset
-  dse_clock_gate u_pin_gate (
-    .clk         (clk),
-    .enable      (read2_valid_q || !rst_n),
-    .test_enable (scan_enable),
-    .gated_clk   (read3_clk)
-  );
-
-  always_ff @(posedge read3_clk) begin
-    if (!rst_n) begin
-      read_data_q <= '0;
-    end else begin
-      read_data_q <= read2_data_q;
-    end
-  end
-
   // -------------------------------------------------------------------------
   // Outputs
   // -------------------------------------------------------------------------
-  assign read_data_valid = read_data_valid_q;
-  assign read_data       = read_data_q;
+  assign read_data_valid = read2_valid_q;
+  assign read_data       = read2_data_q;
   assign flow            = flow_q;
-  assign rules_valid     = rules_valid_q;
   assign evict_active    = evict_active_q;
   assign evict_limit     = evict_limit_q;
   assign busy            = cmd_valid || write_valid || resume_active_q || rules_active_q
                            || complete_q;
+
+  // Input beats sent after a RESUME wait in staging until the decoder has
+  // its state back, because the decoder must see none before restore_done
+  assign input_hold      = resume_active_q || complete_q;
 
 endmodule

@@ -31,8 +31,8 @@ module dse_scanner (
   // Report link
   input  logic [10:0]    flow,
   input  logic           match_credit,
-  output logic           match_valid,
-  output logic [63:0]    match_data,
+  output logic           report_valid,
+  output logic [63:0]    report_data,
 
   // Memory test
   input  logic           mbist_select,
@@ -98,9 +98,6 @@ module dse_scanner (
   logic [7:0]    push_code;
   logic          send;
   logic [CREDIT_WIDTH-1:0] credit_q;
-  logic          match_valid_q;
-  logic [63:0]   match_data_q;
-  logic          report_clk;
 
   // -------------------------------------------------------------------------
   // Byte-class map
@@ -264,30 +261,11 @@ module dse_scanner (
       queue_read_q  <= '0;
       queue_used_q  <= '0;
       credit_q      <= CREDIT_WIDTH'(REPORT_CREDITS);
-      match_valid_q <= 1'b0;
     end else begin
       queue_write_q <= queue_write_q + {1'b0, push};
       queue_read_q  <= queue_read_q + {1'b0, send};
       queue_used_q  <= queue_used_q + {2'b00, push} - {2'b00, send};
       credit_q      <= credit_q + CREDIT_WIDTH'(match_credit) - CREDIT_WIDTH'(send);
-      match_valid_q <= send;
-    end
-  end
-
-  // The report register drives the pins, so it is cleared by reset
-  dse_clock_gate u_report_gate (
-    .clk         (clk),
-    .enable      (send || !rst_n),
-    .test_enable (scan_enable),
-    .gated_clk   (report_clk)
-  );
-
-  always_ff @(posedge report_clk) begin
-    if (!rst_n) begin
-      match_data_q <= '0;
-    end else begin
-      match_data_q <= {1'b0, queue_entry[queue_read_q][49:48], flow, 2'b00,
-                       queue_entry[queue_read_q][47:0]};
     end
   end
 
@@ -297,7 +275,8 @@ module dse_scanner (
   assign state        = state_q;
   assign offset       = offset_q;
   assign idle         = (queue_used_q == 3'd0) && !consume_q && !event_q;
-  assign match_valid  = match_valid_q;
-  assign match_data   = match_data_q;
+  assign report_valid = send;
+  assign report_data  = {1'b0, queue_entry[queue_read_q][49:48], flow, 2'b00,
+                         queue_entry[queue_read_q][47:0]};
 
 endmodule

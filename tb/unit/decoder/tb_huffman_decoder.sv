@@ -248,13 +248,46 @@ module tb_huffman_decoder;
     in_valid = 1'b0;
   endtask
 
-  // Save every state beat at an idle point, reset, restore in random order
+  // State beats in random order, then restore_done
+  task automatic restore_beats(input logic [255:0] beat [8]);
+    int order [8];
+    int swap;
+    int other;
+    for (int index = 0; index < 8; index++) begin
+      order[index] = index;
+    end
+    for (int index = 7; index > 0; index--) begin
+      other        = $urandom_range(index);
+      swap         = order[index];
+      order[index] = order[other];
+      order[other] = swap;
+    end
+    for (int index = 0; index < 8; index++) begin
+      restore_valid = 1'b1;
+      restore_index = 3'(order[index]);
+      restore_data  = beat[order[index]];
+      @(negedge clk);
+      restore_valid = 1'b0;
+      if ($urandom_range(1) == 1) begin
+        @(negedge clk);
+      end
+    end
+    restore_done = 1'b1;
+    @(negedge clk);
+    restore_done = 1'b0;
+  endtask
+
+  // Save every state beat at an idle point and restore them: onto a decoder
+  // just reset, onto the decoder as it stands, or onto a decoder that has
+  // first taken back the state of the previous save point, so that its
+  // tables and counters belong to another stream, as in a lane
+  logic [255:0] previous_beat [8];
+  bit           previous_valid;
+
   task automatic save_restore();
     logic [255:0] beat [8];
-    int           order [8];
-    int           swap;
-    int           other;
     int           rebuild;
+    int           landing;
     wait_idle("save");
     for (int index = 0; index < 8; index++) begin
       save_index = 3'(index);
@@ -278,32 +311,25 @@ module tb_huffman_decoder;
                token_count, cycle, dut.phase, dut.u_parser.state, dut.count, dut.mode_distance, dut.extra,
                dut.extra_pending);
     end
-    rst_n = 1'b0;
-    repeat (3) @(negedge clk);
-    rst_n = 1'b1;
-    @(negedge clk);
-    for (int index = 0; index < 8; index++) begin
-      order[index] = index;
+    // A header saved before its first code length always lands on another
+    // stream's state, whose length counts it must not inherit
+    landing = $urandom_range(2);
+    if (dut.phase == 3'd1 && dut.u_parser.state >= 5'd6 && dut.u_parser.state <= 5'd9) begin
+      landing = 2;
     end
-    for (int index = 7; index > 0; index--) begin
-      other        = $urandom_range(index);
-      swap         = order[index];
-      order[index] = order[other];
-      order[other] = swap;
-    end
-    for (int index = 0; index < 8; index++) begin
-      restore_valid = 1'b1;
-      restore_index = 3'(order[index]);
-      restore_data  = beat[order[index]];
+    if (landing == 0) begin
+      rst_n = 1'b0;
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+    end else if (landing == 2 && previous_valid) begin
       @(negedge clk);
-      restore_valid = 1'b0;
-      if ($urandom_range(1) == 1) begin
-        @(negedge clk);
-      end
+      restore_beats(previous_beat);
+      wait_idle("previous state");
     end
-    restore_done = 1'b1;
     @(negedge clk);
-    restore_done = 1'b0;
+    restore_beats(beat);
+    previous_beat  = beat;
+    previous_valid = 1'b1;
     saves = saves + 1;
 
     // Rebuild time: until the decoder leaves its rebuild, setup and build phases

@@ -14,6 +14,7 @@ ROOT = os.path.join(HERE, "..", "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
 
+import deflate_writer  # noqa: E402
 import dse_model  # noqa: E402
 import rule_images  # noqa: E402
 
@@ -48,6 +49,20 @@ def deflate(data, level):
     return compressor.compress(data) + compressor.flush()
 
 
+def far_matches(rng, size):
+    """Fixed-code blocks of length-3 matches at distances 33 to 32,768 after a lead of text."""
+    lead = text(rng, 4000)
+    tokens = list(lead)
+    produced = len(lead)
+    while produced < size:
+        tokens.append((3, rng.randint(33, min(produced, 32768))))
+        produced += 3
+    writer = deflate_writer.BitWriter()
+    for first in range(0, len(tokens), 3000):
+        deflate_writer.write_fixed(writer, tokens[first:first + 3000], final=first + 3000 >= len(tokens))
+    return writer.finish()
+
+
 def beats(piece):
     """Input-link beats {last, bytes, data} of one packet."""
     words = []
@@ -71,6 +86,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--image", choices=["pattern", "random"], default="pattern",
                         help="automaton: the scan patterns, or random over all 256 states")
+    parser.add_argument("--streams", choices=["text", "dense"], default="text",
+                        help="compressed text, or streams of about one compressed byte a byte "
+                             "(stored blocks and length-3 matches at long distances)")
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
     os.makedirs(arguments.directory, exist_ok=True)
@@ -81,10 +99,16 @@ def main():
         image = rule_images.random_image(rng, 0.003)
 
     # Streams: A and C are split over two packets, B and D are short
-    stream_a = deflate(text(rng, 50000), 6)
-    stream_b = deflate(text(rng, 12000), 9)
-    stream_c = deflate(text(rng, 40000), 1)
-    stream_d = deflate(text(rng, 3000), 6)
+    if arguments.streams == "text":
+        stream_a = deflate(text(rng, 50000), 6)
+        stream_b = deflate(text(rng, 12000), 9)
+        stream_c = deflate(text(rng, 40000), 1)
+        stream_d = deflate(text(rng, 3000), 6)
+    else:
+        stream_a = deflate(text(rng, 50000), 0)
+        stream_b = deflate(text(rng, 12000), 0)
+        stream_c = far_matches(rng, 40000)
+        stream_d = deflate(text(rng, 3000), 0)
     split_a = rng.randrange(len(stream_a) // 3, 2 * len(stream_a) // 3)
     split_c = rng.randrange(len(stream_c) // 3, 2 * len(stream_c) // 3)
     packets = [

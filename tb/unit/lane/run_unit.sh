@@ -33,14 +33,14 @@ for test in "$@"; do
     continue
   fi
 
-  # The lane test runs once with the scan patterns and once with a random automaton
+  # The lane test runs with the scan patterns, with a random automaton, and
+  # with dense streams fed at full rate through the top's credit round trip
   runs=("default")
   if [ "$test" = tb_lane ]; then
-    runs=()
-    for image in pattern random; do
-      python3 "$here/lane_case.py" --seed "$seed" --image "$image" "$build/$test/$image"
-      runs+=("$image")
-    done
+    runs=(pattern random dense)
+    python3 "$here/lane_case.py" --seed "$seed" --image pattern "$build/$test/pattern"
+    python3 "$here/lane_case.py" --seed "$seed" --image random "$build/$test/random"
+    python3 "$here/lane_case.py" --seed "$seed" --image pattern --streams dense "$build/$test/dense"
   fi
 
   # Run; a test passes only on its own pass line
@@ -48,7 +48,14 @@ for test in "$@"; do
     log=$build/$test/$run.log
     arguments=("+seed=$seed" "+verilator+rand+reset+2" "+verilator+seed+$seed")
     if [ "$run" != default ]; then
-      arguments+=("+case=$build/$test/$run")
+      arguments+=("+case=$build/$test/$run" "+min_rate=0.99")
+    fi
+    # The top's link registers and dispatcher put the next beat on the lane's
+    # pins 6 cycles after a credit pulse; 7 cycles of delay here make it 8.
+    # Its park ring takes stream writes first, which stops the lane's beats
+    # for up to a packet or more; here 96 cycles in every 400.
+    if [ "$run" = dense ]; then
+      arguments+=("+gap=0" "+credit_delay=7" "+pause_period=400" "+pause_length=96")
     fi
     "$build/$test/obj/V$test" "${arguments[@]}" > "$log" 2>&1 || true
     grep -E "^FIGURE" "$log" || true

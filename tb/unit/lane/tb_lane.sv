@@ -99,12 +99,17 @@ module tb_lane;
   logic [262:0]   packet_buffer [MAX_BEATS];
   logic [63:0]    report_buffer [MAX_REPORTS];
   logic [255:0]   saved_page [1032];
+  logic [255:0]   held_page [1032];
   logic [255:0]   read_page [1032];
 
   int             errors;
   longint         cycle;
   int             seed;
   int             gap_percent;
+  int             credit_delay;
+  int             pause_period;
+  int             pause_length;
+  real            min_rate;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -113,15 +118,33 @@ module tb_lane;
   // -------------------------------------------------------------------------
   // Input link with credits
   // -------------------------------------------------------------------------
+  // A credit is spent again credit_delay cycles after its pulse, as the
+  // top's link registers and dispatcher take that long to send the next beat
   logic [262:0]   cin_queue [$];
   int             cin_credits;
+  int             credit_wait [$];
 
   always @(posedge clk) begin
-    if (rst_n && cin_credit) cin_credits++;
+    if (rst_n) begin
+      foreach (credit_wait[index]) credit_wait[index]--;
+      if (cin_credit) credit_wait.push_back(credit_delay);
+      while (credit_wait.size() != 0 && credit_wait[0] <= 0) begin
+        void'(credit_wait.pop_front());
+        cin_credits++;
+      end
+    end
   end
 
+  // The top's park ring takes its writes first, so a packet arriving on the
+  // stream stops every lane's beats for its length: `pause_length` cycles out
+  // of every `pause_period`
+  logic           pausing;
+
+  assign pausing = pause_length > 0 && (cycle % longint'(pause_period)) < longint'(pause_length);
+
   always @(negedge clk) begin
-    if (rst_n && cin_queue.size() != 0 && cin_credits > 0 && $urandom_range(99) >= gap_percent) begin
+    if (rst_n && cin_queue.size() != 0 && cin_credits > 0 && !pausing
+        && $urandom_range(99) >= gap_percent) begin
       cin_valid <= 1'b1;
       {cin_last, cin_bytes, cin_data} <= cin_queue.pop_front();
       cin_credits--;
@@ -286,7 +309,9 @@ module tb_lane;
     end
   endtask
 
-  task automatic finish_packet(int packet);
+  // `paced` marks a packet that no eviction slows, whose rate is checked
+  task automatic finish_packet(int packet, logic paced = 1'b0);
+    real rate;
     wait_idle($sformatf("packet %0d", packet), 400000);
     if (expected.size() != 0) begin
       $error("packet %0d: %0d reports missing", packet, expected.size());
@@ -294,9 +319,13 @@ module tb_lane;
       expected.delete();
     end
     if (scan_bytes != 0) begin
+      rate = real'(scan_bytes) / real'(scan_last - scan_first + 1);
       $display("FIGURE lane_rate_packet_%0d %0.4f bytes/cycle (%0d bytes in %0d cycles)", packet,
-               real'(scan_bytes) / real'(scan_last - scan_first + 1), scan_bytes,
-               scan_last - scan_first + 1);
+               rate, scan_bytes, scan_last - scan_first + 1);
+      if (paced && rate < min_rate) begin
+        $error("packet %0d: %0.4f bytes a cycle, below %0.4f", packet, rate, min_rate);
+        errors++;
+      end
     end
   endtask
 
@@ -334,12 +363,15 @@ module tb_lane;
     evict_watch = 1'b0;
   endtask
 
-  // RESUME in shuffled beat order, or ascending with reads of the old window beside
-  task automatic resume(int flow, logic interleave);
+  // RESUME in shuffled beat order, or ascending with reads of the old window
+  // beside. With `early` the next packet follows the command at once, as the
+  // top sends it, and must wait in the lane until the state is back.
+  task automatic resume(int flow, logic interleave, int early = -1);
     int order [1032];
     foreach (order[index]) order[index] = index;
     if (!interleave) order.shuffle();
     command(PAGE_RESUME, flow, 1'b0);
+    if (early >= 0) send_packet(early);
     for (int step = 0; step < 1032; step++) begin
       page_wr_valid <= 1'b1;
       page_wr_index <= 11'(order[step]);
@@ -350,6 +382,7 @@ module tb_lane;
     end
     page_wr_valid <= 1'b0;
     page_rd_valid <= 1'b0;
+    if (early >= 0) return;
     wait_idle("resume", 5000);
 
     // The restored state reads back as saved, but for a new generation's state
@@ -396,9 +429,13 @@ module tb_lane;
     void'($urandom(seed));
     $readmemh({case_dir, "/counts.hex"}, counts);
     $readmemh({case_dir, "/rules.hex"}, rules);
+    if (!$value$plusargs("gap=%d", gap_percent)) gap_percent = 20;
+    if (!$value$plusargs("credit_delay=%d", credit_delay)) credit_delay = 0;
+    if (!$value$plusargs("min_rate=%f", min_rate)) min_rate = 0.0;
+    if (!$value$plusargs("pause_period=%d", pause_period)) pause_period = 1;
+    if (!$value$plusargs("pause_length=%d", pause_length)) pause_length = 0;
     errors       = 0;
     cycle        = 0;
-    gap_percent  = 20;
     cin_credits  = CIN_DEPTH;
     reports_seen = 0;
     evict_watch  = 1'b0;
@@ -430,7 +467,34 @@ module tb_lane;
       errors++;
     end
     bist_start <= 1'b0;
-    rst_n      <= 1'b0;
+
+    // A run stops within two cycles of its start level falling at the pin,
+    // which with the top's synchronizer is the 4 cycles of a TAP reset
+    repeat (4) @(negedge clk);
+    bist_start <= 1'b1;
+    repeat (700) @(negedge clk);
+    bist_start <= 1'b0;
+    begin
+      int stop_cycles;
+      stop_cycles = 0;
+      do begin
+        @(negedge clk);
+        stop_cycles++;
+      end while ((u_lane.window_test_select || u_lane.transition_test_select
+                  || u_lane.table_test_select) && stop_cycles < 100);
+      $display("FIGURE lane_bist_stop %0d cycles from bist_start low", stop_cycles);
+      if (stop_cycles > 2) begin
+        $error("memory test still running %0d cycles after bist_start fell", stop_cycles);
+        errors++;
+      end
+      repeat (40) @(negedge clk);
+      if (bist_done !== 1'b0 || bist_fail !== 14'd0 || u_lane.window_test_select) begin
+        $error("memory test after its stop: done %b fail %b", bist_done, bist_fail);
+        errors++;
+      end
+    end
+
+    rst_n <= 1'b0;
     repeat (16) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
@@ -439,27 +503,33 @@ module tb_lane;
     load_rules();
     command(PAGE_START, 5, 1'b0);
     send_packet(A_FIRST);
-    finish_packet(A_FIRST);
+    finish_packet(A_FIRST, 1'b1);
     check_beat_zero("A saved", 5, A_FIRST, STREAM_OPEN);
     start_with_eviction(9, B_WHOLE, 60);
     check_beat_zero("B ended", 9, B_WHOLE, STREAM_ENDED);
 
-    // A comes back and finishes
-    resume(5, 1'b0);
-    send_packet(A_SECOND);
-    finish_packet(A_SECOND);
-    check_beat_zero("A ended", 5, A_SECOND, STREAM_ENDED);
-
-    // C, evicted behind D; a rule load under a new generation; C resumes at state 0
+    // C stops in the middle of its stream. A swaps in over it, each of C's
+    // window beats read just before A's beat of the same index is written,
+    // with A's next packet right behind the command, and finishes.
     command(PAGE_START, 17, 1'b0);
     send_packet(C_FIRST);
-    finish_packet(C_FIRST);
+    finish_packet(C_FIRST, 1'b1);
+    check_beat_zero("C saved", 17, C_FIRST, STREAM_OPEN);
+    read_beats(0, 7);
+    resume(5, 1'b1, A_SECOND);
+    finish_packet(A_SECOND, 1'b1);
+    held_page = read_page;
+    check_beat_zero("A ended", 5, A_SECOND, STREAM_ENDED);
+
+    // D evicts A; a rule load under a new generation; C resumes in shuffled
+    // order and restarts its automaton at state 0
     start_with_eviction(2047, D_WHOLE, 98);
     cfg_rule_gen <= cfg_rule_gen + 8'd1;
     load_rules();
-    resume(17, 1'b1);
+    saved_page = held_page;
+    resume(17, 1'b0);
     send_packet(C_SECOND);
-    finish_packet(C_SECOND);
+    finish_packet(C_SECOND, 1'b1);
     check_beat_zero("C ended", 17, C_SECOND, STREAM_ENDED);
 
     // Lane reset in the middle of a stream, then a command in the first
@@ -478,6 +548,7 @@ module tb_lane;
     cin_queue.delete();
     expected.delete();
     credit_timer.delete();
+    credit_wait.delete();
     cin_credits = CIN_DEPTH;
     rst_n <= 1'b1;
     begin
