@@ -61,9 +61,13 @@ FLOORPLAN_SCRIPTS = flow/common/scan_swap.tcl flow/common/write_def.tcl
 PLACE_SCRIPTS     = flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/common/write_def.tcl \
                     flow/common/report_timing.tcl flow/common/save_image.tcl
 
-# The top's flow also needs the lane's views
+# The top's flow also needs the lane's views. Its repair may size the
+# clock gates, whose enables arrive from the stream pins and the context
+# macros late in the cycle; the DC gates stay barred.
+TOP_DONT_USE = $(filter-out ICG*,$(FLOW_DONT_USE)) *DC_ASAP7*
+
 define orfs_top
-$(call orfs,dse_top) TOP_BUILD=$(abspath $(TOP)) LANE_VIEWS=$(abspath $(LANE)/views)
+$(call orfs,dse_top) TOP_BUILD=$(abspath $(TOP)) LANE_VIEWS=$(abspath $(LANE)/views) DONT_USE_CELLS='$(TOP_DONT_USE)'
 endef
 
 # -----------------------------------------------------------------
@@ -109,22 +113,112 @@ place-lane: floorplan-lane
 	     $(OPENROAD) -exit -no_init -threads $(THREADS) flow/common/save_image.tcl > $(LANE)/place_image.log 2>&1 \
 	  && grep -E '^(wns|tns|hold)' $(LANE)/place_timing.txt)
 
-# Abstract and timing views of the placed lane, for the top's floorplan
-.PHONY: abstract-lane
-abstract-lane: place-lane
+# -----------------------------------------------------------------
+# Lane: clock tree, routing, finishing and views
+# -----------------------------------------------------------------
+# Each stage starts from the database that the stage before it saved
+# under $(LANE), so that a change reruns only the stages behind it.
+LANE_RESULTS = $(call orfs_results,dse_lane)
+LANE_LOGS    = $(BUILD)/dse_lane/orfs/logs/asap7/dse_lane/base
+
+# Timing of a saved lane database: $(1) database, $(2) parasitics
+# (placement, global_route or extract), $(3) corner (SS or FF), $(4) report
+define lane_timing
+IN=$(1) SDC=constraints/dse_lane.sdc SDC_MODE=func CLOCKS=propagated PARASITICS=$(2) CORNER=$(3) OUT=$(4) \
+  $(LAYPNR) -exit -threads $(THREADS) flow/common/report_timing.tcl
+endef
+
+CTS_SCRIPTS   = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/report_timing.tcl
+GRT_SCRIPTS   = flow/common/report_timing.tcl
+ROUTE_SCRIPTS = flow/common/report_timing.tcl
+FINAL_SCRIPTS = flow/common/report_timing.tcl flow/common/save_image.tcl
+
+.PHONY: cts-lane grt-lane route-lane final-lane views-lane abstract-lane lane
+cts-lane: place-lane
+	$(call content_stage,$(LANE)/cts.stamp, \
+	  $(LANE)/place.odb $(LANE)/floorplan.sdc flow/dse_lane/config.mk $(CTS_SCRIPTS), \
+	  $(LANE)/cts.odb $(LANE)/cts.sdc $(LANE)/cts_timing.txt, \
+	  cp $(LANE)/place.odb $(LANE_RESULTS)/3_place.odb \
+	  && cp $(LANE)/floorplan.sdc $(LANE_RESULTS)/3_place.sdc \
+	  && $(call orfs,dse_lane) do-cts > $(LANE)/cts.log 2>&1 \
+	  && cp $(LANE_RESULTS)/4_cts.odb $(LANE)/cts.odb \
+	  && cp $(LANE_RESULTS)/4_cts.sdc $(LANE)/cts.sdc \
+	  && $(call lane_timing,$(LANE)/cts.odb,placement,SS,$(LANE)/cts_timing.txt) > $(LANE)/cts_timing.log 2>&1 \
+	  && $(call lane_timing,$(LANE)/cts.odb,placement,FF,$(LANE)/cts_timing_fast.txt) >> $(LANE)/cts_timing.log 2>&1 \
+	  && grep -h 'CTS-0901' $(LANE_LOGS)/4_1_cts.log \
+	  && grep -E '^(mode|wns|tns|hold)' $(LANE)/cts_timing.txt $(LANE)/cts_timing_fast.txt)
+
+# Global route with repair on its wires; the overflow left is printed
+grt-lane: cts-lane
+	$(call content_stage,$(LANE)/grt.stamp, \
+	  $(LANE)/cts.odb $(LANE)/cts.sdc flow/dse_lane/config.mk $(GRT_SCRIPTS), \
+	  $(LANE)/grt.odb $(LANE)/grt.sdc $(LANE)/grt_timing.txt, \
+	  cp $(LANE)/cts.odb $(LANE_RESULTS)/4_cts.odb \
+	  && cp $(LANE)/cts.sdc $(LANE_RESULTS)/4_cts.sdc \
+	  && $(call orfs,dse_lane) do-grt > $(LANE)/grt.log 2>&1 \
+	  && cp $(LANE_RESULTS)/5_1_grt.odb $(LANE)/grt.odb \
+	  && cp $(LANE_RESULTS)/5_1_grt.sdc $(LANE)/grt.sdc \
+	  && $(call lane_timing,$(LANE)/grt.odb,global_route,SS,$(LANE)/grt_timing.txt) > $(LANE)/grt_timing.log 2>&1 \
+	  && $(call lane_timing,$(LANE)/grt.odb,global_route,FF,$(LANE)/grt_timing_fast.txt) >> $(LANE)/grt_timing.log 2>&1 \
+	  && { grep -h -E 'GRT-9010|GRT-9011|GRT-9038' $(LANE_LOGS)/5_1_grt.log | tail -2; true; } \
+	  && grep -E '^(mode|wns|tns|hold)' $(LANE)/grt_timing.txt $(LANE)/grt_timing_fast.txt)
+
+# Detailed route and filler cells; the router's violations are printed
+route-lane: grt-lane
+	$(call content_stage,$(LANE)/route.stamp, \
+	  $(LANE)/grt.odb $(LANE)/grt.sdc flow/dse_lane/config.mk $(ROUTE_SCRIPTS), \
+	  $(LANE)/route.odb $(LANE)/route.sdc $(LANE)/route_timing.txt, \
+	  cp $(LANE)/grt.odb $(LANE_RESULTS)/5_1_grt.odb \
+	  && cp $(LANE)/grt.sdc $(LANE_RESULTS)/5_1_grt.sdc \
+	  && $(call orfs,dse_lane) do-route > $(LANE)/route.log 2>&1 \
+	  && cp $(LANE_RESULTS)/5_route.odb $(LANE)/route.odb \
+	  && cp $(LANE_RESULTS)/5_route.sdc $(LANE)/route.sdc \
+	  && $(call lane_timing,$(LANE)/route.odb,extract,SS,$(LANE)/route_timing.txt) > $(LANE)/route_timing.log 2>&1 \
+	  && $(call lane_timing,$(LANE)/route.odb,extract,FF,$(LANE)/route_timing_fast.txt) >> $(LANE)/route_timing.log 2>&1 \
+	  && grep -h -E 'DRT-9910|DRT-0199' $(LANE_LOGS)/5_2_route.log | tail -1 \
+	  && grep -E '^(mode|wns|tns|hold)' $(LANE)/route_timing.txt $(LANE)/route_timing_fast.txt)
+
+# Final database, DEF, netlist and GDS merged with the kit's cells, and
+# the picture of the routed lane
+final-lane: route-lane
+	$(call content_stage,$(LANE)/final.stamp, \
+	  $(LANE)/route.odb $(LANE)/route.sdc flow/dse_lane/config.mk $(FINAL_SCRIPTS), \
+	  $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.gds $(LANE)/final.v, \
+	  cp $(LANE)/route.odb $(LANE_RESULTS)/5_route.odb \
+	  && cp $(LANE)/route.sdc $(LANE_RESULTS)/5_route.sdc \
+	  && $(call orfs,dse_lane) do-finish do-gds > $(LANE)/final.log 2>&1 \
+	  && cp $(LANE_RESULTS)/6_final.odb $(LANE)/final.odb \
+	  && cp $(LANE_RESULTS)/6_final.def $(LANE)/final.def \
+	  && cp $(LANE_RESULTS)/6_final.v $(LANE)/final.v \
+	  && cp $(LANE_RESULTS)/6_final.gds $(LANE)/final.gds \
+	  && $(call lane_timing,$(LANE)/final.odb,extract,SS,$(LANE)/final_timing.txt) > $(LANE)/final_timing.log 2>&1 \
+	  && $(call lane_timing,$(LANE)/final.odb,extract,FF,$(LANE)/final_timing_fast.txt) >> $(LANE)/final_timing.log 2>&1 \
+	  && DEF=$(LANE)/final.def OUT=doc/images/dse_lane.png WIDTH=276 QT_QPA_PLATFORM=offscreen \
+	     $(OPENROAD) -exit -no_init -threads $(THREADS) flow/common/save_image.tcl > $(LANE)/final_image.log 2>&1 \
+	  && grep -E '^(mode|wns|tns|hold)' $(LANE)/final_timing.txt $(LANE)/final_timing_fast.txt)
+
+# LEF and a timing view for each corner, each corner in a session of its
+# own, from the routed lane with extracted wires and the built tree
+views-lane: final-lane
 	$(call content_stage,$(LANE)/views.stamp, \
-	  $(LANE)/place.odb constraints/dse_lane.sdc flow/common/write_abstract.tcl, \
+	  $(LANE)/final.odb constraints/dse_lane.sdc flow/common/write_abstract.tcl, \
 	  $(LANE)/views/dse_lane.lef $(LANE)/views/dse_lane_slow.lib $(LANE)/views/dse_lane_typ.lib $(LANE)/views/dse_lane_fast.lib, \
 	  mkdir -p $(LANE)/views \
-	  && IN=$(LANE)/place.odb SDC=constraints/dse_lane.sdc SDC_VIEWS=1 SDC_MODE=func CORNER=SS \
+	  && IN=$(LANE)/final.odb SPEF_DIR=$(LANE) SDC=constraints/dse_lane.sdc SDC_VIEWS=1 SDC_MODE=func CORNER=SS \
 	     LEF=$(LANE)/views/dse_lane.lef LIB=$(LANE)/views/dse_lane_slow.lib \
 	     $(LAYPNR) -exit -threads $(THREADS) flow/common/write_abstract.tcl > $(LANE)/views.log 2>&1 \
-	  && IN=$(LANE)/place.odb SDC=constraints/dse_lane.sdc SDC_VIEWS=1 SDC_MODE=func CORNER=TT \
+	  && IN=$(LANE)/final.odb SPEF_DIR=$(LANE) SDC=constraints/dse_lane.sdc SDC_VIEWS=1 SDC_MODE=func CORNER=TT \
 	     LIB=$(LANE)/views/dse_lane_typ.lib \
 	     $(LAYPNR) -exit -threads $(THREADS) flow/common/write_abstract.tcl >> $(LANE)/views.log 2>&1 \
-	  && IN=$(LANE)/place.odb SDC=constraints/dse_lane.sdc SDC_VIEWS=1 SDC_MODE=func CORNER=FF \
+	  && IN=$(LANE)/final.odb SPEF_DIR=$(LANE) SDC=constraints/dse_lane.sdc SDC_VIEWS=1 SDC_MODE=func CORNER=FF \
 	     LIB=$(LANE)/views/dse_lane_fast.lib \
-	     $(LAYPNR) -exit -threads $(THREADS) flow/common/write_abstract.tcl >> $(LANE)/views.log 2>&1)
+	     $(LAYPNR) -exit -threads $(THREADS) flow/common/write_abstract.tcl >> $(LANE)/views.log 2>&1 \
+	  && grep -h 'Lane view' $(LANE)/views.log)
+
+# The top's flow reads the lane's views under this name
+abstract-lane: views-lane
+
+lane: views-lane
 
 # The placed lane's netlist against the RTL, with scan_en held low and the
 # scan outputs left out of both, from the state after four cycles of reset
@@ -217,3 +311,63 @@ place-top: floorplan-top
 check-floorplan-top: place-top
 	LEVEL=dse_top DEF=$(TOP)/place.def EXTRA_LEFS=$(LANE)/views/dse_lane.lef \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+# The bump settings of the top's flow, for the feed points of its bumps
+TOP_BUMP_SETTINGS = $(shell sed -n 's/^export \(TOP_BUMP_[A-Z]*\|TOP_SOURCE_STEP\) *= *\([0-9.]*\)$$/\1=\2/p' flow/dse_top/config.mk)
+
+# Timing of a saved top at the slow and the fast corner:
+# $(1) layout, $(2) stage (place, cts or route), $(3) report prefix
+define top_timing
+IN=$(1) STAGE=$(2) SDC=constraints/dse_top.sdc SDC_MODE=func LANE_VIEWS=$(abspath $(LANE)/views) CORNER=SS \
+  OUT=$(3)_ss.txt $(LAYPNR) -exit -threads $(THREADS) flow/dse_top/report_timing.tcl > $(3)_ss.log 2>&1 \
+&& IN=$(1) STAGE=$(2) SDC=constraints/dse_top.sdc SDC_MODE=func LANE_VIEWS=$(abspath $(LANE)/views) CORNER=FF \
+  OUT=$(3)_ff.txt $(LAYPNR) -exit -threads $(THREADS) flow/dse_top/report_timing.tcl > $(3)_ff.log 2>&1 \
+&& grep -H -E '^(wns|tns|hold)' $(3)_ss.txt $(3)_ff.txt
+endef
+
+.PHONY: cts-top route-top final-top
+# Clock tree, balanced to the lanes' insertion delay, and repair at both
+# corners against the built tree
+cts-top: place-top
+	$(call content_stage,$(TOP)/cts.stamp, \
+	  $(TOP)/place.odb $(TOP)/floorplan.sdc flow/dse_top/config.mk flow/dse_top/pre_cts.tcl flow/common/post_cts.tcl \
+	  flow/dse_top/report_timing.tcl constraints/dse_top.sdc $(LANE)/views/*, \
+	  $(TOP)/cts.odb $(TOP)/cts.sdc $(TOP)/cts_timing_ss.txt, \
+	  cp $(TOP)/place.odb $(call orfs_results,dse_top)/3_place.odb \
+	  && cp $(TOP)/floorplan.sdc $(call orfs_results,dse_top)/3_place.sdc \
+	  && $(call orfs_top) do-cts > $(TOP)/cts.log 2>&1 \
+	  && cp $(call orfs_results,dse_top)/4_cts.odb $(TOP)/cts.odb \
+	  && cp $(call orfs_results,dse_top)/4_cts.sdc $(TOP)/cts.sdc \
+	  && $(call top_timing,$(TOP)/cts.odb,cts,$(TOP)/cts_timing))
+
+# Global route with repair, detailed route and fill cells
+route-top: cts-top
+	$(call content_stage,$(TOP)/route.stamp, \
+	  $(TOP)/cts.odb $(TOP)/cts.sdc flow/dse_top/config.mk flow/dse_top/report_timing.tcl, \
+	  $(TOP)/route.odb $(TOP)/route.sdc $(TOP)/route_timing_ss.txt, \
+	  cp $(TOP)/cts.odb $(call orfs_results,dse_top)/4_cts.odb \
+	  && cp $(TOP)/cts.sdc $(call orfs_results,dse_top)/4_cts.sdc \
+	  && $(call orfs_top) do-route > $(TOP)/route.log 2>&1 \
+	  && cp $(call orfs_results,dse_top)/5_route.odb $(TOP)/route.odb \
+	  && cp $(call orfs_results,dse_top)/5_route.sdc $(TOP)/route.sdc \
+	  && $(call top_timing,$(TOP)/route.odb,route,$(TOP)/route_timing))
+
+# Final database, DEF and GDS with the lanes' GDS merged, the bumps'
+# feed points for sign-off and the picture of the routed top
+final-top: route-top
+	@test -f $(LANE)/final.gds || { echo "final-top: no $(LANE)/final.gds of the routed lane"; exit 1; }
+	$(call content_stage,$(TOP)/final.stamp, \
+	  $(TOP)/route.odb $(TOP)/route.sdc $(LANE)/final.gds flow/dse_top/config.mk flow/dse_top/final_rc.tcl \
+	  flow/dse_top/power_sources.tcl flow/dse_top/bumps.tcl flow/dse_top/save_image.tcl, \
+	  $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds doc/images/dse_top.png, \
+	  cp $(TOP)/route.odb $(call orfs_results,dse_top)/5_route.odb \
+	  && cp $(TOP)/route.sdc $(call orfs_results,dse_top)/5_route.sdc \
+	  && $(call orfs_top) do-finish do-gds > $(TOP)/final.log 2>&1 \
+	  && cp $(call orfs_results,dse_top)/6_final.odb $(TOP)/final.odb \
+	  && cp $(call orfs_results,dse_top)/6_final.def $(TOP)/final.def \
+	  && cp $(call orfs_results,dse_top)/6_final.gds $(TOP)/final.gds \
+	  && IN=$(TOP)/final.odb TOML=signoff/dse_top.toml $(TOP_BUMP_SETTINGS) \
+	     $(LAYPNR) -exit -threads $(THREADS) flow/dse_top/power_sources.tcl > $(TOP)/power_sources.log 2>&1 \
+	  && DEF=$(TOP)/final.def OUT=doc/images/dse_top.png EXTRA_LEFS=$(LANE)/views/dse_lane.lef QT_QPA_PLATFORM=offscreen \
+	     $(OPENROAD) -exit -no_init -threads $(THREADS) flow/dse_top/save_image.tcl > $(TOP)/final_image.log 2>&1 \
+	  && tail -1 $(TOP)/power_sources.log)
