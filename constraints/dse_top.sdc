@@ -48,6 +48,11 @@ switch $mode {
     # The layout flow holds test mode off and leaves scan_en free, so that
     # it repairs the functional paths and the shift paths together
     set_case_analysis 0 [get_ports test_mode]
+    # scan_en changes only between shift and capture, at the 10 ns shift
+    # clock that the shift mode times; its setup paths at the core period
+    # would only have the flow size its buffer tree for a speed it never
+    # runs at. Hold from scan_en stays timed.
+    set_false_path -setup -from [get_ports scan_en]
   }
   func -
   lanes_off -

@@ -16,15 +16,18 @@ if {[info exists ::env(EXTRA_LEFS)]} {
 }
 read_def $::env(DEF)
 
-# Cells, macros and pins; wires and the supply grid left out. About 600
-# pixels along the longer side.
+# Cells, macros and pins, and the signal wires of a routed layout; the
+# supply grid left out. About 600 pixels along the longer side, or WIDTH
+# pixels across.
 set box [[ord::get_db_block] getDieArea]
-set longest [expr {max([$box dx], [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set resolution [expr {max([$box dx], [$box dy]) / double($dbu) / 600.0}]
+if {[info exists ::env(WIDTH)]} {
+  set resolution [expr {[$box dx] / double($dbu) / $::env(WIDTH)}]
+}
 file delete -force $::env(OUT)
 file mkdir [file dirname $::env(OUT)]
-save_image -resolution [expr {$longest / 600.0}] \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

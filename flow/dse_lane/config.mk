@@ -37,9 +37,10 @@ export FLOW_SDC            = $(SDC_FILE)
 # -----------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------
-# The die is 124 um wide, as the top's row of lanes needs, and as tall as
-# the synthesized area at the target utilization asks (floorplan.tcl).
-export LANE_WIDTH          = 124.0
+# The die is 134 um wide, so that the top, with a row of four lanes, its
+# west column and north band, comes out about 1.6:1; it is as tall as the
+# synthesized area at the target utilization asks (floorplan.tcl).
+export LANE_WIDTH          = 134.0
 export LANE_UTILIZATION    = 0.54
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/dse_lane/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
@@ -68,6 +69,7 @@ export SCAN_CHAINS                   = clk 4
 # Clock tree
 # -----------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/common/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
@@ -77,3 +79,11 @@ export HOLD_SLACK_MARGIN      = 10
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
+
+# -----------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------
+# The platform's drop analysis names VDD, which the lane does not have;
+# static drop is judged at sign-off with the workload's power.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

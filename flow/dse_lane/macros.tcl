@@ -71,9 +71,12 @@ if {[llength $windows] != 8 || [llength $transitions] != 4 || [llength $tables] 
 # Window rows
 # -----------------------------------------------------------------
 # Four macros across the core leave two channels of equal width. The
-# middle two stand back to back; each row starts on the top of the last.
+# middle two stand back to back, 0.54 um apart: abutted, the supply straps
+# on M4 of one come too close to the M4 obstruction of the other. Each row
+# starts on the top of the last.
 lassign [lane_size [lindex $windows 0]] window_width window_height
-set channel [expr {($core_right - $core_left - 4 * $window_width) / 2}]
+set back_gap 0.54
+set channel [expr {($core_right - $core_left - 4 * $window_width - $back_gap) / 2}]
 
 set y $core_bottom
 foreach row {0 1} {
@@ -82,7 +85,7 @@ foreach row {0 1} {
   set box [lane_place [lindex $windows [expr {2 * $pair_a}]] $core_left $y MY]
   set y_next [lindex $box 3]
   set box [lane_place [lindex $windows [expr {2 * $pair_a + 1}]] [expr {[lindex $box 2] + $channel}] $y R0]
-  set box [lane_place [lindex $windows [expr {2 * $pair_b}]] [lindex $box 2] $y MY]
+  set box [lane_place [lindex $windows [expr {2 * $pair_b}]] [expr {[lindex $box 2] + $back_gap}] $y MY]
   set x_last [expr {$core_left + floor(($core_right - $window_width - $core_left) / $site_width) * $site_width}]
   lane_place [lindex $windows [expr {2 * $pair_b + 1}]] $x_last $y R0
   set y $y_next

@@ -5,7 +5,8 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_DIR    := $(PROJECT_DIR)/flow
 TOP_BUILD   ?= $(PROJECT_DIR)/build/dse_top
-LANE_VIEWS  ?= $(PROJECT_DIR)/build/dse_lane/views
+LANE_BUILD  ?= $(PROJECT_DIR)/build/dse_lane
+LANE_VIEWS  ?= $(LANE_BUILD)/views
 
 export PLATFORM        = asap7
 export DESIGN_NAME     = dse_top
@@ -40,18 +41,31 @@ export FLOW_SDC            = $(SDC_FILE)
 # -----------------------------------------------------------------
 # The lanes stand in a row along the south edge with channels of at most
 # 12 um; the die is as tall as a lane and the north band (floorplan.tcl).
-export TOP_WIDTH           = 615.0
+# 655 um leaves an 80 um west column beside four 134 um lanes and brings
+# the outline to about 1.6:1 over 296 um lanes.
+export TOP_WIDTH           = 655.0
 export TOP_NORTH_BAND      = 100.0
 export TOP_LANE_CHANNEL    = 12.0
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/dse_top/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/dse_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/dse_top/macros.tcl
-export PDN_TCL             = $(FLOW_DIR)/dse_top/pdn.tcl
+export TOP_LINK_ROWS       = 40
 
-# Rows stop 1.08 um from each macro and lane, as in the lane
+# Bumps every 50 um and 16 um wide; eight strap pairs on M8 and M9 under
+# each bump pitch (bumps.tcl, pdn.tcl)
+export PDN_TCL             = $(FLOW_DIR)/dse_top/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/dse_top/pdn_join.tcl
+export TOP_BUMP_PITCH      = 50
+export TOP_BUMP_PAD        = 16
+export TOP_STRAP_PAIRS     = 8
+export TOP_SOURCE_STEP     = 2
+
+# Rows stop 1.08 um from each macro and lane, as in the lane; the channels
+# between lanes lose their rows after the taps (channels.tcl).
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/dse_top/channels.tcl
 
 # -----------------------------------------------------------------
 # Placement
@@ -61,6 +75,7 @@ export PLACE_DENSITY                 = 0.55
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/dse_top/release_regions.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/common/place_repair.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
@@ -71,12 +86,25 @@ export SCAN_PORT_FIRST               = 16
 # Clock tree
 # -----------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/dse_top/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # -----------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------
+# Signals on M2 to M7 (M1 for cell pins), supplies up to M9
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# -----------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------
+# The final report's drop analysis needs M8 and M9 resistances. The lanes'
+# GDS is merged; the kit's SRAM macros have no layout.
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/dse_top/final_rc.tcl
+export PWR_NETS_VOLTAGES     = VDD 0.7 VDD_LANE 0.7
+export GND_NETS_VOLTAGES     = VSS 0.0
+export ADDITIONAL_GDS        = $(LANE_BUILD)/final.gds
+export GDS_ALLOW_EMPTY       = fakeram.*

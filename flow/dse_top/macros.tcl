@@ -42,6 +42,9 @@ proc top_place {inst x y orientation} {
   lassign $::top_grid core_left core_bottom site_width row_height
   set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
   set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
@@ -113,3 +116,55 @@ set middle [expr {($core_left + $core_right) / 2}]
 set y [expr {$core_top - 16 * $row_height - $staging_height}]
 top_place [lindex $staging 0] [expr {$middle - $pager_channel / 2 - $staging_width}] $y MY
 top_place [lindex $staging 1] [expr {$middle + $pager_channel / 2}] $y R0
+
+# -----------------------------------------------------------------
+# Link bands
+# -----------------------------------------------------------------
+set lane_boxes [lmap inst $lanes {
+  set box [$inst getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}
+}]
+
+# Each lane's link registers, clamps and root clock gate stand in a band
+# of rows along the lane's north edge, under its pins.
+set link_rows $::env(TOP_LINK_ROWS)
+foreach inst $lanes box $lane_boxes {
+  set index [string range [$inst getName] end end]
+  lassign $box x_min y_min x_max y_max
+  set band_bottom [expr {$y_max + $::env(MACRO_ROWS_HALO_Y)}]
+  set band_top    [expr {$band_bottom + $link_rows * $row_height}]
+  set region [odb::dbRegion_create $block link_band_$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x_min * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+    [expr {round($x_max * $dbu)}] [expr {round($band_top * $dbu)}]
+  set group [odb::dbGroup_create $region link_$index]
+  set members 0
+  foreach cell [$block getInsts] {
+    if {[string match "u_link$index.*" [$cell getName]]} {
+      $group addInst $cell
+      incr members
+    }
+  }
+  puts [format "Top macros: %d cells of u_link%s in rows %.2f to %.2f um over %s" \
+    $members $index $band_bottom $band_top [$inst getName]]
+}
+
+# -----------------------------------------------------------------
+# Dispatcher
+# -----------------------------------------------------------------
+# The dispatcher's registers stay in the west column, between the context
+# macros whose pins face them and next to the stream pins below them.
+set column_right [expr {[lindex $lane_boxes 0 0] - $::env(MACRO_ROWS_HALO_X)}]
+set region [odb::dbRegion_create $block dispatcher_column]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+  [expr {round($column_right * $dbu)}] [expr {round($core_top * $dbu)}]
+set group [odb::dbGroup_create $region dispatcher]
+set members 0
+foreach cell [$block getInsts] {
+  if {[string match "u_data_path.u_dispatcher.*" [$cell getName]] && ![[$cell getMaster] isBlock]} {
+    $group addInst $cell
+    incr members
+  }
+}
+puts [format "Top macros: %d cells of the dispatcher in the west column, x up to %.2f um" $members $column_right]

@@ -1,0 +1,7 @@
+# -----------------------------------------------------------------
+# final_rc.tcl  Resistance of M8 and M9 for the final drop report
+# -----------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, which stops the drop
+# analysis of the final report; these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
