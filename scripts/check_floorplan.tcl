@@ -45,6 +45,7 @@ if {![dict exists $targets $level]} {
 set target [dict get $targets $level]
 set project [file normalize [file join [file dirname [info script]] ..]]
 set failures 0
+source [file join $project scripts check_common.tcl]
 
 proc result {ok name text} {
   global failures
@@ -159,13 +160,7 @@ if {$level eq "dse_lane"} {
 # The lanes stand in one row on the core's south edge, with channels of at
 # most the target between them
 if {[dict exists $target lane_channel]} {
-  set lanes {}
-  foreach inst $macros {
-    if {[[$inst getMaster] getName] eq "dse_lane"} {
-      lappend lanes [list [[$inst getBBox] xMin] $inst]
-    }
-  }
-  set lanes [lmap entry [lsort -integer -index 0 $lanes] {lindex $entry 1}]
+  lassign [lane_row $block] lanes channels
   set faults {}
   set gaps {}
   foreach inst $lanes {
@@ -173,11 +168,10 @@ if {[dict exists $target lane_channel]} {
       lappend faults "[$inst getName] not on the south edge"
     }
   }
-  for {set k 1} {$k < [llength $lanes]} {incr k} {
-    set gap [um [expr {[[[lindex $lanes $k] getBBox] xMin] - [[[lindex $lanes [expr {$k - 1}]] getBBox] xMax]}]]
+  foreach inst [lrange $lanes 1 end] gap $channels {
     lappend gaps [format %.3f $gap]
     if {$gap > [dict get $target lane_channel] + 1e-6 || $gap < 0} {
-      lappend faults "channel of $gap um before [[lindex $lanes $k] getName]"
+      lappend faults "channel of $gap um before [$inst getName]"
     }
   }
   result [expr {[llength $lanes] == 4 && [llength $faults] == 0}] lane_row \
@@ -372,27 +366,13 @@ result [expr {[dict keys $supply_pin_layers] eq [list [dict get $target supply_p
 
 # Every supply pin is on a supply net of its kind: the lane partitions'
 # on VDD_LANE, all else on the level's first power net
-set power_net [lindex [dict get $target supply_nets] 0]
-set unconnected {}
-set supply_count 0
-foreach inst [$block getInsts] {
-  set wanted $power_net
+proc level_supplies {power_net inst} {
   if {[[$inst getMaster] getName] eq "dse_lane"} {
-    set wanted VDD_LANE
+    return {VDD_LANE VSS}
   }
-  foreach iterm [$inst getITerms] {
-    set type [$iterm getSigType]
-    if {$type ni {POWER GROUND}} {
-      continue
-    }
-    incr supply_count
-    set net [$iterm getNet]
-    set name [expr {$net eq "NULL" ? "none" : [$net getName]}]
-    if {($type eq "POWER" && $name ne $wanted) || ($type eq "GROUND" && $name ne "VSS")} {
-      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName] on $name"
-    }
-  }
+  list $power_net VSS
 }
+lassign [supply_pin_faults $block [list level_supplies [lindex [dict get $target supply_nets] 0]]] supply_count unconnected
 result [expr {[llength $unconnected] == 0}] supply_connections \
   "$supply_count supply pins, [llength $unconnected] not on their net [lrange $unconnected 0 2]"
 
