@@ -10,6 +10,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 include tools/checks.mk
+include scripts/checks.mk
 
 .PHONY: help cases model-tests model bench ci early signoff lane-signoff top-signoff
 
