@@ -210,7 +210,7 @@ module dse_huffman_decoder (
   // -------------------------------------------------------------------------
   // A stream starts and a restore begins only while idle, no beat is offered
   // from the first state beat until restore_done, and an offered beat stays
-  // unchanged until it is taken
+  // unchanged until it is taken.
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!stream_start || decoder_idle);

@@ -455,7 +455,7 @@ module dse_lane (
   // Output pin registers
   // -------------------------------------------------------------------------
   // Every output leaves from a register of its own, so that the register can
-  // stand at the pin
+  // stand at the pin.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cin_credit_q         <= 1'b0;

@@ -55,7 +55,7 @@ module dse_lane_bist (
   assign start = bist_start && !start_level_q;
 
   // The engines are held in reset while the start level is low, so that a
-  // TAP reset, which drops it, stops a run in progress
+  // TAP reset, which drops it, stops a run in progress.
   assign engine_rst_n = rst_n && bist_start;
 
   // Window
