@@ -408,3 +408,42 @@ The timing modes of the top are ``func``, ``lanes_off`` (isolation asserted,
 lane clocks stopped), ``shift`` (scan shift at 100 MHz on ``clk`` and
 ``pclk``) and ``mbist`` (memory BIST at speed). The lane has ``func``,
 ``shift`` and ``mbist``.
+
+6. Sizes
+========
+
+6.1 Staging depth
+-----------------
+
+``CIN_DEPTH`` is the lane's sizing parameter (4 planned, 2 to 6 accepted).
+Synthesis of the lane gives the counts in this table, and the top-level
+bench gives the byte rates (workload run, seeds 1 to 3 alike).
+
+=========  ==========  =========  ===============  ==================
+Depth      Lane cells  Registers  Resident (Mb/s)  Length-3 (Mb/s)
+=========  ==========  =========  ===============  ==================
+2          33,542      7,882      35,991           35,363
+3          33,944      8,146      36,031           35,832
+4          34,593      8,409      36,036           36,031
+5          34,662      8,673      not run          not run
+6          35,124      8,935      not run          not run
+=========  ==========  =========  ===============  ==================
+
+The depth is set to 4, the smallest that keeps 36,000 Mb/s on both streams.
+The dispatcher's park ring gives stream writes the staging macro's port
+first, and runs of 32 to 255 back-to-back writes were seen, during which no
+lane gets a beat. At one compressed byte a cycle a lane bridges a stop of
+about 45 cycles at depth 2, 80 at depth 3 and 112 at depth 4.
+
+6.2 Cell counts
+---------------
+
+At depth 4 the lane is 34,593 cells against the 26,000 planned (33% over),
+and the top's own logic about 29,500 cells against 16,000. The lane's excess
+is mostly the decoder (about 22,000 cells, 3,900 registers), whose 1,264
+code-length flops let the state beats be saved in one cycle each, and the
+256-bit registers at every lane pin. The top's excess is in the data path's
+256-bit pipeline stages, the park ring's side flags and the link registers
+of ``dse_lane_link`` (about 900 flops a lane). Storing the code lengths in the
+distance table's spare words, with a save of several cycles a beat, would
+remove about 5,000 cells a lane; it has not been done.
