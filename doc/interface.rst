@@ -446,10 +446,12 @@ Offset  Name            Type  Fields
 
 A flow's page lies at PAGE_BASE + flow x 0x9000 and holds 1,032 beats of 256
 bits. Beats 0 to 7 hold the lane's decoder and scanner state, and beats 8 to
-1,031 hold the 32 KB window. A whole page moves in nine INCR bursts: eight of
-128 beats and one of 8. A prefetch reads the first beats of a page (at most
-240) in bursts of at most 128 beats that start at the page's 4 KB boundaries,
-so its last burst may be shorter. Software must reserve 72 MB from PAGE_BASE and must not
+1,031 hold the 32 KB window. Every burst is at most 128 beats long and never
+crosses a 4 KB boundary. A whole page moved at once takes nine INCR bursts:
+eight of 128 beats and one of 8. A prefetch reads the first beats of a page
+(at most 240), and the fill that follows it reads the rest, so the bursts
+around the end of the prefetch are shorter (for example 128, 112, then 16 to
+reach the next 4 KB boundary). Software must reserve 72 MB from PAGE_BASE and must not
 write there while the engine is enabled.
 
 7. Resets
