@@ -66,6 +66,9 @@ module dse_axi_memory
   longint page_base  = 0;
   bit     page_shape_check = 1;
 
+  // A prefetch reads at most this many beats from the start of a page
+  localparam int PREFETCH_BEATS = 240;
+
   // ===============================================================
   // Storage and state
   // ===============================================================
@@ -78,6 +81,7 @@ module dse_axi_memory
   int     page_written       [FLOW_COUNT];
   longint page_read_beats    [FLOW_COUNT];
   longint page_write_beats   [FLOW_COUNT];
+  bit     page_first_full    [FLOW_COUNT];
 
   burst_t      write_bursts [$];
   burst_t      response_queue [$];
@@ -92,6 +96,7 @@ module dse_axi_memory
   longint read_bursts_total = 0;
   longint rule_read_bursts = 0;
   longint rule_read_beats = 0;
+  int     last_write_flow = -1;
   longint last_rule_read_cycle = -1;
   bit     in_reset = 1;
 
@@ -139,6 +144,7 @@ module dse_axi_memory
       page_written[flow] = 0;
       page_read_beats[flow] = 0;
       page_write_beats[flow] = 0;
+      page_first_full[flow] = 0;
     end
   end
 
@@ -209,6 +215,21 @@ module dse_axi_memory
   // Checks
   // ===============================================================
 
+  // A prefetch reads the first beats of a page in bursts that start at the
+  // page's 4 KB boundaries. Only its last burst may be shorter than 128 beats,
+  // so a burst at beat 128 must follow a whole burst at beat 0.
+  function automatic bit prefetch_shape(int flow, int index, int length);
+    if (index + length + 1 > PREFETCH_BEATS) return 0;
+    if (index == 0) return 1;
+    return index == 128 && page_first_full[flow];
+  endfunction
+
+  // The rest of a prefetched page: a read up to the next 4 KB boundary, since
+  // the interface fixes the prefetch and whole-page bursts but not this one
+  function automatic bit remainder_shape(int index, int length);
+    return index % 128 != 0 && (index + length + 1) % 128 == 0 && index + length + 1 <= 1024;
+  endfunction
+
   function automatic void check_burst(string channel, logic [39:0] address, logic [7:0] length, bit write);
     longint beat;
     int flow;
@@ -224,7 +245,8 @@ module dse_axi_memory
       index = index_in_page(beat);
       if (index + int'(length) >= PAGE_BEATS)
         fail($sformatf("%s burst at %010h runs past the end of page %0d", channel, address, flow));
-      if (index % 128 != 0 || (index < 1024 && length != 127) || (index == 1024 && length != 7))
+      if ((index % 128 != 0 || (index < 1024 && length != 127) || (index == 1024 && length != 7)) &&
+          (write || (!prefetch_shape(flow, index, int'(length)) && !remainder_shape(index, int'(length)))))
         fail($sformatf("%s burst at %010h (page %0d beat %0d, %0d beats) is not one of the nine page bursts",
                        channel, address, flow, index, length + 1));
     end
@@ -237,6 +259,7 @@ module dse_axi_memory
       fail($sformatf("write burst at %010h issued after the lanes lost power", m_axi_awaddr));
     burst.beat = longint'(m_axi_awaddr) >> 5;
     burst.length = int'(m_axi_awlen);
+    last_write_flow = flow_of(burst.beat);
     burst.done = 0;
     burst.ready_cycle = 0;
     burst.accept_cycle = cycle;
@@ -336,6 +359,7 @@ module dse_axi_memory
         fail($sformatf("read of %010h, which holds no current page or rule image (page %0d)", beat << 5, flow));
     end
     if (flow >= 0) begin
+      page_first_full[flow] = index_in_page(burst.beat) == 0 && burst.length == 127;
       page_written[flow] = 0;
       page_read_beats[flow] += burst.length + 1;
     end else begin
@@ -372,6 +396,7 @@ module dse_axi_memory
     for (int flow = 0; flow < FLOW_COUNT; flow++) begin
       page_pending[flow] = 0;
       page_written[flow] = 0;
+      page_first_full[flow] = 0;
     end
     r_presented = 0;
     b_presented = 0;

@@ -39,8 +39,11 @@ module dse_report_sink
   real    match_time   [FLOW_COUNT][$];
   longint match_offset [FLOW_COUNT][$];
 
-  // Last report per flow and kind counts
+  // Reports per flow, and flows whose packets must all reach one lane
   longint kind_count [8];
+  longint flow_received [FLOW_COUNT];
+  bit     pin_lane [FLOW_COUNT];
+  int     pinned_lane [FLOW_COUNT];
 
   bit          stalled = 0;
   logic [63:0] stalled_data = '0;
@@ -51,6 +54,9 @@ module dse_report_sink
       may_lose[flow] = 0;
       must_lose[flow] = 0;
       lost_seen[flow] = 0;
+      flow_received[flow] = 0;
+      pin_lane[flow] = 0;
+      pinned_lane[flow] = -1;
     end
     for (int kind = 0; kind < 8; kind++) kind_count[kind] = 0;
   end
@@ -110,6 +116,13 @@ module dse_report_sink
     kind = int'(raw[63:61]);
     received++;
     kind_count[kind]++;
+    flow_received[flow]++;
+    if (pin_lane[flow] && kind != KIND_LOST) begin
+      if (pinned_lane[flow] < 0) pinned_lane[flow] = int'(raw[49:48]);
+      else if (pinned_lane[flow] != int'(raw[49:48]))
+        fail($sformatf("flow %0d reported from lanes %0d and %0d: its packets reached two lanes", flow,
+                       pinned_lane[flow], raw[49:48]));
+    end
 
     if (kind == KIND_LOST) begin
       if (!may_lose[flow]) fail($sformatf("unexpected flow-lost report %s", report_text(raw)));

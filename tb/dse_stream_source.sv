@@ -28,6 +28,7 @@ module dse_stream_source
 
   int unsigned gap_percent     = 0;
   bit          hold            = 0;
+  bit          present_in_reset = 0;
   longint      accepted_beats  = 0;
   longint      accepted_packets = 0;
   real         last_accept_ns  = 0.0;
@@ -85,7 +86,7 @@ module dse_stream_source
 
   // Inputs change on the falling edge, away from the sampling edge
   always @(negedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && !present_in_reset) begin
       s_axis_tvalid <= 0;
       in_packet = 0;
     end else begin

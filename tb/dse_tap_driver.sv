@@ -6,6 +6,7 @@ module dse_tap_driver
   import dse_tb_pkg::*;
 (
   input  logic tck,
+  input  logic trst_n,
   output logic tms,
   output logic tdi,
   input  logic tdo
@@ -13,9 +14,32 @@ module dse_tap_driver
 
   bit abort = 0;
 
+  // Rising tck edges since trst_n rose, saturating at 2
+  int release_edges = 2;
+
   initial begin
     tms = 1;
     tdi = 0;
+  end
+
+  // ===============================================================
+  // TAP reset release
+  // ===============================================================
+  // The controller stays in Test-Logic-Reset for two rising tck edges after
+  // trst_n rises, so tms is held at 1 from trst_n low over those edges.
+
+  always @(negedge trst_n) begin
+    tms = 1;
+    release_edges = 0;
+  end
+
+  always @(posedge trst_n) begin
+    tms = 1;
+    release_edges = 0;
+  end
+
+  always @(posedge tck) begin
+    if (trst_n && release_edges < 2) release_edges++;
   end
 
   // ===============================================================
@@ -24,11 +48,20 @@ module dse_tap_driver
   // TMS and TDI change on the falling edge; TDO, which changes on the
   // falling edge, is sampled on the rising edge.
 
-  // While `abort` is set the driver stops clocking its sequence
+  // While `abort` is set the driver stops clocking its sequence. Cycles
+  // with tms at 1 come first while trst_n is low or newly released; they
+  // keep the controller in Test-Logic-Reset.
   task automatic clock(input bit mode, input bit data, output bit sampled);
     sampled = 0;
     if (abort) return;
     @(negedge tck);
+    while (!abort && (!trst_n || release_edges < 2)) begin
+      tms = 1;
+      tdi = 0;
+      @(posedge tck);
+      @(negedge tck);
+    end
+    if (abort) return;
     tms = mode;
     tdi = data;
     @(posedge tck);

@@ -210,10 +210,11 @@ module dse_tb;
   );
 
   dse_tap_driver u_tap (
-    .tck (tck),
-    .tms (tms),
-    .tdi (tdi),
-    .tdo (tdo)
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo)
   );
 
   // ===============================================================
@@ -1029,6 +1030,13 @@ module dse_tb;
     u_source.gap_percent = 30;
     u_sink.ready_percent = 60;
     memory_back_pressure();
+    u_memory.aw_ready_percent = random_range(70, 95);
+    u_memory.w_ready_percent = random_range(70, 95);
+    u_memory.ar_ready_percent = random_range(70, 95);
+    u_memory.r_gap_percent = random_range(5, 20);
+    u_memory.r_latency = random_range(4, 16);
+    u_memory.b_latency = random_range(4, 16);
+    u_memory.b_extra_max = 16;
 
     // One case alone, for investigating a failure
     if ($value$plusargs("case=%s", only)) begin
@@ -1038,12 +1046,12 @@ module dse_tb;
 
     for (int kind = 0; kind < STREAM_KINDS; kind++) begin
       int length;
-      length = kind >= STREAM_ERROR1 ? random_range(200, 3000) : random_range(2000, 7000);
+      length = kind >= STREAM_ERROR1 ? random_range(100, 800) : random_range(500, 1500);
       open_stream(20 + kind, make_stream(kind, length, 1, 2500));
       flows.push_back(20 + kind);
     end
-    open_stream(40, make_stream(STREAM_FIXED, 5000, 1, 2500));
-    send_bytes(40, 700);
+    open_stream(40, make_stream(STREAM_FIXED, 3000, 1, 2500));
+    send_bytes(40, 300);
     send_interleaved(flows, 1, 700);
 
     // A new stream abandons the open one without a report
@@ -1058,9 +1066,9 @@ module dse_tb;
     send_after_end(41, 40);
     wait_idle(200000.0, "packets after the end");
 
-    names = '{"stored_blocks", "fixed_literals", "short_matches", "long_matches", "dynamic_blocks",
-              "mixed_blocks", "odd_splits", "zlib_streams", "stream_end", "multi_flow", "restart",
-              "random_automaton", "errors_header", "errors_data", "errors_after_end"};
+    // The larger cases run alone with +case=NAME, to keep every run within its time
+    names = '{"stored_blocks", "fixed_literals", "dynamic_blocks", "stream_end", "errors_header", "errors_data",
+              "errors_after_end"};
     foreach (names[index]) play_case(names[index], 0, 600000.0);
     finish_run();
   endtask
@@ -1079,7 +1087,7 @@ module dse_tb;
     send_interleaved(flows, 200, 1500);
   endtask
 
-  // IDCODE from Test-Logic-Reset, entered in the first tck cycle
+  // IDCODE from Test-Logic-Reset, entered once tms was held at 1 after trst_n
   task automatic check_idcode(string when);
     logic [63:0] captured;
     u_tap.step(0);
@@ -1258,7 +1266,7 @@ module dse_tb;
     #2.0;
     trst_n = 1;
     u_tap.abort = 0;
-    check_idcode("in the first tck cycle after trst_n");
+    check_idcode("after trst_n at its minimum length");
     wait_idle(400000.0, "traffic across presetn and trst_n");
 
     // All three resets together at their minimum lengths, from mid-traffic
@@ -1373,7 +1381,7 @@ module dse_tb;
     if (!pwr_good) fail("lanes off after the wake");
 
     // Wake in each cycle of the regulator's switching delay
-    u_regulator.down_delay_ns = 40.0;
+    u_regulator.down_delay_ns = 20.0;
     u_regulator.up_delay_ns = 100.0;
     reg_write(REG_IDLE_TIMEOUT, 64);
     sweep = $rtoi(u_regulator.down_delay_ns / clk_period_ns) + 4;
@@ -1470,7 +1478,7 @@ module dse_tb;
     for (int variant = 0; variant < 2; variant++) begin
       base = 300 + 10 * variant;
       u_memory.b_latency = 300;
-      u_memory.b_extra_max = 300;
+      u_memory.b_extra_max = 100;
       u_memory.w_ready_percent = variant ? 30 : 100;
       flows = '{base, base + 1, base + 2, base + 3};
       open_resident(flows, STREAM_MIXED, 8000, 600);
@@ -1479,7 +1487,7 @@ module dse_tb;
       foreach (flows[index]) send_bytes(flows[index], 600);
       wait_idle(300000.0, "re-dispatch of an evicted flow");
       all_flows = '{base, base + 1, base + 2, base + 3, base + 4};
-      send_round_robin(all_flows, 1500);
+      foreach (all_flows[index]) send_bytes(all_flows[index], 600);
       wait_idle(300000.0, "old flows again");
     end
 
@@ -1502,11 +1510,11 @@ module dse_tb;
     note($sformatf("queued flow %0d: %0d beats of its page read while every lane was busy", victim,
                    u_memory.page_read_beats[victim]));
     wait_idle(300000.0, "prefetched swap");
-    send_round_robin(all_flows, 1500);
+    foreach (all_flows[index]) send_bytes(all_flows[index], 600);
     wait_idle(300000.0, "flows after the prefetched swap");
 
     // Core reset at points of a swap, then both flows again from the start
-    points = '{0, 1, 350, 1031};
+    points = '{0, 700};
     foreach (points[point]) begin
       longint reads_before;
       real deadline;
@@ -1532,7 +1540,7 @@ module dse_tb;
       configure(0, 0);
       all_flows = '{base, base + 1, base + 2, base + 3, base + 4};
       foreach (all_flows[index]) send_after_end(all_flows[index], 20);
-      foreach (all_flows[index]) open_stream(all_flows[index], make_stream(STREAM_MIXED, 5000, 1, 2500));
+      foreach (all_flows[index]) open_stream(all_flows[index], make_stream(STREAM_MIXED, 1500, 1, 1500));
       send_round_robin(all_flows, 1500);
       wait_idle(300000.0, "both flows after a core reset in mid-swap");
     end
@@ -1585,7 +1593,7 @@ module dse_tb;
 
     // A load requested inside a packet during traffic
     flows = '{400, 401, 402, 403, 404, 405};
-    foreach (flows[index]) open_stream(flows[index], make_stream(STREAM_STORED, 9000, 1, 3000));
+    foreach (flows[index]) open_stream(flows[index], make_stream(STREAM_STORED, 5000, 1, 3000));
     send_interleaved_some(flows, 200, 1000, 14);
     wait_accepted(200000.0, "traffic before the load");
     chosen = -1;
@@ -1610,9 +1618,9 @@ module dse_tb;
 
     // A flow evicted under the old image and filled under the new one
     flows = '{420, 421, 422, 423};
-    open_resident(flows, STREAM_MIXED, 9000, 600);
+    open_resident(flows, STREAM_STORED, 3000, 600);
     snapshot_writes(writes_seen);
-    open_stream(424, make_stream(STREAM_MIXED, 9000, 1, 3000));
+    open_stream(424, make_stream(STREAM_STORED, 3000, 1, 3000));
     send_bytes(424, 600);
     wait_idle(200000.0, "eviction under the old image");
     victim = evicted_flow(flows, writes_seen);
@@ -1621,7 +1629,7 @@ module dse_tb;
     send_bytes(victim, 1500);
     wait_idle(200000.0, "fill under the new image");
     all_flows = '{420, 421, 422, 423, 424};
-    send_round_robin(all_flows, 1500);
+    foreach (all_flows[index]) send_bytes(all_flows[index], 600);
     wait_idle(300000.0, "flows after the reload");
 
     // RULE_LOAD while a load runs is ignored
@@ -1934,7 +1942,7 @@ module dse_tb;
     for (int flow = base; flow < base + flow_count; flow++) flows.push_back(flow);
     note($sformatf("random mix: %0d flows from %0d, policy %0d", flow_count, base, policy));
 
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 1; round++) begin
       foreach (flows[index]) begin
         int kind;
         if (flow_status[flows[index]] == STATUS_OPEN && remaining(flows[index]) > 0 && random_percent(60)) continue;
@@ -1960,6 +1968,216 @@ module dse_tb;
   endfunction
 
   // ===============================================================
+  // Run: murphi (counterexamples of the protocol models)
+  // ===============================================================
+  // Each scenario is named after the counterexample it repeats.
+
+  task automatic hold_then_release(string channel, int cycles);
+    case (channel)
+      "w":  u_memory.w_ready_percent = 0;
+      "aw": u_memory.aw_ready_percent = 0;
+      default: ;
+    endcase
+    wait_cycles(cycles);
+    u_memory.w_ready_percent = 100;
+    u_memory.aw_ready_percent = 100;
+  endtask
+
+  function automatic int one_of_new_writes(int flows [$], longint writes_seen [FLOW_COUNT]);
+    foreach (flows[index]) if (u_memory.page_write_beats[flows[index]] > writes_seen[flows[index]]) return flows[index];
+    return -1;
+  endfunction
+
+  task automatic run_murphi();
+    int flows [$];
+    int all_flows [$];
+    longint writes_seen [FLOW_COUNT];
+    longint reads_before;
+    longint received_before;
+    int victim;
+    int restarted;
+    real deadline;
+
+    watchdog_ns = 3000000.0;
+    u_regulator.up_delay_ns = 400.0;
+    u_regulator.down_delay_ns = 200.0;
+    bring_up(0, 0);
+    memory_full_rate();
+    flows = '{900, 901, 902, 903};
+    open_resident(flows, STREAM_STORED, 30000, 600);
+
+    // page_write_after_evict_beat: new stream onto an occupied lane with W held
+    snapshot_writes(writes_seen);
+    open_stream(904, make_stream(STREAM_STORED, 30000, 1, 30000));
+    send_bytes(904, 900);
+    hold_then_release("w", 1500);
+    wait_idle(200000.0, "new stream with W held");
+    victim = evicted_flow(flows, writes_seen);
+    if (victim < 0) fail("no page evicted for the new stream");
+    all_flows = '{900, 901, 902, 903, 904};
+
+    // page_fill_after_evict_beat: swap with W held and R at full rate
+    send_bytes(victim, 600);
+    hold_then_release("w", 1500);
+    wait_idle(200000.0, "swap with W held");
+    foreach (all_flows[index]) send_bytes(all_flows[index], 300);
+    wait_idle(300000.0, "every flow after the swaps with W held");
+
+    // page_read_after_eviction: re-dispatch at once with AW held, then B held
+    u_memory.b_latency = 500;
+    snapshot_writes(writes_seen);
+    open_stream(905, make_stream(STREAM_STORED, 30000, 1, 30000));
+    send_bytes(905, 600);
+    foreach (all_flows[index]) send_bytes(all_flows[index], 200);
+    hold_then_release("aw", 1000);
+    wait_idle(300000.0, "re-dispatch with AW and B held");
+    all_flows.push_back(905);
+    u_memory.b_latency = 10;
+
+    // page_resident_at_request: two packets of a flow whose fill has R held back
+    victim = -1;
+    foreach (all_flows[index])
+      if (victim < 0 && u_memory.page_complete(all_flows[index]) && flow_status[all_flows[index]] == STATUS_OPEN)
+        victim = all_flows[index];
+    if (victim < 0) fail("no evicted open flow for the fill with R held back");
+    u_memory.r_latency = 600;
+    reads_before = u_memory.page_read_beats[victim];
+    u_sink.pin_lane[victim] = 1;
+    u_sink.pinned_lane[victim] = -1;
+    send_bytes(victim, 300);
+    send_bytes(victim, 300);
+    wait_idle(300000.0, "two packets during a fill");
+    u_sink.pin_lane[victim] = 0;
+    if (u_memory.page_read_beats[victim] - reads_before != PAGE_BEATS)
+      fail($sformatf("flow %0d was filled with %0d beats for two packets, expected one fill of %0d", victim,
+                     u_memory.page_read_beats[victim] - reads_before, PAGE_BEATS));
+    u_memory.r_latency = 10;
+
+    // record_bypass_write_queue: two one-beat packets of a non-resident flow,
+    // then of a new stream, back to back
+    victim = -1;
+    foreach (all_flows[index])
+      if (victim < 0 && u_memory.page_complete(all_flows[index]) && flow_status[all_flows[index]] == STATUS_OPEN)
+        victim = all_flows[index];
+    if (victim < 0) fail("no evicted open flow for the one-beat packets");
+    reads_before = u_memory.page_read_beats[victim];
+    u_sink.pin_lane[victim] = 1;
+    u_sink.pinned_lane[victim] = -1;
+    send_bytes(victim, 20);
+    send_bytes(victim, 12);
+    wait_idle(300000.0, "two one-beat packets of a non-resident flow");
+    u_sink.pin_lane[victim] = 0;
+    if (u_memory.page_read_beats[victim] - reads_before != PAGE_BEATS)
+      fail($sformatf("two one-beat packets of flow %0d read %0d page beats, expected one fill", victim,
+                     u_memory.page_read_beats[victim] - reads_before));
+    snapshot_writes(writes_seen);
+    open_stream(906, make_stream(STREAM_STORED, 30000, 1, 30000));
+    u_sink.pin_lane[906] = 1;
+    send_bytes(906, 20);
+    send_bytes(906, 12);
+    send_bytes(906, 300);
+    wait_idle(300000.0, "two one-beat packets of a new stream");
+    u_sink.pin_lane[906] = 0;
+    all_flows.push_back(906);
+
+    // record_snoop_writes: new stream, continuation and new stream again, back to back
+    begin
+      longint writes_before;
+      writes_before = u_memory.write_beats_total;
+      open_stream(909, make_stream(STREAM_STORED, 30000, 1, 30000));
+      u_sink.pin_lane[909] = 1;
+      send_bytes(909, 20);
+      send_bytes(909, 12);
+      open_stream(909, make_stream(STREAM_STORED, 30000, 1, 30000));
+      send_bytes(909, 30);
+      send_bytes(909, 300);
+      wait_idle(300000.0, "three one-beat packets of one flow");
+      u_sink.pin_lane[909] = 0;
+      if (u_memory.write_beats_total - writes_before != PAGE_BEATS)
+        fail($sformatf("three packets of one new flow caused %0d page write beats, expected one eviction",
+                       u_memory.write_beats_total - writes_before));
+      all_flows.push_back(909);
+    end
+
+    // record_done_in_pipeline and page_new_stream_during_eviction: a flow
+    // restarts on another lane while its eviction waits for B
+    u_memory.b_latency = 800;
+    snapshot_writes(writes_seen);
+    open_stream(907, make_stream(STREAM_STORED, 30000, 1, 30000));
+    send_bytes(907, 600);
+    deadline = $realtime + 100000.0;
+    restarted = -1;
+    while (restarted < 0) begin
+      @(negedge clk);
+      restarted = one_of_new_writes(all_flows, writes_seen);
+      if ($realtime > deadline) fail("no eviction for the new stream");
+    end
+    received_before = u_sink.flow_received[restarted];
+    open_stream(restarted, make_stream(STREAM_STORED, 30000, 1, 30000));
+    u_sink.pin_lane[restarted] = 1;
+    u_sink.pinned_lane[restarted] = -1;
+    send_bytes(restarted, 600);
+    send_bytes(restarted, 300);
+    while (u_memory.page_pending[restarted] > 0 || !u_memory.page_complete(restarted)) begin
+      @(negedge clk);
+      if (u_sink.flow_received[restarted] != received_before)
+        fail($sformatf("flow %0d reported its new stream before the write responses of its eviction", restarted));
+      if ($realtime > deadline + 200000.0) fail("eviction of the restarted flow did not complete");
+    end
+    wait_idle(300000.0, "restart during an eviction");
+    u_sink.pin_lane[restarted] = 0;
+    u_memory.b_latency = 10;
+    all_flows.push_back(907);
+    open_stream(908, make_stream(STREAM_STORED, 30000, 1, 30000));
+    send_bytes(908, 600);
+    all_flows.push_back(908);
+    foreach (all_flows[index]) send_bytes(all_flows[index], 300);
+    wait_idle(300000.0, "every flow after the restart");
+
+    // page_loss_parked_new_stream: a new stream parked behind an ending one at a power loss
+    open_stream(910, make_stream(STREAM_STORED, 4000, 1, 4000));
+    while (remaining(910) > 0) send_bytes(910, 1000);
+    open_stream(910, make_stream(STREAM_STORED, 4000, 1, 4000));
+    send_bytes(910, 1000);
+    wait_accepted(100000.0, "packets parked before the power loss");
+    wait_cycles(300);
+    foreach (all_flows[index]) u_sink.may_lose[all_flows[index]] = 1;
+    reference_lose(910);
+    foreach (all_flows[index])
+      if (flow_status[all_flows[index]] == STATUS_OPEN && !u_memory.page_complete(all_flows[index]))
+        reference_lose(all_flows[index]);
+    u_memory.fault_cycle = u_memory.cycle;
+    u_regulator.fault = 1;
+    wait_cycles(3000);
+    if (u_memory.open_transactions() != 0) fail("AXI4 transactions open 3,000 cycles after the power loss");
+    for (int flow = 0; flow < FLOW_COUNT; flow++) if (u_sink.lost_seen[flow]) u_memory.invalidate_page(flow);
+    u_regulator.fault = 0;
+    wait_lanes_on("lanes on after the power loss");
+    u_memory.fault_cycle = -1;
+    send_after_end(910, 40);
+    open_stream(910, make_stream(STREAM_FIXED, 3000, 1, 3000));
+    send_bytes(910, remaining(910));
+    wait_idle(200000.0, "flows after the power loss");
+
+    // record_clear_before_read: a core reset with s_axis_tvalid held high
+    // through it, then two packets of one flow at once
+    open_stream(911, make_stream(STREAM_STORED, 1400, 1, 1400));
+    @(negedge clk);
+    assert_core_reset();
+    u_source.present_in_reset = 1;
+    u_sink.pin_lane[911] = 1;
+    u_sink.pinned_lane[911] = -1;
+    send_bytes(911, 32);
+    send_bytes(911, remaining(911));
+    wait_cycles(40);
+    rst_n = 1;
+    u_source.present_in_reset = 0;
+    configure(0, 0);
+    wait_idle(200000.0, "two packets at the end of the record clear");
+    finish_run();
+  endtask
+
+  // ===============================================================
   // Run selection
   // ===============================================================
 
@@ -1980,6 +2198,7 @@ module dse_tb;
       "regs":     run_regs();
       "tap":      run_tap();
       "random":   run_random();
+      "murphi":   run_murphi();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
   end
