@@ -30,3 +30,14 @@ T2     dse_top    placement   +27.2      0         n/a      n/a       n/a    29,
 
 Hold before the clock tree is with ideal clocks. Overflow and DRC are
 reported from global and detailed routing, which these runs did not reach.
+
+The runs after the reshape are listed in this table (lane runs as in
+lane_signoff.rst).
+
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+Run    Level      Stage       WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Cells     Commit
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+S4     dse_lane   sign-off    +29.9      0         +9.1     181 grt   0      34,579    416b349
+T3     dse_top    placement   -253.8     -2,468    +21.2    n/a       n/a    29,199    not kept
+T4     dse_top    placement   +45.1      0         +21.5    n/a       n/a    29,199    416b349
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========

@@ -1,0 +1,14 @@
+name,figure,value
+dse_lane,bench_cycles,61562
+dse_lane,cell_area_um2,6662.75
+dse_lane,core_area_um2,39219.9
+dse_lane,die_area_um2,40159.8
+dse_lane,excepted_endpoints,5754
+dse_lane,exceptions,6
+dse_lane,hold_slack_ns,0.009081
+dse_lane,max_delays_ns,10.888
+dse_lane,period_ns,0.888
+dse_lane,setup_slack_ns,0.029893
+dse_lane,synth_cells,34579
+dse_lane,timed_endpoints,56198
+dse_lane,wire_length_um,574003
