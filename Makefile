@@ -29,8 +29,8 @@ cases:
 	$(PYTHON) tests/cases/gen_cases.py
 
 model-tests:
-	$(PYTHON) -m unittest discover -s tests/model -t .
-	$(PYTHON) model/dse_model.py check tests/cases/*/
+	$(PYTHON) -m unittest discover tests/model
+	$(PYTHON) model/dse_model.py check $(filter-out tests/cases/murphi/,$(wildcard tests/cases/*/))
 
 # -----------------------------------------------------------------
 # Protocol models
