@@ -83,7 +83,7 @@ for entry in "${ENTRIES[@]}"; do
   last=$(grep -v '^- ' "$log" | tail -1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
-    printf "pass  %-38s %6.1f s  %s\n" "$entry" "$seconds" "$(grep '^FIGURE' "$log" | grep -v cycles | tr '\n' ' ')"
+    printf "pass  %-38s %6.1f s  %s\n" "$entry" "$seconds" "$(grep '^FIGURE' "$log" | grep -v '^FIGURE cycles ' | tr '\n' ' ')"
   else
     failed=$((failed + 1))
     printf "FAIL  %-38s %6.1f s  %s\n" "$entry" "$seconds" "$(grep -m1 'BENCH FAIL' "$log" | cut -c1-200)"
