@@ -48,6 +48,7 @@ S3    +29.9 ps  +9.1 ps   34,579   0      21 pass; same bench failures; figures
                                           recorded in runs/signoff.csv
 S4    +29.9 ps  +9.1 ps   34,579   0      27 of 28 pass; record fails, because the
                                           bench's figures changed after S3
+S5    +29.9 ps  +9.1 ps   34,579   0      SIGNOFF PASS, 27 checks, with --record
 ====  ========  ========  =======  =====  ==========================================
 
 S4 gave a cell area of 6,663 um2, a die of 40,160 um2, 574 mm of signal wire,
@@ -64,3 +65,28 @@ clock slew. These excerpts are from the S4 report::
 
 The SRAMs' timing views are typical only, so paths through them are
 estimates with a 10% derate.
+
+S5 repeated S4 with ``--record`` after the bench had been brought in line
+with the interface, and gave SIGNOFF PASS::
+
+  PASS  bench        14 of 14 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  power        3 of 3 items passed
+  SIGNOFF PASS dse_lane: 27 passed
+
+The mutant check passed its bars with eight survivors, which still need
+better tests. They are listed in this table.
+
+====  =================================================================
+No.   Survivor
+====  =================================================================
+5     rtl/lane/dse_scanner.sv:259 bit 0 of the value after 'if (!rst_n)
+8     rtl/lane/dse_lane.sv:459 status_stream_q[0] stuck at 1 (Yosys's $
+13    rtl/lane/dse_bit_aligner.sv:72 u_decoder.u_aligner.beat_valid stu
+18    rtl/common/dse_reset_sync.sv:14 u_reset_sync.stage1 stuck at 1
+95    rtl/lane/dse_code_table_builder.sv:205 the case match for 'IDLE: 
+96    rtl/lane/dse_header_parser.sv:467 u_decoder.u_parser.rebuilding s
+103   rtl/lane/dse_symbol_decoder.sv:114 u_decoder.u_symbol.hit[14] stu
+108   rtl/lane/dse_code_lengths.sv:38 '!rst_n || clear' stuck at 0 as t
+====  =================================================================

@@ -35,8 +35,8 @@ step() {
 step "model tests" model_tests make model-tests
 
 # Bench on RTL
-step "lane lock, design, bench" lane_bench \
-  signoff run signoff/dse_lane.toml --only lock,design,bench --out build/ci/lane_bench
+step "lane lock, design, bench, mutants" lane_bench \
+  signoff run signoff/dse_lane.toml --only lock,design,bench,mutants --out build/ci/lane_bench
 step "top lock, design, bench" top_bench \
   signoff run signoff/dse_top.toml --only lock,design,bench --out build/ci/top_bench
 
