@@ -66,8 +66,10 @@ PLACE_SCRIPTS     = flow/common/scan_stitch.tcl flow/common/place_repair.tcl flo
 # macros late in the cycle; the DC gates stay barred.
 TOP_DONT_USE = $(filter-out ICG*,$(FLOW_DONT_USE)) *DC_ASAP7*
 
+# The top's core is mostly free, so its repair may spend area on speed.
 define orfs_top
-$(call orfs,dse_top) TOP_BUILD=$(abspath $(TOP)) LANE_VIEWS=$(abspath $(LANE)/views) DONT_USE_CELLS='$(TOP_DONT_USE)'
+$(call orfs,dse_top) TOP_BUILD=$(abspath $(TOP)) LANE_VIEWS=$(abspath $(LANE)/views) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  PNR_AREA_PER_PERIOD=20 PNR_CLOSE_REACHABLE=1
 endef
 
 # -----------------------------------------------------------------
@@ -313,7 +315,7 @@ check-floorplan-top: place-top
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 # The bump settings of the top's flow, for the feed points of its bumps
-TOP_BUMP_SETTINGS = $(shell sed -n 's/^export \(TOP_BUMP_[A-Z]*\|TOP_SOURCE_STEP\) *= *\([0-9.]*\)$$/\1=\2/p' flow/dse_top/config.mk)
+TOP_BUMP_SETTINGS = $(shell sed -n 's/^export \(TOP_BUMP_[A-Z]*\|TOP_STRAP_PAIRS\|TOP_SOURCE_STEP\) *= *\([0-9.]*\)$$/\1=\2/p' flow/dse_top/config.mk)
 
 # Timing of a saved top at the slow and the fast corner:
 # $(1) layout, $(2) stage (place, cts or route), $(3) report prefix
@@ -330,7 +332,7 @@ endef
 # corners against the built tree
 cts-top: place-top
 	$(call content_stage,$(TOP)/cts.stamp, \
-	  $(TOP)/place.odb $(TOP)/floorplan.sdc flow/dse_top/config.mk flow/dse_top/pre_cts.tcl flow/common/post_cts.tcl \
+	  $(TOP)/place.odb $(TOP)/floorplan.sdc flow/dse_top/config.mk flow/dse_top/pre_cts.tcl flow/dse_top/post_cts.tcl \
 	  flow/dse_top/report_timing.tcl constraints/dse_top.sdc $(LANE)/views/*, \
 	  $(TOP)/cts.odb $(TOP)/cts.sdc $(TOP)/cts_timing_ss.txt, \
 	  cp $(TOP)/place.odb $(call orfs_results,dse_top)/3_place.odb \
@@ -343,7 +345,7 @@ cts-top: place-top
 # Global route with repair, detailed route and fill cells
 route-top: cts-top
 	$(call content_stage,$(TOP)/route.stamp, \
-	  $(TOP)/cts.odb $(TOP)/cts.sdc flow/dse_top/config.mk flow/dse_top/report_timing.tcl, \
+	  $(TOP)/cts.odb $(TOP)/cts.sdc flow/dse_top/config.mk flow/dse_top/route_repair.tcl flow/dse_top/report_timing.tcl, \
 	  $(TOP)/route.odb $(TOP)/route.sdc $(TOP)/route_timing_ss.txt, \
 	  cp $(TOP)/cts.odb $(call orfs_results,dse_top)/4_cts.odb \
 	  && cp $(TOP)/cts.sdc $(call orfs_results,dse_top)/4_cts.sdc \
