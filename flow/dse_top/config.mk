@@ -41,10 +41,12 @@ export FLOW_SDC            = $(SDC_FILE)
 # -----------------------------------------------------------------
 # The lanes stand in a row along the south edge with channels of at most
 # 12 um; the die is as tall as a lane and the north band (floorplan.tcl).
-# 655 um leaves an 80 um west column beside four 134 um lanes and brings
-# the outline to about 1.6:1 over 296 um lanes.
-export TOP_WIDTH           = 655.0
-export TOP_NORTH_BAND      = 100.0
+# 675 um leaves a 100 um west column beside four 134 um lanes, so that the
+# dispatcher between the context macros has room for its wires; a north
+# band of 122 um over 296 um lanes brings the outline to 1.6:1 and lifts
+# the staging macros clear of the link bands.
+export TOP_WIDTH           = 675.0
+export TOP_NORTH_BAND      = 122.0
 export TOP_LANE_CHANNEL    = 12.0
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/dse_top/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
@@ -87,7 +89,7 @@ export SCAN_PORT_FIRST               = 16
 # -----------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/dse_top/pre_cts.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/dse_top/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # -----------------------------------------------------------------
@@ -97,6 +99,7 @@ export HOLD_SLACK_MARGIN      = 10
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/dse_top/route_repair.tcl
 
 # -----------------------------------------------------------------
 # Finish

@@ -3,10 +3,11 @@
 # -----------------------------------------------------------------
 # fakeram pins lie on the left edge (M4): R0 faces them west, MY east.
 #
-#   north band   context macros and dispatcher | link registers and clamps
+#   north band   stream pins and stream logic | link registers and clamps
 #                over each lane, staging buffers under the AXI4 pins | APB,
 #                TAP, sequencer
-#   south row    west column with the stream logic | lane 0 to 3
+#   south row    west column with the context macros and the dispatcher
+#                between them | lane 0 to 3
 #
 # The lanes' pins are on their north edges, under the link registers.
 # The two context macros face each other around the dispatcher, and the
@@ -95,12 +96,14 @@ puts [format "Top macros: lanes from x %.3f, channels %.3f um, lane tops at %.3f
 # -----------------------------------------------------------------
 # Context macros in the west column
 # -----------------------------------------------------------------
-# Upright at the top of the west column, a mirrored pair facing the
-# dispatcher between them: a record is read from both at once, and the
-# dispatcher's results go on to the lane links in the north band. The
-# stream pins enter the west edge below them.
+# Upright in the west column, a mirrored pair facing the dispatcher
+# between them: a record is read from both at once. Their tops stand level
+# with the lanes', so that the north band above them stays open for the
+# stream pins and for the dispatcher's 256-bit beats on their way east; a
+# pair at the top of the column left those beats only M6 over the eastern
+# macro and overflowed there.
 lassign [top_size [lindex $contexts 0]] context_width context_height
-set y [expr {$core_top - 8 * $row_height - $context_height}]
+set y [expr {$lane_top - $context_height}]
 top_place [lindex $contexts 0] $core_left $y MY
 top_place [lindex $contexts 1] [expr {$west_edge - 2 * 1.08 - $context_width}] $y R0
 
@@ -111,7 +114,7 @@ top_place [lindex $contexts 1] [expr {$west_edge - 2 * 1.08 - $context_width}] $
 # 16 rows above them for the AXI4 pin registers. The pager's channel takes
 # the 256-bit write and read words of both buffers.
 lassign [top_size [lindex $staging 0]] staging_width staging_height
-set pager_channel 30.0
+set pager_channel 40.0
 set middle [expr {($core_left + $core_right) / 2}]
 set y [expr {$core_top - 16 * $row_height - $staging_height}]
 top_place [lindex $staging 0] [expr {$middle - $pager_channel / 2 - $staging_width}] $y MY
@@ -150,21 +153,24 @@ foreach inst $lanes box $lane_boxes {
 }
 
 # -----------------------------------------------------------------
-# Dispatcher
+# Stream column
 # -----------------------------------------------------------------
 # The dispatcher's registers stay in the west column, between the context
-# macros whose pins face them and next to the stream pins below them.
+# macros whose pins face them and next to the stream pins below them. The
+# core reset synchronizer, which gates the stream handshakes, joins them.
 set column_right [expr {[lindex $lane_boxes 0 0] - $::env(MACRO_ROWS_HALO_X)}]
-set region [odb::dbRegion_create $block dispatcher_column]
+set region [odb::dbRegion_create $block stream_column]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
   [expr {round($column_right * $dbu)}] [expr {round($core_top * $dbu)}]
-set group [odb::dbGroup_create $region dispatcher]
+set group [odb::dbGroup_create $region stream]
 set members 0
 foreach cell [$block getInsts] {
-  if {[string match "u_data_path.u_dispatcher.*" [$cell getName]] && ![[$cell getMaster] isBlock]} {
+  set name [$cell getName]
+  if {([string match "u_data_path.u_dispatcher.*" $name] || [string match "u_core_reset_sync.*" $name])
+      && ![[$cell getMaster] isBlock]} {
     $group addInst $cell
     incr members
   }
 }
-puts [format "Top macros: %d cells of the dispatcher in the west column, x up to %.2f um" $members $column_right]
+puts [format "Top macros: %d cells of the dispatcher and reset in the west column, x up to %.2f um" $members $column_right]

@@ -65,8 +65,9 @@ for {set index 1} {$index < [llength $lane_boxes]} {incr index} {
 # -----------------------------------------------------------------
 # Rails on M1 and M2 and M5 straps every 5.4 um as in the lane. Each M5
 # strap rises to the M8 strap of its net that crosses it every strap pitch,
-# through a via stack kept to two cuts a side on M6 and M7 so that it
-# takes few signal tracks.
+# through a via stack of minimum width on M6 and M7: stacks as wide as the
+# M8 strap took two thirds of the M6 tracks and left the dispatcher's
+# wires no way across the context macros.
 define_pdn_grid -name top -voltage_domains Core -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
@@ -77,7 +78,7 @@ add_pdn_stripe -grid top -layer M9 -width $upper_width -spacing $upper_gap -pitc
   -offset [top_strap_offset $core_left $die_width $upper_width] -nets {VDD VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -max_columns 2
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -max_columns 2 -min_width_layers {M6 M7}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # -----------------------------------------------------------------

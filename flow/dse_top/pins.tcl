@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------
 # pins.tcl  Top pins by interface and edge
 # -----------------------------------------------------------------
-# Streams on the west edge below the context macros, AXI4 on the north
+# Streams on the west edge above the context macros, AXI4 on the north
 # edge around its middle,
 # registers, TAP, test and regulator on the east edge of the north band,
 # above the last lane.
@@ -14,13 +14,11 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 
 # The pins are constrained before the macros are placed, so the heights
 # come from the masters as macros.tcl places them: lanes on the core's
-# south edge, context macros eight rows below its north edge. The east pins
-# stay above the lanes and the stream pins below the context macros.
+# south edge, and the context macros' tops level with the lanes'. The east
+# and the stream pins stay above both.
 set core [$block getCoreArea]
-set lane    [[ord::get_db] findMaster dse_lane]
-set context [[ord::get_db] findMaster fakeram7_2048x39]
-set lane_top       [expr {double([$core yMin] + [$lane getHeight]) / $dbu}]
-set context_bottom [expr {double([$core yMax] - [$context getHeight]) / $dbu - 8 * 0.270}]
+set lane     [[ord::get_db] findMaster dse_lane]
+set lane_top [expr {double([$core yMin] + [$lane getHeight]) / $dbu}]
 
 proc top_pin_names {patterns} {
   set names {}
@@ -36,7 +34,7 @@ set west_pins  [top_pin_names {s_axis_* m_axis_*}]
 set north_pins [top_pin_names {m_axi_* clk rst_n}]
 set east_pins  [top_pin_names {apb_* irq pclk presetn tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out* pwr_*}]
 
-set_io_pin_constraint -region [format "left:%.3f-%.3f" 2.0 [expr {$context_bottom - 4.0}]] -pin_names $west_pins
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$lane_top + 4.0}] [expr {$die_height - 2.0}]] -pin_names $west_pins
 set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {0.25 * $die_width}] [expr {0.75 * $die_width}]] -pin_names $north_pins
 set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$lane_top + 4.0}] [expr {$die_height - 2.0}]] -pin_names $east_pins
 

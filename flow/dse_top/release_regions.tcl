@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------
 # release_regions.tcl  Free the placement regions after global placement
 # -----------------------------------------------------------------
-# The link bands and the dispatcher column (macros.tcl) steer global
+# The link bands and the stream column (macros.tcl) steer global
 # placement only. The legalizer keeps every cell that is not a member out
 # of a region, so buffers of the repairs and of the clock tree could not
 # stand beside the registers they serve; once the members have their

@@ -24,17 +24,19 @@ foreach macro {fakeram7_2048x39 fakeram7_256x256} {
 }
 read_liberty $::env(LANE_VIEWS)/dse_lane_${view}.lib
 
+# Wires come before the constraints, which pick the register at the mean
+# clock arrival as the reference of the port budgets
 read_db $::env(IN)
+source $platform/setRC.tcl
+if {$::env(STAGE) eq "route"} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 if {$::env(STAGE) ne "place"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
-if {$::env(STAGE) eq "route"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
-}
 
 # -----------------------------------------------------------------
 # Report

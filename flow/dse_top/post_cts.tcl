@@ -1,0 +1,16 @@
+# -----------------------------------------------------------------
+# post_cts.tcl  Timing repair of the top against its built tree
+# -----------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the constraints are read again
+# here before repair, after the wires, since the register chosen as the
+# mean's reference depends on them. The flow no longer holds their path in
+# SDC_FILE.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
