@@ -78,10 +78,12 @@ No.  Failing case                                Severity  Fix                  
      handshake while ``pwr_good`` was still                stays low until ``pwr_good`` is   the lanes on.
      high, so the lanes stayed clamped or woke             seen low through a synchronizer
      on a false edge.                                      that reset does not clear.
-17   A new stream's page carries window beats    moderate  None yet. Open: evict only the    None yet (listed in the README).
-     that it never wrote, which still hold the             beats that the stream has
-     previous flow's bytes, so one flow's data             written, or write zeros in their
-     reaches another flow's page in memory.                place.
+17   A new stream's page carries window beats    moderate  The pager writes every window     Data-path unit test ``history``
+     that it never wrote, which still hold the             byte at or past the history in    (``tb/unit/top``): short streams
+     previous flow's bytes, so one flow's data             state beat 0 as zero, strobes     over long ones, with and without W
+     reaches another flow's page in memory.                all ones (specification 4.1,      stalls, pages checked byte by
+                                                           interface 6.3).                   byte. Every data-path unit test
+                                                                                             checks each W beat.
 ===  ==========================================  ========  ================================  ==================================
 
 2. Checked and found sound

@@ -454,6 +454,13 @@ around the end of the prefetch are shorter (for example 128, 112, then 16 to
 reach the next 4 KB boundary). Software must reserve 72 MB from PAGE_BASE and must not
 write there while the engine is enabled.
 
+Inflated byte ``n`` of a stream lies at window position ``p = n mod 32768``,
+which is byte ``p mod 32`` of page beat ``8 + p / 32``. While a stream has
+inflated fewer than 32,768 bytes, an eviction writes every window position
+that the stream has not reached as zero, with all strobes set, so a page never
+carries bytes of another flow. This also holds for the rest of the beat that
+contains the stream's last byte.
+
 7. Resets
 =========
 

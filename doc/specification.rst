@@ -314,6 +314,21 @@ chosen first, then lanes whose stream ended or failed, then any free lane.
 Staging buffer 1 holds up to 240 prefetched beats in rows 0 to 239 and a
 ring of evicted beats under W stalls in rows 240 to 255.
 
+An eviction reads state beats 0 to 7 and then window beats 8 to 1,031 in
+ascending order. The pager takes the history length from state beat 0 of that
+eviction and writes every window byte at or past it as zero, with all strobes
+set, both on the direct path to W and into the spill ring. Window byte ``a``
+is byte ``a mod 32`` of page beat ``8 + a / 32``. A stream begun by START has
+written exactly the window bytes below its history, because its write pointer
+and its history both start at 0 and advance together until the history
+reaches 32,768, after which every byte has been written and none is cleared.
+The other bytes still hold an earlier flow's window. This includes the tail of
+the beat that holds the last written byte, because the copy engine merges
+that beat with the old one (section 3.6), so the rule is applied to bytes
+rather than to whole beats. A RESUME restores the pointer and the history from
+state beat 0 and the window from the page, whose cleared bytes return as
+zeros, so the rule holds for a resumed stream as well.
+
 4.2 Page protocol rules
 -----------------------
 

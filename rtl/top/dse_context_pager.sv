@@ -140,8 +140,10 @@ module dse_context_pager
   logic                   b_error_q;
   logic                   c_valid_q;
   logic [255:0]           c_data_q;
+  logic [255:0]           c_kept;
   logic                   r_clk;
   logic                   c_clk;
+  logic                   keep_clk;
 
   // Operation
   logic                   op_active_q;
@@ -178,6 +180,10 @@ module dse_context_pager
   logic                   rd_go;
   logic                   rd_conflict;
   logic [10:0]            in_flight;
+  logic [10:0]            history_end_q;
+  logic [31:0]            history_tail_q;
+  logic [10:0]            landed_next;
+  logic [31:0]            keep_q;
 
   // W path
   logic                   o_valid_q;
@@ -610,6 +616,44 @@ module dse_context_pager
     end
   end
 
+  // Window bytes at or past the history in state beat 0 were never written
+  // by the stream and may hold another flow's bytes, so they go out as zeros
+  assign landed_next = landed_q + 11'(c_valid_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_end_q <= 11'(STATE_BEATS);
+    end else if (c_valid_q && (landed_q == '0)) begin
+      history_end_q <= 11'(STATE_BEATS) + c_data_q[99:89];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_valid_q && (landed_q == '0)) begin
+      for (int lane_byte = 0; lane_byte < 32; lane_byte++) begin
+        history_tail_q[lane_byte] <= 5'(lane_byte) < c_data_q[88:84];
+      end
+    end
+  end
+
+  dse_clock_gate u_keep_gate (
+    .clk         (clk),
+    .enable      (op_active_q),
+    .test_enable (scan_en),
+    .gated_clk   (keep_clk)
+  );
+
+  always_ff @(posedge keep_clk) begin
+    for (int lane_byte = 0; lane_byte < 32; lane_byte++) begin
+      keep_q[lane_byte] <= (landed_next < history_end_q)
+                           || ((landed_next == history_end_q) && history_tail_q[lane_byte]);
+    end
+  end
+
+  for (genvar lane_byte = 0; lane_byte < 32; lane_byte++) begin : g_keep
+    assign c_kept[8*lane_byte +: 8] = keep_q[lane_byte] ? c_data_q[8*lane_byte +: 8] : 8'd0;
+  end
+
   // State beat 0 of a closed stream gives its status and final length
   always_ff @(posedge clk) begin
     if (!rst_n || loss_q) begin
@@ -669,7 +713,7 @@ module dse_context_pager
 
   always_comb begin
     case (push_source)
-      2'd0:    push_data = c_data_q;
+      2'd0:    push_data = c_kept;
       2'd2:    push_data = stage_data;
       default: push_data = '0;
     endcase
@@ -1159,7 +1203,7 @@ module dse_context_pager
     end else if (spill_write_go) begin
       stage_write      = 1'b1;
       stage_address    = {4'hF, spill_write_q};
-      stage_write_data = c_data_q;
+      stage_write_data = c_kept;
     end else if (spill_read_go) begin
       stage_address = {4'hF, spill_read_q};
     end else if (stage_read_go) begin

@@ -11,6 +11,7 @@ module tb_data_path;
   // -------------------------------------------------------------------------
   localparam logic [27:0] PAGE_BASE = 28'h0010_0;
   localparam logic [27:0] RULE_BASE = 28'h0008_0;
+  localparam int          WINDOW_BYTES = 32 * (PAGE_BEATS - STATE_BEATS);
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -306,6 +307,7 @@ module tb_data_path;
   // -------------------------------------------------------------------------
   logic [1:0]  model_stream [2048];
   longint      model_length [2048];
+  logic [7:0]  model_window [longint];
   logic [63:0] expected [2048][$];
   int          reports_seen = 0;
   int          reports_due = 0;
@@ -333,12 +335,16 @@ module tb_data_path;
     logic [255:0] data;
     int           left = bytes;
     int           count;
+    bit           open;
+    longint       position;
 
     if (start) begin
       model_stream[flow] = STREAM_OPEN;
       model_length[flow] = 0;
     end
-    if (model_stream[flow] == STREAM_OPEN) begin
+    open     = model_stream[flow] == STREAM_OPEN;
+    position = model_length[flow];
+    if (open) begin
       model_length[flow] += bytes;
       if (code == 8'hEE) begin
         model_stream[flow] = STREAM_ENDED;
@@ -356,6 +362,12 @@ module tb_data_path;
       for (int word = 0; word < 8; word++) data[32*word +: 32] = $urandom;
       if (index == 0) data[7:0] = code;
       for (int byte_index = count; byte_index < 32; byte_index++) data[8*byte_index +: 8] = 8'h00;
+      if (open) begin
+        for (int byte_index = 0; byte_index < count; byte_index++) begin
+          model_window[longint'(flow) * WINDOW_BYTES + position % WINDOW_BYTES] = data[8*byte_index +: 8];
+          position++;
+        end
+      end
       beats.push_back('{data, (33'd1 << count) - 33'd1, left <= 32, {start, 11'(flow)}});
       left -= count;
     end
@@ -485,7 +497,8 @@ module tb_data_path;
     return int'((address[39:12] - PAGE_BASE) % 9) * 128 + int'(address[11:5]);
   endfunction
 
-  // Every written page beat must be the beat the lane gave for that page
+  // Every written page beat must be the beat the lane gave for that page,
+  // with the window bytes at or past the history of its state beat 0 cleared
   typedef struct {
     int flow;
     int beat;
@@ -493,6 +506,16 @@ module tb_data_path;
 
   request_t     lane_reads [4][$];
   logic [255:0] evicted [longint];
+  int           evicted_history [2048];
+
+  function automatic logic [255:0] page_content(input logic [255:0] data, input int beat, input int history);
+    for (int lane_byte = 0; lane_byte < 32; lane_byte++) begin
+      if ((beat >= STATE_BEATS) && (32 * (beat - STATE_BEATS) + lane_byte >= history)) begin
+        data[8*lane_byte +: 8] = 8'd0;
+      end
+    end
+    return data;
+  endfunction
   int           write_beat_index;
   int           write_checks = 0;
 
@@ -506,7 +529,12 @@ module tb_data_path;
           if (lane_reads[lane].size() == 0) begin
             fail($sformatf("page read data from lane %0d without a request", lane));
           end else begin
-            evicted[longint'(lane_reads[lane][0].flow) * 2048 + lane_reads[lane][0].beat] = page_rd_data[lane];
+            if (lane_reads[lane][0].beat == 0) begin
+              evicted_history[lane_reads[lane][0].flow] = int'(page_rd_data[lane][99:84]);
+            end
+            evicted[longint'(lane_reads[lane][0].flow) * 2048 + lane_reads[lane][0].beat]
+              = page_content(page_rd_data[lane], lane_reads[lane][0].beat,
+                             evicted_history[lane_reads[lane][0].flow]);
             void'(lane_reads[lane].pop_front());
           end
         end
@@ -553,7 +581,7 @@ module tb_data_path;
         if (wstrb != '0) begin
           write_checks++;
           if (!evicted.exists(key)) fail("written page beat that no lane gave");
-          else if (evicted[key] != wdata) fail($sformatf("page beat %0d of flow %0d differs from the lane's",
+          else if (evicted[key] != wdata) fail($sformatf("page beat %0d of flow %0d differs from the expected beat",
                                                           write_bursts[0].start + write_done_beats,
                                                           write_bursts[0].flow));
         end
@@ -990,6 +1018,79 @@ module tb_data_path;
     wait_quiet();
   endtask
 
+  // A page holds its stream's bytes below the history of its state beat 0
+  // and zeros from there on
+  task automatic check_page(input int flow);
+    longint       address = (longint'(PAGE_BASE) + 9 * longint'(flow)) << 7;
+    int           history = (model_length[flow] > WINDOW_BYTES) ? WINDOW_BYTES : int'(model_length[flow]);
+    int           wrong = 0;
+    logic [255:0] beat;
+    logic [255:0] want;
+
+    beat = u_memory.peek(address);
+    if (int'(beat[99:84]) != history) begin
+      fail($sformatf("page of flow %0d: history %0d, expected %0d", flow, beat[99:84], history));
+    end
+    for (int index = 0; index < PAGE_BEATS - STATE_BEATS; index++) begin
+      for (int lane_byte = 0; lane_byte < 32; lane_byte++) begin
+        want[8*lane_byte +: 8] = 8'd0;
+        if (32 * index + lane_byte < history) begin
+          want[8*lane_byte +: 8] = model_window[longint'(flow) * WINDOW_BYTES + 32 * index + lane_byte];
+        end
+      end
+      beat = u_memory.peek(address + STATE_BEATS + index);
+      if (beat != want) begin
+        if (wrong == 0) $display("page of flow %0d, window beat %0d: %h, expected %h", flow, index, beat, want);
+        wrong++;
+      end
+    end
+    if (wrong != 0) begin
+      fail($sformatf("page of flow %0d: %0d window beats differ from the stream's bytes (history %0d)",
+                     flow, wrong, history));
+    end
+    $display("FIGURE page of flow %0d: history %0d, %0d window beats differ", flow, history, wrong);
+  endtask
+
+  // Short new streams start over the windows of long ones, which come back
+  // and evict them; every page is then checked byte by byte. Once at full W
+  // rate, with the longest stream past the window's size, and once with W
+  // stalls that send evicted beats through the spill ring.
+  task automatic test_history();
+    int sizes [4] = '{100, 32, 33, 1};
+    int long_base;
+    int short_base;
+    int spill_before;
+    start_up();
+    for (int pass = 0; pass < 2; pass++) begin
+      long_base              = 200 + 20 * pass;
+      short_base             = long_base + 10;
+      u_memory.ready_percent = (pass == 0) ? 100 : 30;
+      spill_before           = count_spill;
+
+      for (int lane = 0; lane < 4; lane++) packet(long_base + lane, 1'b1, 700 + 77 * lane, random_code());
+      for (int round = 0; round < ((pass == 0) ? 24 : 2); round++) packet(long_base, 1'b0, 1500, random_code());
+      wait_quiet();
+      for (int lane = 0; lane < 4; lane++) packet(short_base + lane, 1'b1, sizes[lane], random_code());
+      wait_quiet();
+      for (int lane = 0; lane < 4; lane++) packet(long_base + lane, 1'b0, 45, random_code());
+      wait_quiet();
+
+      // Power-down evicts every page that is still in a lane
+      @(negedge clk);
+      seq_power_down_req = 1'b1;
+      while (!(dp_lanes_drained)) @(posedge clk);
+      power_off();
+      seq_power_down_req = 1'b0;
+      for (int lane = 0; lane < 4; lane++) begin
+        check_page(long_base + lane);
+        check_page(short_base + lane);
+      end
+      if ((pass == 1) && (count_spill == spill_before)) fail("no evicted beat went through the spill ring");
+      wait_cycles(100);
+      power_up();
+    end
+  endtask
+
   // Flows that move between lanes, or draw error 6, while reports back up
   task automatic test_report_order();
     start_up();
@@ -1123,6 +1224,7 @@ module tb_data_path;
       "stress":             test_stress();
       "report_order":       test_report_order();
       "prefetch":           test_prefetch();
+      "history":            test_history();
       default:              fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -45,8 +45,9 @@ module tb_top_lane
   logic [7:0]   rule_generation;
   int           sent [logic [63:0]];
 
-  localparam int WINDOW     = PAGE_BEATS - STATE_BEATS;
-  localparam int IDLE_DELAY = 5;
+  localparam int WINDOW       = PAGE_BEATS - STATE_BEATS;
+  localparam int WINDOW_BYTES = 32 * WINDOW;
+  localparam int IDLE_DELAY   = 5;
 
   // -------------------------------------------------------------------------
   // Pin registers
@@ -107,6 +108,7 @@ module tb_top_lane
   logic [1:0]   stream;
   longint       offset;
   int           write_pointer;
+  int           history;
   bit           rules_valid;
   bit           evict_guard;
   bit           resume_active;
@@ -125,17 +127,27 @@ module tb_top_lane
   bit           idle_pipe [IDLE_DELAY];
   longint       cycle;
 
+  // The window bytes that the stream wrote: those below its history
+  function automatic logic [255:0] stream_beat(input int index);
+    logic [255:0] beat = window[index];
+    for (int lane_byte = 0; lane_byte < 32; lane_byte++) begin
+      if (32 * index + lane_byte >= history) beat[8*lane_byte +: 8] = 8'd0;
+    end
+    return beat;
+  endfunction
+
   function automatic logic [255:0] window_sum();
     logic [255:0] sum = '0;
     for (int index = 0; index < WINDOW; index++) begin
-      sum = sum + (window[index] ^ {16{16'(index)}});
+      sum = sum + (stream_beat(index) ^ {16{16'(index)}});
     end
     return sum;
   endfunction
 
   function automatic logic [255:0] state_beat(input int index);
     case (index)
-      0:       return {172'd0, 15'(write_pointer), rule_generation, 8'd0, 40'(offset), stream, flow};
+      0:       return {156'd0, 16'(history), 15'(write_pointer), rule_generation, 8'd0, 40'(offset),
+                       stream, flow};
       1:       return window_sum();
       default: return {32'hC0DE_0000 | 32'(index), 213'd0, flow};
     endcase
@@ -161,6 +173,7 @@ module tb_top_lane
     stream          = STREAM_NONE;
     offset          = 0;
     write_pointer   = 0;
+    history         = 0;
     rules_valid     = 1'b0;
     evict_guard     = 1'b0;
     resume_active   = 1'b0;
@@ -180,14 +193,19 @@ module tb_top_lane
     rule_sum   = '0;
     cycle      = 0;
     reset_state();
+    // Bytes that no stream wrote, as a lane's window holds after power-up
+    for (int index = 0; index < WINDOW; index++) begin
+      window[index] = {8{32'hA5000000 | (32'(LANE) << 16) | 32'(index)}};
+    end
   end
 
   // -------------------------------------------------------------------------
   // Behaviour
   // -------------------------------------------------------------------------
-  // The model does not inflate: each input beat becomes one window beat, a
+  // The model does not inflate: each input byte becomes one window byte, a
   // packet's first byte is reported with the offset at its end, and a packet
-  // that starts with byte EE ends the stream.
+  // that starts with byte EE ends the stream. A START keeps the old window
+  // bytes, as the lane does, and counts the history from 0.
   always @(posedge clk) begin
     bit           idle_now;
     bit           state_read;
@@ -249,6 +267,7 @@ module tb_top_lane
             stream        = STREAM_OPEN;
             offset        = 0;
             write_pointer = 0;
+            history       = 0;
             evict_guard   = cmd_evict_q;
             evict_mark    = read_cycle[0];
             packet_first  = 1'b1;
@@ -297,7 +316,14 @@ module tb_top_lane
             stream        = incoming[0][12:11];
             offset        = longint'(incoming[0][52:13]);
             write_pointer = int'(incoming[0][83:69]);
+            history       = int'(incoming[0][99:84]);
             if (window_sum() != incoming[1]) fail("restored window differs from the evicted one");
+            for (int index = 0; index < WINDOW; index++) begin
+              if (stream_beat(index) != window[index]) begin
+                fail($sformatf("restored window beat %0d holds bytes past the history of %0d", index, history));
+                break;
+              end
+            end
             for (int index = 2; index < STATE_BEATS; index++) begin
               if (incoming[index] != state_beat(index)) fail("restored state beat differs");
             end
@@ -343,7 +369,9 @@ module tb_top_lane
       // After a START with eviction, a window beat changes only once this
       // eviction has read it
       if (consume && (stream == STREAM_OPEN) && evict_guard
-          && (read_cycle[STATE_BEATS + (write_pointer % WINDOW)] <= evict_mark)) begin
+          && ((read_cycle[STATE_BEATS + write_pointer / 32] <= evict_mark)
+              || (read_cycle[STATE_BEATS + ((write_pointer + staging[0].bytes - 1) % WINDOW_BYTES) / 32]
+                  <= evict_mark))) begin
         consume = 1'b0;
       end
       if (consume) begin
@@ -356,9 +384,13 @@ module tb_top_lane
         end
         packet_first = beat.last;
         if (stream == STREAM_OPEN) begin
-          window[write_pointer % WINDOW]        = beat.data;
-          written_cycle[write_pointer % WINDOW] = cycle;
-          write_pointer++;
+          for (int index = 0; index < beat.bytes; index++) begin
+            slot = (write_pointer + index) % WINDOW_BYTES;
+            window[slot / 32][8*(slot % 32) +: 8] = beat.data[8*index +: 8];
+            written_cycle[slot / 32] = cycle;
+          end
+          write_pointer = (write_pointer + beat.bytes) % WINDOW_BYTES;
+          history       = (history + beat.bytes > WINDOW_BYTES) ? WINDOW_BYTES : history + beat.bytes;
           offset += beat.bytes;
           if (beat.last) begin
             if (packet_ending) begin
