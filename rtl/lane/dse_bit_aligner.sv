@@ -181,9 +181,6 @@ module dse_bit_aligner (
   assign consumed    = first_enable && (shift_first != 5'd0 || (second_enable && !shift_second[0]));
   assign passed_next = consumed ? (phase_next == 3'd0 && end_bit) : passed_end;
 
-  // No step takes more bits than the reservoir held
-  assert property (@(posedge clk) disable iff (!rst_n || clear || flush || hold) count_next <= 7'd96);
-
   // -------------------------------------------------------------------------
   // Reservoir registers
   // -------------------------------------------------------------------------

@@ -473,10 +473,6 @@ module dse_copy_engine (
     end
   end
 
-  // At most one full beat waits for the window
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(read_complete_q && pending_q && !full_write));
-
   // -------------------------------------------------------------------------
   // Window macros
   // -------------------------------------------------------------------------

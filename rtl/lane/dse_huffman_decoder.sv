@@ -206,23 +206,6 @@ module dse_huffman_decoder (
   end
 
   // -------------------------------------------------------------------------
-  // Port contract
-  // -------------------------------------------------------------------------
-  // A stream starts and a restore begins only while idle, no beat is offered
-  // from the first state beat until restore_done, and an offered beat stays
-  // unchanged until it is taken.
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!stream_start || decoder_idle);
-      assert (!restore_valid || restoring || decoder_idle);
-      assert (!(restore_valid || restoring) || !in_valid);
-    end
-  end
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   (in_valid && !in_ready) |=> (in_valid && $stable({in_data, in_bytes, in_last})));
-
-  // -------------------------------------------------------------------------
   // Bit aligner
   // -------------------------------------------------------------------------
   // A restore starts only while idle, so its first beat needs no hold
@@ -844,10 +827,6 @@ module dse_huffman_decoder (
     .out_ready (token_ready),
     .used      (queue_used)
   );
-
-  // A token finished a cycle ago never meets one decided two cycles ago
-  assert property (@(posedge clk) disable iff (!rst_n) !(late_valid && match_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !queue_pop && queue_used == 4'(QUEUE_DEPTH)));
 
   assign token_kind     = head[26:25];
   assign token_length   = head[24:16];

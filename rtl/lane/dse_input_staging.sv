@@ -78,10 +78,6 @@ module dse_input_staging (
     end
   end
 
-  // The top holds CIN_DEPTH credits, so a beat never meets a full queue
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(in_valid && (count_q == COUNT_WIDTH'(CIN_DEPTH))));
-
   // -------------------------------------------------------------------------
   // Outputs
   // -------------------------------------------------------------------------

@@ -12,4 +12,9 @@ rtl/lane/dse_code_lengths.sv
 rtl/lane/dse_header_parser.sv
 rtl/lane/dse_code_table_builder.sv
 rtl/lane/dse_huffman_decoder.sv
+tb/unit/lane/dse_input_staging_checks.sv
+tb/unit/lane/dse_bit_aligner_checks.sv
+tb/unit/lane/dse_huffman_decoder_checks.sv
+tb/unit/lane/dse_copy_engine_checks.sv
+tb/unit/lane/dse_lane_binds.sv
 tb/unit/decoder/tb_huffman_decoder.sv

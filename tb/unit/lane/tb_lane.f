@@ -22,4 +22,9 @@ rtl/lane/dse_scanner.sv
 rtl/lane/dse_page_port.sv
 rtl/lane/dse_lane_bist.sv
 rtl/lane/dse_lane.sv
+tb/unit/lane/dse_input_staging_checks.sv
+tb/unit/lane/dse_bit_aligner_checks.sv
+tb/unit/lane/dse_huffman_decoder_checks.sv
+tb/unit/lane/dse_copy_engine_checks.sv
+tb/unit/lane/dse_lane_binds.sv
 tb/unit/lane/tb_lane.sv
