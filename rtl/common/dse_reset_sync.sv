@@ -21,7 +21,10 @@ module dse_reset_sync (
     end
   end
 
-  // Scan drives the reset straight from the pin
-  assign reset_n_out = test_mode ? reset_n_in : stage2;
+  // Scan drives the reset straight from the pin. A low pin has already
+  // cleared stage2, so an OR gives the bypass, and the pin reaches the
+  // output only through the gate that test_mode holds off. A mux let
+  // synthesis add a term that passes the raw pin in functional mode.
+  assign reset_n_out = stage2 || (test_mode && reset_n_in);
 
 endmodule
