@@ -78,7 +78,7 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/dse_top/release_regions.tcl
-export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/common/place_repair.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/dse_top/place_repair.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
 export SCAN_CHAINS                   = clk 4 pclk 1 tck 1
@@ -95,11 +95,14 @@ export HOLD_SLACK_MARGIN      = 10
 # -----------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------
-# Signals on M2 to M7 (M1 for cell pins), supplies up to M9
+# Signals on M2 to M7 (M1 for cell pins), supplies up to M9. Every repair
+# that can rebuild logic or swap pins runs with the isolation clamps held
+# (clamps.tcl), so that they keep the names of the power intent.
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/dse_top/route_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/dse_top/grt_hold.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dse_top/grt_release.tcl
 
 # -----------------------------------------------------------------
 # Finish

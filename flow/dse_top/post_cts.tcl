@@ -11,6 +11,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Clamps held through the repair, which rebuilds and swaps logic
+source [file join [file dirname [info script]] clamps.tcl]
+hold_clamps
 repair_timing_helper
+release_clamps
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,7 @@
+# -----------------------------------------------------------------
+# grt_hold.tcl  Clamps held through the global route's repairs
+# -----------------------------------------------------------------
+# The stage's setup repair rebuilds cones of logic between its own design
+# repair and the end of the step, where grt_release.tcl frees the clamps.
+source [file join [file dirname [info script]] clamps.tcl]
+hold_clamps
