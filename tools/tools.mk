@@ -69,7 +69,8 @@ TOP_DONT_USE = $(filter-out ICG*,$(FLOW_DONT_USE)) *DC_ASAP7*
 # The top's core is mostly free, so its repair may spend area on speed.
 define orfs_top
 $(call orfs,dse_top) TOP_BUILD=$(abspath $(TOP)) LANE_VIEWS=$(abspath $(LANE)/views) DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  PNR_AREA_PER_PERIOD=20 PNR_CLOSE_REACHABLE=1
+  PNR_AREA_PER_PERIOD=20 PNR_CLOSE_REACHABLE=1 POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
+  TOP_CLAMPS_TCL=$(abspath flow/dse_top/clamps.tcl)
 endef
 
 # -----------------------------------------------------------------
@@ -295,7 +296,7 @@ floorplan-top: synth-top
 
 place-top: floorplan-top
 	$(call content_stage,$(TOP)/place.stamp, \
-	  $(TOP)/floorplan.odb $(TOP)/floorplan.sdc flow/dse_top/config.mk $(PLACE_SCRIPTS), \
+	  $(TOP)/floorplan.odb $(TOP)/floorplan.sdc flow/dse_top/config.mk flow/dse_top/place_repair.tcl flow/dse_top/clamps.tcl $(PLACE_SCRIPTS), \
 	  $(TOP)/place.odb $(TOP)/place.def $(TOP)/place_timing.txt, \
 	  cp $(TOP)/floorplan.odb $(call orfs_results,dse_top)/2_floorplan.odb \
 	  && cp $(TOP)/floorplan.sdc $(call orfs_results,dse_top)/2_floorplan.sdc \
@@ -332,7 +333,7 @@ endef
 # corners against the built tree
 cts-top: place-top
 	$(call content_stage,$(TOP)/cts.stamp, \
-	  $(TOP)/place.odb $(TOP)/floorplan.sdc flow/dse_top/config.mk flow/dse_top/pre_cts.tcl flow/dse_top/post_cts.tcl \
+	  $(TOP)/place.odb $(TOP)/floorplan.sdc flow/dse_top/config.mk flow/dse_top/pre_cts.tcl flow/dse_top/post_cts.tcl flow/dse_top/clamps.tcl \
 	  flow/dse_top/report_timing.tcl constraints/dse_top.sdc $(LANE)/views/*, \
 	  $(TOP)/cts.odb $(TOP)/cts.sdc $(TOP)/cts_timing_ss.txt, \
 	  cp $(TOP)/place.odb $(call orfs_results,dse_top)/3_place.odb \
@@ -345,7 +346,8 @@ cts-top: place-top
 # Global route with repair, detailed route and fill cells
 route-top: cts-top
 	$(call content_stage,$(TOP)/route.stamp, \
-	  $(TOP)/cts.odb $(TOP)/cts.sdc flow/dse_top/config.mk flow/dse_top/route_repair.tcl flow/dse_top/report_timing.tcl, \
+	  $(TOP)/cts.odb $(TOP)/cts.sdc flow/dse_top/config.mk tools/route_repair.tcl flow/dse_top/clamps.tcl \
+	  flow/dse_top/grt_hold.tcl flow/dse_top/grt_release.tcl flow/dse_top/report_timing.tcl, \
 	  $(TOP)/route.odb $(TOP)/route.sdc $(TOP)/route_timing_ss.txt, \
 	  cp $(TOP)/cts.odb $(call orfs_results,dse_top)/4_cts.odb \
 	  && cp $(TOP)/cts.sdc $(call orfs_results,dse_top)/4_cts.sdc \
