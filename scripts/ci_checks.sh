@@ -34,11 +34,13 @@ step() {
 # Reference model
 step "model tests" model_tests make model-tests
 
-# Bench on RTL
-step "lane lock, design, bench, mutants" lane_bench \
-  signoff run signoff/dse_lane.toml --only lock,design,bench,mutants --out build/ci/lane_bench
-step "top lock, design, bench" top_bench \
-  signoff run signoff/dse_top.toml --only lock,design,bench --out build/ci/top_bench
+# Bench on RTL, its coverage and mutants
+step "lane lock, design, bench, coverage, mutants" lane_bench \
+  signoff run signoff/dse_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/lane_bench
+step "top lock, design, bench, coverage" top_bench \
+  signoff run signoff/dse_top.toml --only lock,design,bench,coverage --out build/ci/top_bench
+step "top mutants" dse_top:mutants \
+  signoff run signoff/dse_top.toml --only mutants --out build/ci/top_mutants
 
 # Lane flow through global placement
 step "lane placement" lane_placement make place-lane
