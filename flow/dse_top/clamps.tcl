@@ -35,9 +35,9 @@ proc port_buffers {} {
   return $buffers
 }
 
-proc hold_clamps {} {
+proc hold_clamps {{ports 1}} {
   set clamps [clamp_cells]
-  set buffers [port_buffers]
+  set buffers [expr {$ports ? [port_buffers] : {}}]
   set_dont_touch $clamps
   if {[llength $buffers] > 0} {
     set_dont_touch $buffers
