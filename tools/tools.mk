@@ -6,7 +6,7 @@
 # settings and tool versions) has changed: a stage's stamp holds the
 # SHA-256 of all of them.
 
-THREADS  ?= 6
+THREADS  ?= 8
 BUILD    ?= build
 GATESYN  ?= gatesyn
 LAYPNR   ?= $(shell command -v laypnr)
