@@ -90,3 +90,38 @@ No.   Survivor
 103   rtl/lane/dse_symbol_decoder.sv:114 u_decoder.u_symbol.hit[14] stu
 108   rtl/lane/dse_code_lengths.sv:38 '!rst_n || clear' stuck at 0 as t
 ====  =================================================================
+
+S6, after the RTL changes of the top's first sign-off
+=====================================================
+
+The top's run T5 called for two changes inside the lane: its assertions
+moved into bound checkers of the unit benches (commit 4df4c02), and the
+reset synchronizer's test bypass became an OR (commit 3d38232), which
+changed one gate. The lane was built again to GDS and its views, and S6
+ran ``signoff run signoff/dse_lane.toml -j 8 --record`` on a checkout of
+commit e2da291, with the bench of that commit. It gave SIGNOFF PASS::
+
+  PASS  slack        63 of 63 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  gatesim      22 of 22 items passed
+  SIGNOFF PASS dse_lane: 27 passed
+
+The figures before and after are listed in this table.
+
+========================  ==========  ==========
+Figure                    S5          S6
+========================  ==========  ==========
+synthesized cells         34,579      34,157
+die (um)                  134 x 299.7 134 x 299.43
+utilization               55.0%       55.0%
+setup slack, SS           +29.9 ps    +44.1 ps
+hold slack, FF            +9.1 ps     +6.4 ps
+clock insertion, SS       294 ps      289 ps
+clock skew                36.6 ps     58.8 ps
+power                     77.55 mW    77.49 mW
+IR drop                   0.262%      0.271%
+lines, branches covered   99.8, 98.1  99.8, 98.2
+mutants (all, control)    86.7, 80.0  86.7, 80.0
+========================  ==========  ==========
+
+The same eight mutants survived, since the bench was unchanged.

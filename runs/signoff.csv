@@ -6,16 +6,16 @@ dse_lane,bench_payload_mbps,36036
 dse_lane,bench_peak_end_ns,48626
 dse_lane,bench_peak_start_ns,44924
 dse_lane,bench_swap_cycles,1031
-dse_lane,cell_area_um2,6662.75
-dse_lane,core_area_um2,39219.9
-dse_lane,die_area_um2,40159.8
+dse_lane,cell_area_um2,6649.44
+dse_lane,core_area_um2,39184.3
+dse_lane,die_area_um2,40123.6
 dse_lane,excepted_endpoints,5754
 dse_lane,exceptions,6
-dse_lane,hold_slack_ns,0.009081
+dse_lane,hold_slack_ns,0.006403
 dse_lane,max_delays_ns,10.888
 dse_lane,period_ns,0.888
-dse_lane,power_mw,77.5542
-dse_lane,setup_slack_ns,0.029893
-dse_lane,synth_cells,34579
+dse_lane,power_mw,77.4887
+dse_lane,setup_slack_ns,0.044113
+dse_lane,synth_cells,34157
 dse_lane,timed_endpoints,56198
-dse_lane,wire_length_um,574003
+dse_lane,wire_length_um,555962
