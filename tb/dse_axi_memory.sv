@@ -66,6 +66,18 @@ module dse_axi_memory
   longint page_base  = 0;
   bit     page_shape_check = 1;
 
+  // Window positions at or past a short history must be written as zero;
+  // the first violation is kept for the bench, which names the lane
+  int     eviction_history [FLOW_COUNT];
+  longint stale_evictions  = 0;
+  longint stale_positions  = 0;
+  bit     stale_found      = 0;
+  int     stale_flow       = -1;
+  int     stale_beat       = -1;
+  int     stale_byte       = -1;
+  int     stale_value      = 0;
+  int     stale_history    = 0;
+
   // A prefetch reads at most this many beats from the start of a page
   localparam int PREFETCH_BEATS = 240;
 
@@ -145,6 +157,7 @@ module dse_axi_memory
       page_read_beats[flow] = 0;
       page_write_beats[flow] = 0;
       page_first_full[flow] = 0;
+      eviction_history[flow] = -1;
     end
   end
 
@@ -280,6 +293,39 @@ module dse_axi_memory
     end
   endfunction
 
+  // State beat 0 bits [99:84] hold the history, which a page write brings
+  // before its window beats. Below 32,768 every window position from the
+  // history on must be zero (Geldrop-DSE Interface, section 6.3).
+  function automatic void check_window_beat(longint beat, logic [255:0] data);
+    int flow;
+    int index;
+    int first;
+    flow = flow_of(beat);
+    if (flow < 0) return;
+    index = index_in_page(beat);
+    if (index == 0) begin
+      eviction_history[flow] = data[99:84] < 16'd32768 ? int'(data[99:84]) : -1;
+      if (eviction_history[flow] >= 0) stale_evictions++;
+      return;
+    end
+    if (index < 8 || eviction_history[flow] < 0) return;
+    first = 32 * (index - 8);
+    for (int position = 0; position < 32; position++) begin
+      if (first + position >= eviction_history[flow]) begin
+        stale_positions++;
+        if (data[8 * position +: 8] != 8'h00 && !stale_found) begin
+          stale_found = 1;
+          stale_flow = flow;
+          stale_beat = index;
+          stale_byte = position;
+          stale_value = int'(data[8 * position +: 8]);
+          stale_history = eviction_history[flow];
+        end
+      end
+    end
+    if (index == PAGE_BEATS - 1) eviction_history[flow] = -1;
+  endfunction
+
   function automatic void place_write_beat(write_beat_t beat);
     longint address;
     bit final_beat;
@@ -289,6 +335,7 @@ module dse_axi_memory
       fail($sformatf("wlast %0d on beat %0d of a %0d-beat burst at %010h", beat.last, write_bursts[0].done,
                      write_bursts[0].length + 1, write_bursts[0].beat << 5));
     if (beat.strobe == '1) begin
+      check_window_beat(address, beat.data);
       memory_data[address] = beat.data;
       memory_state[address] = 2;
     end else if (beat.strobe == '0) begin
@@ -397,6 +444,7 @@ module dse_axi_memory
       page_pending[flow] = 0;
       page_written[flow] = 0;
       page_first_full[flow] = 0;
+      eviction_history[flow] = -1;
     end
     r_presented = 0;
     b_presented = 0;

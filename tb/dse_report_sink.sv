@@ -44,6 +44,7 @@ module dse_report_sink
   longint flow_received [FLOW_COUNT];
   bit     pin_lane [FLOW_COUNT];
   int     pinned_lane [FLOW_COUNT];
+  int     last_lane [FLOW_COUNT];
 
   bit          stalled = 0;
   logic [63:0] stalled_data = '0;
@@ -57,6 +58,7 @@ module dse_report_sink
       flow_received[flow] = 0;
       pin_lane[flow] = 0;
       pinned_lane[flow] = -1;
+      last_lane[flow] = -1;
     end
     for (int kind = 0; kind < 8; kind++) kind_count[kind] = 0;
   end
@@ -117,6 +119,7 @@ module dse_report_sink
     received++;
     kind_count[kind]++;
     flow_received[flow]++;
+    if (kind != KIND_LOST) last_lane[flow] = int'(raw[49:48]);
     if (pin_lane[flow] && kind != KIND_LOST) begin
       if (pinned_lane[flow] < 0) pinned_lane[flow] = int'(raw[49:48]);
       else if (pinned_lane[flow] != int'(raw[49:48]))

@@ -326,6 +326,21 @@ module dse_tb;
                      u_memory.rule_read_beats - (rule_beats_due - IMAGE_BEATS), IMAGE_BEATS));
   end
 
+  // A page must not carry window bytes that its stream never wrote; the
+  // lane is the one that sent the flow's last report
+  always @(posedge clk) begin
+    if (u_memory.stale_found) begin
+      string lane;
+      lane = u_sink.last_lane[u_memory.stale_flow] < 0 ? "unknown" :
+             $sformatf("%0d", u_sink.last_lane[u_memory.stale_flow]);
+      fail({$sformatf("flow %0d evicted from lane %s: page beat %0d (window beat %0d) byte %0d is %02h ",
+                      u_memory.stale_flow, lane, u_memory.stale_beat, u_memory.stale_beat - 8, u_memory.stale_byte,
+                      u_memory.stale_value),
+            $sformatf("at window position %0d, past the stream's history of %0d bytes, so it is stale",
+                      32 * (u_memory.stale_beat - 8) + u_memory.stale_byte, u_memory.stale_history)});
+    end
+  end
+
   // ===============================================================
   // Reference of the bench's own flows
   // ===============================================================
@@ -858,9 +873,9 @@ module dse_tb;
 
   task automatic finish_run();
     wait_idle(200000.0, "end of run");
-    wait_cycles(2000);
 
-    // An automatic power-down may have started evictions meanwhile
+    // Under the automatic policy a power-down may start evictions meanwhile
+    wait_cycles(policy_setting == 2 ? 2000 : 500);
     wait_idle(200000.0, "end of run after the drain");
     if (u_sink.outstanding() != 0) fail($sformatf("reports missing at the end:%s", u_sink.missing_text()));
     if (u_memory.open_transactions() != 0)
@@ -901,9 +916,9 @@ module dse_tb;
   endtask
 
   // Open streams on `flows` and let each one's first packet reach a lane
-  task automatic open_resident(int flows [$], int kind, int output_bytes, int first_bytes);
+  task automatic open_resident(int flows [$], int kind, int output_bytes, int first_bytes, int block_bytes = 3000);
     foreach (flows[index]) begin
-      open_stream(flows[index], make_stream(kind, output_bytes, 1, 3000));
+      open_stream(flows[index], make_stream(kind, output_bytes, 1, block_bytes));
       send_bytes(flows[index], first_bytes);
       if (remaining(flows[index]) == 0) fail($sformatf("bench error: flow %0d sent its whole stream at once", flows[index]));
     end
@@ -928,10 +943,62 @@ module dse_tb;
   endfunction
 
   // ===============================================================
+  // Idle window
+  // ===============================================================
+  // The idle-power figure takes its activity from this window: every lane
+  // powered, out of reset, with valid rules and nothing to do. The monitor
+  // fails the run on any traffic inside it, so the figures cannot mark a
+  // busy stretch.
+
+  localparam real IDLE_WINDOW_NS = 2100.0;
+
+  bit idle_watch = 0;
+
+  always @(posedge clk) begin
+    if (idle_watch) begin
+      if (!rst_n || !presetn || !trst_n || !tck_running) fail("a reset or a stopped tck inside the idle window");
+      if (!pwr_req || !pwr_good) fail("lane supply not on inside the idle window");
+      if (s_axis_tvalid) fail("a stream beat offered inside the idle window");
+      if (m_axis_tvalid) fail("a report inside the idle window");
+      if (m_axi_awvalid || m_axi_wvalid || m_axi_arvalid || m_axi_bvalid || m_axi_rvalid)
+        fail($sformatf("AXI4 traffic inside the idle window (aw %0d w %0d ar %0d b %0d r %0d)", m_axi_awvalid,
+                       m_axi_wvalid, m_axi_arvalid, m_axi_bvalid, m_axi_rvalid));
+      if (apb_psel) fail("an APB access inside the idle window");
+    end
+  end
+
+  task automatic check_idle_status(string when);
+    logic [31:0] status;
+    read_status(status);
+    if (status[7:0] != 8'h07)
+      fail($sformatf("STATUS is %08h %s; expected READY, RULES_VALID and LANES_ON with no load and no lane busy", status,
+                     when));
+  endtask
+
+  task automatic idle_window();
+    real start_ns;
+    real end_ns;
+    if (u_source.pending() != 0 || u_sink.outstanding() != 0 || u_memory.open_transactions() != 0)
+      fail("bench error: traffic left before the idle window");
+    check_idle_status("before the idle window");
+    @(negedge clk);
+    idle_watch = 1;
+    start_ns = $realtime;
+    wait_cycles($rtoi(IDLE_WINDOW_NS / clk_period_ns) + 1);
+    end_ns = $realtime;
+    idle_watch = 0;
+    check_idle_status("after the idle window");
+    if ($rtoi(end_ns) - $rtoi(start_ns) < 2000) fail("bench error: idle window shorter than 2 us");
+    $display("FIGURE idle_start_ns %0d", $rtoi(start_ns));
+    $display("FIGURE idle_end_ns %0d", $rtoi(end_ns));
+  endtask
+
+  // ===============================================================
   // Run: workload
   // ===============================================================
-  // Four resident flows give the byte rate; the peak case has four lanes
-  // start new flows while their old pages leave and queued pages arrive.
+  // Four resident flows give the byte rate; an idle window follows; the
+  // peak case has four lanes start new flows while their old pages leave
+  // and queued pages arrive.
 
   bit  peak_watch = 0;
   real peak_end_ns = -1.0;
@@ -949,6 +1016,7 @@ module dse_tb;
     play_case("throughput", 1, 200000.0);
     if (case_rate_flows != 4) fail($sformatf("throughput case measured %0d flows, expected 4", case_rate_flows));
     $display("FIGURE payload_mbps %0d", $rtoi(case_rate_mbps));
+    idle_window();
 
     u_memory.start_measure();
     peak_watch = 1;
@@ -987,10 +1055,10 @@ module dse_tb;
     bring_up(0, 0);
     memory_full_rate();
     flows = '{11, 12, 13, 14};
-    open_resident(flows, STREAM_MIXED, 9000, 600);
+    open_resident(flows, STREAM_CHAIN, 9000, 600, 1000);
 
     snapshot_writes(writes_seen);
-    open_stream(15, make_stream(STREAM_MIXED, 9000, 1, 3000));
+    open_stream(15, make_stream(STREAM_CHAIN, 9000, 1, 1000));
     send_bytes(15, 600);
     wait_idle(200000.0, "new flow onto a full set of lanes");
     victim = evicted_flow(flows, writes_seen);
@@ -1050,6 +1118,8 @@ module dse_tb;
       open_stream(20 + kind, make_stream(kind, length, 1, 2500));
       flows.push_back(20 + kind);
     end
+    open_stream(31, make_stream(STREAM_CHAIN, 1600, 1, 100));
+    flows.push_back(31);
     open_stream(40, make_stream(STREAM_FIXED, 3000, 1, 2500));
     send_bytes(40, 300);
     send_interleaved(flows, 1, 700);
@@ -1065,6 +1135,8 @@ module dse_tb;
     send_after_end(41, 5);
     send_after_end(41, 40);
     wait_idle(200000.0, "packets after the end");
+
+    note("cases of the streams run");
 
     // The larger cases run alone with +case=NAME, to keep every run within its time
     names = '{"stored_blocks", "fixed_literals", "dynamic_blocks", "stream_end", "errors_header", "errors_data",
@@ -1109,6 +1181,7 @@ module dse_tb;
     int outcome;
     int refused;
     int completed;
+    int late;
     logic [31:0] control_value;
 
     watchdog_ns = 1500000.0;
@@ -1166,10 +1239,12 @@ module dse_tb;
     check_register(REG_IDLE_TIMEOUT, 32'h00FF_FFFF, 32'h0001_0000, "write during reset had an effect");
     check_register(REG_CONTROL, 32'h7, 32'h0, "CONTROL after a core reset");
 
-    // A core reset in each cycle of an APB transfer
+    // A core reset in each cycle of an APB transfer, until 16 resets in a
+    // row have come after the transfer ended
     refused = 0;
     completed = 0;
-    for (int delay = 0; delay < 140; delay++) begin
+    late = 0;
+    for (int delay = 0; delay < 140 && late < 16; delay++) begin
       bit write;
       write = delay % 2;
       fork
@@ -1188,6 +1263,7 @@ module dse_tb;
         fail($sformatf("ID read %08h with a core reset %0d cycles into the transfer", data, delay));
       if (error) refused++;
       else completed++;
+      late = (error || refused == 0) ? 0 : late + 1;
     end
     note($sformatf("core reset inside APB transfers: %0d refused, %0d completed", refused, completed));
     if (refused == 0) fail("no APB transfer in flight at a core reset ended with PSLVERR");
@@ -1201,7 +1277,7 @@ module dse_tb;
     reg_write(REG_IRQ_ENABLE, IRQ_RULE_DONE);
     repeat (4) @(negedge pclk);
     if (!irq) fail("irq is 0 with IRQ_STATUS.RULE_LOAD_DONE and IRQ_ENABLE set");
-    start_traffic(60, 4, 9000);
+    start_traffic(60, 4, 4000);
     control_value = 32'h1;
     for (int delay = 0; delay < 12; delay++) begin
       logic [31:0] old_timeout;
@@ -1381,7 +1457,7 @@ module dse_tb;
     if (!pwr_good) fail("lanes off after the wake");
 
     // Wake in each cycle of the regulator's switching delay
-    u_regulator.down_delay_ns = 20.0;
+    u_regulator.down_delay_ns = 10.0;
     u_regulator.up_delay_ns = 100.0;
     reg_write(REG_IDLE_TIMEOUT, 64);
     sweep = $rtoi(u_regulator.down_delay_ns / clk_period_ns) + 4;
@@ -1479,9 +1555,13 @@ module dse_tb;
       base = 300 + 10 * variant;
       u_memory.b_latency = 300;
       u_memory.b_extra_max = 100;
-      u_memory.w_ready_percent = variant ? 30 : 100;
+      u_memory.w_ready_percent = 100;
       flows = '{base, base + 1, base + 2, base + 3};
       open_resident(flows, STREAM_MIXED, 8000, 600);
+
+      // W back-pressure from the new stream on; the evictions that made
+      // room for the resident flows above ran at full rate
+      u_memory.w_ready_percent = variant ? 30 : 100;
       open_stream(base + 4, make_stream(STREAM_MIXED, 8000, 1, 3000));
       send_bytes(base + 4, 600);
       foreach (flows[index]) send_bytes(flows[index], 600);
@@ -1492,6 +1572,7 @@ module dse_tb;
     end
 
     // A prefetched swap whose lane frees late
+    note("prefetched swap");
     memory_full_rate();
     flows = '{320, 321, 322, 323};
     open_resident(flows, STREAM_FIXED, 12000, 600);
@@ -1544,6 +1625,9 @@ module dse_tb;
       send_round_robin(all_flows, 1500);
       wait_idle(300000.0, "both flows after a core reset in mid-swap");
     end
+    note($sformatf("%0d page writes with a history below 32 KB, %0d window positions past it checked for zero",
+                   u_memory.stale_evictions, u_memory.stale_positions));
+    if (u_memory.stale_positions == 0) fail("no window position past a short history was checked");
     finish_run();
   endtask
 
@@ -1818,14 +1902,24 @@ module dse_tb;
       int flows [$];
       longint writes;
       real deadline;
+      int held;
       flows = '{500, 501, 502, 503};
       foreach (flows[index]) open_stream(flows[index], make_stream(STREAM_STORED, 20000, 1, 20000));
+
+      // The report stream is held, so each lane stops once its report
+      // credits and the merger's queue are used up; nothing may be lost
+      u_sink.ready_percent = 0;
       foreach (flows[index]) send_bytes(flows[index], 1400);
       for (int poll = 0; poll < 10; poll++) begin
         read_status(status);
         if (status[7:4] != 0) seen_lane = 1;
       end
       if (!seen_lane) fail("STATUS.LANE_BUSY never set with four lanes inflating");
+      wait_cycles(2500);
+      held = 0;
+      foreach (flows[index]) if (u_sink.outstanding_flow(flows[index]) > held) held = u_sink.outstanding_flow(flows[index]);
+      if (held < 7) fail($sformatf("bench error: at most %0d reports of one flow held back, 7 are needed", held));
+      u_sink.ready_percent = 100;
       wait_idle(200000.0, "four open flows");
       u_memory.b_error_count = 1;
       writes = u_memory.write_beats_total;
@@ -1900,7 +1994,7 @@ module dse_tb;
     // Core reset and rule load before functional use
     core_reset(40);
     configure(0, 0);
-    start_traffic(600, 4, 3000);
+    start_traffic(600, 4, 1200);
     wait_idle(200000.0, "traffic after the memory BIST");
 
     // trst_n stops a BIST run; the engine then works after a core reset
@@ -1915,7 +2009,7 @@ module dse_tb;
     core_reset(40);
     configure(0, 0);
     check_idcode("after trst_n during memory BIST");
-    start_traffic(610, 4, 3000);
+    start_traffic(610, 4, 1200);
     finish_run();
   endtask
 

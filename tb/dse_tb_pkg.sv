@@ -400,6 +400,93 @@ package dse_tb_pkg;
       end
     endfunction
 
+    // Header of the current code tables with HLIT and HDIST taken from
+    // `literal_count` and `distance_count`. The code-length code is complete:
+    // symbols 0 to 12 have 4 bits and 13 to 18 have 5. Zero runs use codes 17
+    // and 18.
+    function void start_dynamic_current(bit final_block, int literal_count, int distance_count);
+      int order [19];
+      int length_code_length [19];
+      logic [15:0] length_code [19];
+      int lengths [$];
+      int index;
+
+      order = '{16, 17, 18, 0, 8, 7, 9, 6, 10, 5, 11, 4, 12, 3, 13, 2, 14, 1, 15};
+      for (int symbol = 0; symbol < 19; symbol++) begin
+        length_code_length[symbol] = symbol < 13 ? 4 : 5;
+        length_code[symbol] = symbol < 13 ? 16'(symbol) : 16'(symbol + 13);
+      end
+      build_codes();
+      put_bits(longint'(final_block), 1);
+      put_bits(2, 2);
+      put_bits(literal_count - 257, 5);
+      put_bits(distance_count - 1, 5);
+      put_bits(15, 4);
+      for (int position = 0; position < 19; position++) put_bits(length_code_length[order[position]], 3);
+
+      for (int symbol = 0; symbol < literal_count; symbol++) lengths.push_back(literal_lengths[symbol]);
+      for (int symbol = 0; symbol < distance_count; symbol++) lengths.push_back(distance_lengths[symbol]);
+      index = 0;
+      while (index < lengths.size()) begin
+        int run;
+        run = 1;
+        while (lengths[index] == 0 && index + run < lengths.size() && lengths[index + run] == 0 && run < 138) run++;
+        if (lengths[index] == 0 && run >= 11) begin
+          put_code(length_code[18], length_code_length[18]);
+          put_bits(run - 11, 7);
+          index += run;
+        end else if (lengths[index] == 0 && run >= 3) begin
+          put_code(length_code[17], length_code_length[17]);
+          put_bits(run - 3, 3);
+          index += run;
+        end else begin
+          put_code(length_code[lengths[index]], length_code_length[lengths[index]]);
+          index++;
+        end
+      end
+    endfunction
+
+    // Block whose literal/length code is a chain 1, 2, ..., 14, 15, 15 bits
+    // deep with end-of-block at `end_depth` bits. It has 258 literal/length
+    // codes (14 literals, end of block, length 3) and one distance code of one
+    // bit, so the lengths of symbols 258 to 285 are left out of the header.
+    function void chain_block(bit final_block, int end_depth, int output_bytes);
+      int leaf_symbol [16];
+      int target;
+
+      for (int symbol = 0; symbol < 288; symbol++) literal_lengths[symbol] = 0;
+      for (int symbol = 0; symbol < 32; symbol++) distance_lengths[symbol] = 0;
+      for (int leaf = 0; leaf < 16; leaf++) leaf_symbol[leaf] = -1;
+      leaf_symbol[end_depth - 1] = 256;
+      leaf_symbol[(end_depth + 6) % 16] = 257;
+      for (int leaf = 0; leaf < 16; leaf++) begin
+        while (leaf_symbol[leaf] < 0) begin
+          int value;
+          value = random_below(256);
+          if (literal_lengths[value] == 0) begin
+            leaf_symbol[leaf] = value;
+            literal_lengths[value] = 1;
+          end
+        end
+      end
+      for (int leaf = 0; leaf < 16; leaf++) literal_lengths[leaf_symbol[leaf]] = leaf < 15 ? leaf + 1 : 15;
+      distance_lengths[0] = 1;
+      start_dynamic_current(final_block, 258, 1);
+
+      target = produced.size() + output_bytes;
+      while (produced.size() < target) begin
+        if (produced.size() > 0 && random_percent(15)) begin
+          match(3, 1);
+        end else begin
+          int leaf;
+          leaf = random_below(16);
+          while (leaf_symbol[leaf] >= 256) leaf = random_below(16);
+          literal(byte'(leaf_symbol[leaf]));
+        end
+      end
+      end_block(final_block);
+    endfunction
+
     function void start_stored(bit final_block, int length);
       put_bits(longint'(final_block), 1);
       put_bits(0, 2);
@@ -560,6 +647,10 @@ package dse_tb_pkg;
   localparam int STREAM_ERROR5    = 10;
   localparam int STREAM_KINDS     = 11;
 
+  // Outside the loop over kinds: a dynamic block with full alphabets, then
+  // chain-code blocks with end of block at 1, 2, ... 15 bits in turn
+  localparam int STREAM_CHAIN     = 11;
+
   function automatic string stream_kind_name(int kind);
     case (kind)
       STREAM_STORED:    return "stored";
@@ -573,6 +664,7 @@ package dse_tb_pkg;
       STREAM_ERROR3:    return "error 3";
       STREAM_ERROR4:    return "error 4";
       STREAM_ERROR5:    return "error 5";
+      STREAM_CHAIN:     return "chain codes";
       default:          return "unknown";
     endcase
   endfunction
@@ -581,6 +673,7 @@ package dse_tb_pkg;
   function automatic deflate_stream make_stream(int kind, int output_bytes, bit final_stream, int block_bytes);
     deflate_stream stream;
     int done;
+    int block;
     stream = new();
     case (kind)
       STREAM_STORED: stream.stored_blocks(output_bytes, final_stream);
@@ -605,6 +698,26 @@ package dse_tb_pkg;
           else stream.random_tokens(piece, 35, 1, 32768);
           stream.end_block(last_block);
           done += piece;
+        end
+      end
+
+      STREAM_CHAIN: begin
+        done = 0;
+        block = 0;
+        while (done < output_bytes) begin
+          int piece;
+          bit last_block;
+          piece = output_bytes - done > block_bytes ? block_bytes : output_bytes - done;
+          last_block = final_stream && done + piece >= output_bytes;
+          if (block == 0) begin
+            stream.start_dynamic(last_block, random_percent(50));
+            stream.random_tokens(piece, 35, 1, 32768);
+            stream.end_block(last_block);
+          end else begin
+            stream.chain_block(last_block, 1 + (block - 1) % 15, piece);
+          end
+          done += piece;
+          block++;
         end
       end
 

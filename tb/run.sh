@@ -6,7 +6,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-OUT="$ROOT/build/tb/run"
+OUT="${BENCH_OUT:-$ROOT/build/tb/run}"
 JOBS=2
 PERIOD_NS=0.888
 STDCELL="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"

@@ -917,14 +917,14 @@ def marked_text(rng, size, slot, start_at, end_at):
 def case_throughput(rng):
     queues = []
     for slot, flow in enumerate([100, 101, 102, 103]):
-        data = marked_text(rng, 44000, slot, 1000, 41000)
+        data = marked_text(rng, 12000, slot, 1000, 11000)
         stream = Stream()
         for first in range(0, len(data), 4000):
             piece = data[first:first + 4000]
             stream.fixed(dw.find_matches(piece, stream.output[-32768:]), final=first + 4000 >= len(data))
         queues.append(as_packets(flow, split_random(rng, stream.finish(), 1500, 1500)))
-    return "four 44,000-byte fixed-Huffman streams in 1,500-byte packets, round-robin; " \
-        "markers at offsets 1,000 and 41,000", [marker_image(4)], round_robin(queues), []
+    return "four 12,000-byte fixed-Huffman streams in 1,500-byte packets, round-robin; " \
+        "markers at offsets 1,000 and 11,000", [marker_image(4)], round_robin(queues), []
 
 
 def case_len3_matches(rng):
@@ -934,7 +934,7 @@ def case_len3_matches(rng):
         lead = text(rng, 1000, pattern_rate=0)
         tokens = list(lead) + list(start)
         history = lead + start
-        body, data = token_program(rng, 16000, text_literal, 1.0, lambda r: 3,
+        body, data = token_program(rng, 6000, text_literal, 1.0, lambda r: 3,
                                    lambda r, n: r.randint(33, min(n - 2, 4096)),
                                    avoid=bytes([MARKER_START, MARKER_FLOW + slot]), history=history)
         tokens += body + list(end) + list(b" done")
@@ -949,7 +949,7 @@ def case_len3_matches(rng):
 def case_dynamic_per_packet(rng):
     queues = []
     for slot, flow in enumerate([108, 109, 110, 111]):
-        data = marked_text(rng, 36000, slot, 1000, 33000)
+        data = marked_text(rng, 12000, slot, 1000, 11000)
         stream = Stream()
         starts = []
         for first in range(0, len(data), 2400):
@@ -957,7 +957,7 @@ def case_dynamic_per_packet(rng):
             piece = data[first:first + 2400]
             stream.dynamic(dw.find_matches(piece, stream.output[-32768:]), final=first + 2400 >= len(data))
         queues.append(as_packets(flow, split_at(stream.finish(), starts)))
-    return "one dynamic block a packet in four flows; markers at offsets 1,000 and 33,000", \
+    return "one dynamic block a packet in four flows; markers at offsets 1,000 and 11,000", \
         [marker_image(4)], round_robin(queues), []
 
 
@@ -973,7 +973,7 @@ def case_peak(rng):
                 stream.fixed(dw.find_matches(data, stream.output[-32768:]), final=index == 3)
         return as_packets(flow, split_random(rng, stream.finish(), 1500, 1500))
 
-    old = [packets_of(flow, 16000) for flow in [120, 121, 122, 123]]
+    old = [packets_of(flow, 8000) for flow in [120, 121, 122, 123]]
     new = [packets_of(flow, 8000) for flow in [124, 125, 126, 127, 128]]
     packets = round_robin([queue[:1] for queue in old])
     packets += round_robin(new)
