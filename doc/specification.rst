@@ -462,3 +462,32 @@ code-length flops let the state beats be saved in one cycle each, and the
 of ``dse_lane_link`` (about 900 flops a lane). Storing the code lengths in the
 distance table's spare words, with a save of several cycles a beat, would
 remove about 5,000 cells a lane; it has not been done.
+
+6.3 Outline
+-----------
+
+The floorplan of the top's run T11 and the lane's run S6 has the outline in
+this table. The utilization is the figure that sign-off reports.
+
+============================  ===================  ======================
+Figure                        Lane                 Top
+============================  ===================  ======================
+die                           134.0 x 299.43 um    675.0 x 423.63 um
+die area                      40,124 um2           285,950 um2
+core                          131.81 x 297.27 um   672.84 x 421.47 um
+core area                     39,184 um2           283,582 um2
+lane utilization              55.0%
+============================  ===================  ======================
+
+At exactly 54% the lane core needs 39,917 um2, which is 1,122 rows or
+302.94 um at the same width. The lane die is then 134.0 x 305.10 um
+(40,883 um2), and the top die, which is as tall as a lane and the north
+band, 675.0 x 429.30 um (289,778 um2, 1.57:1). The outline at 1.59:1 is
+that of T11.
+
+6.4 RTL freeze
+--------------
+
+The RTL is frozen at commit 3d38232. Every later change to rtl/ needs a
+reason from a report, a review finding or a failing test, named in its
+commit message.

@@ -108,20 +108,20 @@ commit e2da291, with the bench of that commit. It gave SIGNOFF PASS::
 
 The figures before and after are listed in this table.
 
-========================  ==========  ==========
-Figure                    S5          S6
-========================  ==========  ==========
-synthesized cells         34,579      34,157
-die (um)                  134 x 299.7 134 x 299.43
-utilization               55.0%       55.0%
-setup slack, SS           +29.9 ps    +44.1 ps
-hold slack, FF            +9.1 ps     +6.4 ps
-clock insertion, SS       294 ps      289 ps
-clock skew                36.6 ps     58.8 ps
-power                     77.55 mW    77.49 mW
-IR drop                   0.262%      0.271%
-lines, branches covered   99.8, 98.1  99.8, 98.2
-mutants (all, control)    86.7, 80.0  86.7, 80.0
-========================  ==========  ==========
+========================  ============  ============
+Figure                    S5            S6
+========================  ============  ============
+synthesized cells         34,579        34,157
+die (um)                  134 x 299.7   134 x 299.43
+utilization               55.0%         55.0%
+setup slack, SS           +29.9 ps      +44.1 ps
+hold slack, FF            +9.1 ps       +6.4 ps
+clock insertion, SS       294 ps        289 ps
+clock skew                36.6 ps       58.8 ps
+power                     77.55 mW      77.49 mW
+IR drop                   0.262%        0.271%
+lines, branches covered   99.8, 98.1    99.8, 98.2
+mutants (all, control)    86.7, 80.0    86.7, 80.0
+========================  ============  ============
 
 The same eight mutants survived, since the bench was unchanged.

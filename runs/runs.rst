@@ -41,3 +41,31 @@ S4     dse_lane   sign-off    +29.9      0         +9.1     181 grt   0      34,
 T3     dse_top    placement   -253.8     -2,468    +21.2    n/a       n/a    29,199    not kept
 T4     dse_top    placement   +45.1      0         +21.5    n/a       n/a    29,199    416b349
 =====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+
+The top's routed runs are listed in this table. WNS and hold are the
+flow's own figures on its extraction at SS; the sign-off figures of the
+runs that went through sign-off are in top_signoff.rst. The lanes are
+those of S5 for T5 and of S6 after it.
+
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+Run    Level      Stage       WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Cells     Commit
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+T5     dse_top    sign-off    +1.2       0         +36.7    n/r       0      29,191    9ea0fdf
+T6     dse_top    route       +7.3       0         +30.1    n/r       n/r    29,744    de03c0e
+T7     dse_top    route       +7.6       0         +27.3    n/r       n/r    29,744    e2da291
+T8     dse_top    route       -33.3      n/r       +8.9     n/r       n/r    29,744    not kept
+T9     dse_top    route       +7.5       0         +30.2    n/r       n/r    29,744    not kept
+T10    dse_top    route       +11.0      0         +22.5    n/r       n/r    29,744    not kept
+T11    dse_top    sign-off    +7.7       0         +19.5    4,782     0      29,744    93fea5f
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+
+T6 to T10 were judged by sign-off's slack and electrical checks alone, and
+their router overflow and violation counts were not read (n/r). T11's
+overflow is the global router's, in tracks over 4,380 gcell edges at most
+3 deep; detailed routing ended with no violation.
+
+T8 put slew and capacitance margins into every stage and lost 40 ps of
+setup, so the margin went into the routed repair only. T10 lowered the
+slew limit of the routed repair, which left the nine pins over the limit
+unchanged, because they lie on the test_mode tree that the flow holds
+constant. T11 freed that pin in the routed repair.
