@@ -451,7 +451,10 @@ crosses a 4 KB boundary. A whole page moved at once takes nine INCR bursts:
 eight of 128 beats and one of 8. A prefetch reads the first beats of a page
 (at most 240), and the fill that follows it reads the rest, so the bursts
 around the end of the prefetch are shorter (for example 128, 112, then 16 to
-reach the next 4 KB boundary). Software must reserve 72 MB from PAGE_BASE and must not
+reach the next 4 KB boundary). While a packet of a flow that is in no lane
+waits for a lane, the pager prefetches that flow's page whenever it has no
+swap, rule load or power-loss drain to run and no eviction of that flow is
+still outstanding. Software must reserve 72 MB from PAGE_BASE and must not
 write there while the engine is enabled.
 
 Inflated byte ``n`` of a stream lies at window position ``p = n mod 32768``,
