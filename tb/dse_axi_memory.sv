@@ -95,6 +95,10 @@ module dse_axi_memory
   longint page_write_beats   [FLOW_COUNT];
   bit     page_first_full    [FLOW_COUNT];
 
+  // Read bursts of a page outside the nine page bursts: only a prefetch and
+  // the fill after it make them
+  longint page_split_reads   [FLOW_COUNT];
+
   burst_t      write_bursts [$];
   burst_t      response_queue [$];
   burst_t      read_bursts [$];
@@ -157,6 +161,7 @@ module dse_axi_memory
       page_read_beats[flow] = 0;
       page_write_beats[flow] = 0;
       page_first_full[flow] = 0;
+      page_split_reads[flow] = 0;
       eviction_history[flow] = -1;
     end
   end
@@ -406,6 +411,8 @@ module dse_axi_memory
         fail($sformatf("read of %010h, which holds no current page or rule image (page %0d)", beat << 5, flow));
     end
     if (flow >= 0) begin
+      if (index_in_page(burst.beat) % 128 != 0 || (index_in_page(burst.beat) < 1024 && burst.length != 127))
+        page_split_reads[flow]++;
       page_first_full[flow] = index_in_page(burst.beat) == 0 && burst.length == 127;
       page_written[flow] = 0;
       page_read_beats[flow] += burst.length + 1;

@@ -1008,6 +1008,13 @@ module dse_tb;
       peak_end_ns = u_memory.last_write_ns;
   end
 
+  // One byte a cycle a lane inside block bodies, 36,036 Mb/s over four
+  // lanes; 1% is left for the ramps at the ends of the measurement
+  function automatic void check_byte_rate(string name);
+    if (case_rate_mbps < 0.99 * 36036.0)
+      fail($sformatf("case %s inflated %0d Mb/s, below one byte a cycle a lane", name, $rtoi(case_rate_mbps)));
+  endfunction
+
   task automatic run_workload();
     watchdog_ns = 900000.0;
     bring_up(0, 0);
@@ -1016,6 +1023,7 @@ module dse_tb;
     play_case("throughput", 1, 200000.0);
     if (case_rate_flows != 4) fail($sformatf("throughput case measured %0d flows, expected 4", case_rate_flows));
     $display("FIGURE payload_mbps %0d", $rtoi(case_rate_mbps));
+    check_byte_rate("throughput");
     idle_window();
 
     u_memory.start_measure();
@@ -1030,6 +1038,7 @@ module dse_tb;
 
     play_case("len3_matches", 1, 200000.0);
     $display("FIGURE payload_len3_mbps %0d", $rtoi(case_rate_mbps));
+    check_byte_rate("len3_matches");
 
     play_case("dynamic_per_packet", 1, 200000.0);
     $display("FIGURE payload_dynamic_mbps %0d", $rtoi(case_rate_mbps));
@@ -1085,6 +1094,55 @@ module dse_tb;
   // ===============================================================
   // Run: streams
   // ===============================================================
+  // A final step that crosses a packet end: the last `lead` bits of a
+  // distance code, its `width` extra bits and the end-of-block code end on
+  // the byte boundary two or three bytes past the byte where they start, and
+  // the first packet ends in that byte. Three bytes follow the end in the
+  // second packet. Each stream runs on four flows at once, one a lane.
+  task automatic play_end_crossings();
+    int flow;
+    flow = 60;
+    for (int lead = 0; lead <= 5; lead += 5) begin
+      for (int width = 2; width <= 7; width++) begin
+        deflate_stream stream;
+        int distance;
+        int total;
+        int phase;
+        longint first_bit;
+        int first_bytes;
+        int flows [$];
+
+        stream = new();
+        stream.start_fixed(1);
+        distance = (1 << (width + 1)) + 1 + random_below(1 << width);
+        stream.literal(byte'(random_below(256)));
+        while (stream.produced.size() < distance) stream.match(258, 1);
+
+        // Literals of nine bits move the step to its phase in the byte
+        total = lead + width + 7;
+        phase = (8 - total % 8) % 8;
+        while ((stream.bit_position() + 12 - lead) % 8 != phase) stream.literal(byte'(random_range(144, 255)));
+        first_bit = stream.bit_position() + 12 - lead;
+        stream.match(3, distance);
+        stream.end_block(1);
+        if (stream.bit_position() % 8 != 0 || stream.bit_position() - 8 * (first_bit / 8) < 16)
+          fail($sformatf("bench error: end step of %0d bits at bit %0d", total, first_bit));
+        stream.trailing_garbage(3);
+        stream.finish();
+        first_bytes = int'(first_bit / 8) + 1;
+
+        flows = '{flow, flow + 1, flow + 2, flow + 3};
+        foreach (flows[index]) begin
+          open_stream(flows[index], copy_stream(stream));
+          send_bytes(flows[index], first_bytes);
+        end
+        foreach (flows[index]) send_bytes(flows[index], remaining(flows[index]));
+        wait_idle(100000.0, $sformatf("end step across a packet end, lead %0d, width %0d", lead, width));
+        flow += 4;
+      end
+    end
+  endtask
+
   // Every block type and error code, with back-pressure on every port,
   // then the case files.
 
@@ -1135,6 +1193,7 @@ module dse_tb;
     send_after_end(41, 5);
     send_after_end(41, 40);
     wait_idle(200000.0, "packets after the end");
+    play_end_crossings();
 
     note("cases of the streams run");
 
@@ -1591,6 +1650,9 @@ module dse_tb;
     note($sformatf("queued flow %0d: %0d beats of its page read while every lane was busy", victim,
                    u_memory.page_read_beats[victim]));
     wait_idle(300000.0, "prefetched swap");
+    note($sformatf("queued flow %0d: %0d read bursts outside the nine page bursts", victim,
+                   u_memory.page_split_reads[victim]));
+    if (u_memory.page_split_reads[victim] == 0) fail($sformatf("queued flow %0d was filled without a prefetch", victim));
     foreach (all_flows[index]) send_bytes(all_flows[index], 600);
     wait_idle(300000.0, "flows after the prefetched swap");
 
@@ -1920,6 +1982,29 @@ module dse_tb;
       foreach (flows[index]) if (u_sink.outstanding_flow(flows[index]) > held) held = u_sink.outstanding_flow(flows[index]);
       if (held < 7) fail($sformatf("bench error: at most %0d reports of one flow held back, 7 are needed", held));
       u_sink.ready_percent = 100;
+
+      // Round-robin merge: every lane holds reports, so they leave in turn
+      // and no flow takes more than 4 of the first 12 after the release
+      begin
+        int taken [4];
+        int accepted;
+        accepted = 0;
+        deadline = $realtime + 2000.0;
+        foreach (taken[index]) taken[index] = 0;
+        while (accepted < 12) begin
+          @(posedge clk);
+          if ($realtime > deadline) fail("fewer than 12 reports within 2 us of releasing the report stream");
+          if (m_axis_tvalid && m_axis_tready) begin
+            int flow;
+            flow = int'(m_axis_tdata[60:50]);
+            if (flow >= 500 && flow <= 503) taken[flow - 500]++;
+            accepted++;
+          end
+        end
+        foreach (taken[index])
+          if (taken[index] > 4)
+            fail($sformatf("flow %0d took %0d of the first 12 reports with four lanes waiting", 500 + index, taken[index]));
+      end
       wait_idle(200000.0, "four open flows");
       u_memory.b_error_count = 1;
       writes = u_memory.write_beats_total;
@@ -1946,6 +2031,7 @@ module dse_tb;
     logic [63:0] captured;
     real deadline;
     bit done;
+    bit first_read;
 
     watchdog_ns = 1500000.0;
     bring_up(0, 0);
@@ -1980,9 +2066,15 @@ module dse_tb;
     u_tap.instruction(4'b1001);
     deadline = $realtime + 800000.0;
     done = 0;
+    first_read = 1;
     while (!done) begin
       u_tap.data(62, 64'h0, captured);
       done = captured[0];
+
+      // March C- takes 10 accesses a word, 18 us on the 2,048-word context
+      // macros, so the first status read comes well before the end
+      if (first_read && done) fail("MBIST_STAT shows DONE at the first read after RUN was set");
+      first_read = 0;
       if ($realtime > deadline) fail("memory BIST not done after 800 us");
     end
     if (captured[1] || captured[61:2] != 0)
@@ -2010,6 +2102,11 @@ module dse_tb;
     configure(0, 0);
     check_idcode("after trst_n during memory BIST");
     start_traffic(610, 4, 1200);
+
+    // No run since the core reset, so DONE and FAIL read 0
+    u_tap.instruction(4'b1001);
+    u_tap.data(62, 64'h0, captured);
+    if (captured[61:0] != 0) fail($sformatf("MBIST_STAT reads %016h after a core reset without a run", captured[61:0]));
     finish_run();
   endtask
 
