@@ -83,7 +83,9 @@ No.  Failing case                                Severity  Fix                  
      previous flow's bytes, so one flow's data             state beat 0 as zero, strobes     over long ones, with and without W
      reaches another flow's page in memory.                all ones (specification 4.1,      stalls, pages checked byte by
                                                            interface 6.3).                   byte. Every data-path unit test
-                                                                                             checks each W beat.
+                                                                                             checks each W beat, and the
+                                                                                             bench's memory checks every
+                                                                                             evicted page byte by byte.
 ===  ==========================================  ========  ================================  ==================================
 
 2. Checked and found sound
