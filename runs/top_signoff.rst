@@ -195,3 +195,15 @@ the scan inputs and the clamps hold the lane outputs. The idle-power
 figures come from the simulator's activity on the final netlists over the
 bench's idle and peak windows, at the typical corner of the script.
 
+
+7. M1, the top's mutants with the new bench
+===========================================
+
+The bench of commit 1ac45f3 adds checks for four of T11's survivors (BIST
+done status, merger round-robin, prefetch after reset, the aligner's end
+bit). M1 ran ``signoff run signoff/dse_top.toml --only design,bench,mutants``
+at that commit. Design and bench passed, and the mutant score rose from
+83.3% to 90.0% of all (27 of 30) and from 90.0% to 100.0% of the control
+mutants. The mutant check itself failed only because the pending row for
+it no longer had anything under it, and that row went. The survivors 3, 5
+and 20 of the table above remain.
