@@ -432,7 +432,10 @@ lane clocks stopped), ``shift`` (scan shift at 100 MHz on ``clk`` and
 
 ``CIN_DEPTH`` is the lane's sizing parameter (4 planned, 2 to 6 accepted).
 Synthesis of the lane gives the counts in this table, and the top-level
-bench gives the byte rates (workload run, seeds 1 to 3 alike).
+bench gives the byte rates (workload run, seeds 1 to 3 alike). The rates
+were measured with the workload cases before commit cfda822, which made
+them shorter; at depth 4 the new cases give 36,036 and 36,030 Mb/s, and
+depths 2 and 3 were not run again.
 
 =========  ==========  =========  ===============  ==================
 Depth      Lane cells  Registers  Resident (Mb/s)  Length-3 (Mb/s)
