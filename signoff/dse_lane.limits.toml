@@ -28,3 +28,7 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"          # lane outline at 54% utilization (134 x 305.1 um)
+max = 41000

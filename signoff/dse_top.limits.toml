@@ -79,3 +79,7 @@ min = 36000
 [[goal]]
 figure = "bench_swap_cycles"     # from the first read beat, without contention
 max = 1100
+
+[[goal]]
+figure = "die_area_um2"          # outline with every lane at 54% utilization (675 x 429.3 um)
+max = 290000
