@@ -17,9 +17,10 @@ foreach name {LANE_DEF TOP_DEF LANE_REPORT TOP_REPORT} {
 # Targets of the specification
 # -----------------------------------------------------------------
 set slvt_share_max  0.28
-set lane_utilization 0.54
-# The same tolerance as the floorplan check at placement
-set utilization_tolerance 0.04
+# The routed lane must read between 53.5 and 54.0%, the specification's
+# 54% less half a point for the rounding of the outline to whole rows
+set lane_utilization_min 0.535
+set lane_utilization_max 0.540
 set channel_max     12.0
 
 # -----------------------------------------------------------------
@@ -94,9 +95,9 @@ if {[dict get $lane_counts other] || [dict get $top_counts other]} {
 }
 
 # Each lane is one copy of the same layout
-check_result [expr {abs($lane_used - $lane_utilization) <= $utilization_tolerance}] lane_utilization \
-  [format "%.1f%%, target %.0f%% within %.0f points" [expr {100 * $lane_used}] \
-    [expr {100 * $lane_utilization}] [expr {100 * $utilization_tolerance}]]
+check_result [expr {$lane_used >= $lane_utilization_min && $lane_used <= $lane_utilization_max}] lane_utilization \
+  [format "%.2f%%, target %.1f to %.1f%%" [expr {100 * $lane_used}] \
+    [expr {100 * $lane_utilization_min}] [expr {100 * $lane_utilization_max}]]
 
 set wide [lmap width $channels {expr {$width > $channel_max + 1e-6 || $width < 0 ? $width : [continue]}}]
 check_result [expr {[llength $channels] == 3 && [llength $wide] == 0}] lane_channels \

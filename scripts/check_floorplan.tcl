@@ -7,7 +7,7 @@
 # -----------------------------------------------------------------
 set targets {
   dse_lane {
-    utilization    0.54
+    utilization    0.5375
     tolerance      0.04
     pin_edges      {* north}
     supply_nets    {VDD_LANE VSS}

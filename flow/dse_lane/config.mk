@@ -39,9 +39,12 @@ export FLOW_SDC            = $(SDC_FILE)
 # -----------------------------------------------------------------
 # The die is 134 um wide, so that the top, with a row of four lanes, its
 # west column and north band, comes out about 1.6:1; it is as tall as the
-# synthesized area at the target utilization asks (floorplan.tcl).
+# synthesized area at the target utilization asks (floorplan.tcl). The
+# routed lane must read 53.5 to 54.0%, and its die stay within 41,000
+# um2, which allows 1,126 rows at most. The aim is the middle of that
+# range, and gives those 1,126 rows.
 export LANE_WIDTH          = 134.0
-export LANE_UTILIZATION    = 0.54
+export LANE_UTILIZATION    = 0.5375
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/dse_lane/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/dse_lane/pins.tcl
@@ -56,7 +59,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 # -----------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------
-export PLACE_DENSITY                 = 0.62
+export PLACE_DENSITY                 = 0.55
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
@@ -79,6 +82,11 @@ export HOLD_SLACK_MARGIN      = 10
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
+
+# The routed repair keeps 14 ps of hold: flat timing reads hold inside a
+# lane 4 to 6 ps worse than the lane alone, and sign-off's extraction
+# up to 4 ps worse than the flow's
+export ROUTE_HOLD_MARGIN     = 14
 
 # -----------------------------------------------------------------
 # Finishing

@@ -42,15 +42,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Taps, the clock tree and repair add about a tenth to the scan netlist
-set placed_cells [expr {1.10 * ($cell_area + $scan_extra)}]
+# Taps, the clock tree and repair, most of it hold buffers on the scan
+# chains, added 18% to the scan netlist's area in the routed lane of run
+# L16
+set placed_cells [expr {1.18 * ($cell_area + $scan_extra)}]
 
 # -----------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------
-# A margin of four rows around the core leaves room for the pins on the
-# north edge and the grid's ends.
-set margin      [expr {4 * $row_height}]
+# A margin of four rows on the north edge leaves room for the pins, and
+# one of three rows on the other edges for the grid's ends.
+set margin      [expr {3 * $row_height}]
+set margin_top  [expr {4 * $row_height}]
 set die_width   $::env(LANE_WIDTH)
 set core_sites  [expr {int(floor(($die_width - 2 * $margin) / $site_width))}]
 set core_width  [expr {$core_sites * $site_width}]
@@ -68,7 +71,7 @@ if {$rows < $rows_least} {
 }
 
 set core_height [expr {$rows * $row_height}]
-set die_height  [expr {$core_height + 2 * $margin}]
+set die_height  [expr {$core_height + $margin + $margin_top}]
 set core_right  [expr {$margin + $core_width}]
 set core_top    [expr {$margin + $core_height}]
 

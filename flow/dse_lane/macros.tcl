@@ -2,17 +2,21 @@
 # macros.tcl  Lane macro placement by data flow
 # -----------------------------------------------------------------
 # fakeram pins all lie on the left edge (M4). A macro placed R0 faces its
-# pins west, one placed MY faces them east, so each pair of macros is
-# placed mirrored around the channel that holds its logic.
+# pins west, one placed MY faces them east, so two macros are placed
+# mirrored around the channel that holds their logic.
 #
 #   north band   no macros: room for the pin registers and input staging
 #   north tier   code tables | decoder | transitions | scanner | transitions
-#   window row 1 W4 (MY) | channel A | W5 (R0) W6 (MY) | channel B | W7 (R0)
-#   window row 0 W0 (MY) | channel A | W1 (R0) W2 (MY) | channel B | W3 (R0)
+#   window row 1 W4 (MY) | channel A | W6 (R0) W5 (MY) | channel B | W7 (R0)
+#   window row 0 W0 (MY) | channel A | W2 (R0) W1 (MY) | channel B | W3 (R0)
 #
-# Window pair p holds beats p mod 4 (even macro bytes 0 to 15, odd macro
-# bytes 16 to 31): pairs 0 and 1 stand in row 0, pairs 2 and 3 in row 1.
-# The copy engine fills both channels; channel B leads up into the
+# Window pair p holds beats p mod 4, its even macro bytes 0 to 15 and its
+# odd macro bytes 16 to 31. The even macros share the low half of the
+# write and page read buses, the odd macros the high half, so channel A
+# holds the low half's logic and channel B the high half's. With pairs
+# facing the channels instead (run L7), both halves' muxes stood in
+# channel A and their wires crossed the middle macros on M5 and M6,
+# which overflowed along their faces. Channel B leads up into the
 # scanner's channel, and channel A into the decoder.
 
 set block [ord::get_db_block]
@@ -80,14 +84,13 @@ set channel [expr {($core_right - $core_left - 4 * $window_width - $back_gap) / 
 
 set y $core_bottom
 foreach row {0 1} {
-  set pair_a [expr {2 * $row}]
-  set pair_b [expr {2 * $row + 1}]
-  set box [lane_place [lindex $windows [expr {2 * $pair_a}]] $core_left $y MY]
+  set first [expr {4 * $row}]
+  set box [lane_place [lindex $windows $first] $core_left $y MY]
   set y_next [lindex $box 3]
-  set box [lane_place [lindex $windows [expr {2 * $pair_a + 1}]] [expr {[lindex $box 2] + $channel}] $y R0]
-  set box [lane_place [lindex $windows [expr {2 * $pair_b}]] [expr {[lindex $box 2] + $back_gap}] $y MY]
+  set box [lane_place [lindex $windows [expr {$first + 2}]] [expr {[lindex $box 2] + $channel}] $y R0]
+  set box [lane_place [lindex $windows [expr {$first + 1}]] [expr {[lindex $box 2] + $back_gap}] $y MY]
   set x_last [expr {$core_left + floor(($core_right - $window_width - $core_left) / $site_width) * $site_width}]
-  lane_place [lindex $windows [expr {2 * $pair_b + 1}]] $x_last $y R0
+  lane_place [lindex $windows [expr {$first + 3}]] $x_last $y R0
   set y $y_next
 }
 set window_top $y
@@ -133,4 +136,33 @@ set y_tables [expr {$core_top - $north_band - 2 * $code_height}]
 foreach index {0 1} {
   set box [lane_place [lindex $tables $index] $core_left $y_tables MY]
   set y_tables [lindex $box 3]
+}
+
+# -----------------------------------------------------------------
+# Pin faces
+# -----------------------------------------------------------------
+# Every macro pin leaves its face on M4, one in six tracks, and turns
+# into the logic beside it. With cells packed up to the row ends, the
+# gcells along the window and transition faces overflowed horizontally
+# (191 gcells on run L7). A soft blockage keeps the global placer off a
+# strip beside each face; later legalization may still use it.
+set face_strip 2.16
+foreach inst [concat $windows $transitions $tables] {
+  set box [$inst getBBox]
+  set x_min [expr {double([$box xMin]) / $dbu}]
+  set x_max [expr {double([$box xMax]) / $dbu}]
+  set y_min [expr {double([$box yMin]) / $dbu}]
+  set y_max [expr {double([$box yMax]) / $dbu}]
+  if {[$inst getOrient] eq "MY"} {
+    set strip [list $x_max [expr {min($core_right, $x_max + $face_strip)}]]
+  } else {
+    set strip [list [expr {max($core_left, $x_min - $face_strip)}] $x_min]
+  }
+  lassign $strip strip_left strip_right
+  if {$strip_right - $strip_left < $site_width} {
+    continue
+  }
+  set blockage [odb::dbBlockage_create $block [expr {round($strip_left * $dbu)}] [$box yMin] \
+    [expr {round($strip_right * $dbu)}] [$box yMax]]
+  $blockage setSoft
 }
