@@ -43,16 +43,21 @@ export FLOW_SDC            = $(SDC_FILE)
 # 12 um; the die is as tall as a lane and the north band (floorplan.tcl).
 # 675 um leaves a 100 um west column beside four 134 um lanes, so that the
 # dispatcher between the context macros has room for its wires; a north
-# band of 122 um over 296 um lanes brings the outline to 1.6:1 and lifts
-# the staging macros clear of the link bands.
+# band of 121.4 um over 305.91 um lanes brings the outline to 1.57:1 and
+# 289,960 um2, within the specification's 290,000, and lifts the pager's
+# staging macro clear of the link bands.
 export TOP_WIDTH           = 675.0
-export TOP_NORTH_BAND      = 122.0
+export TOP_NORTH_BAND      = 121.4
 export TOP_LANE_CHANNEL    = 12.0
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/dse_top/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/dse_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/dse_top/macros.tcl
-export TOP_LINK_ROWS       = 40
+
+# Each lane's link registers and clamps stand in 80 rows (21.6 um) over
+# it. In 40 rows the routed top missed setup by 11 ps (run T12), in 80 it
+# met with 13 ps to spare (T14).
+export TOP_LINK_ROWS       = 80
 
 # Bumps every 50 um and 16 um wide; eight strap pairs on M8 and M9 under
 # each bump pitch (bumps.tcl, pdn.tcl)
@@ -87,6 +92,11 @@ export SCAN_PORT_FIRST               = 16
 # -----------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------
+# The root clock gates of the stream input and of the pager take their
+# enables from ports and stood some 220 ps ahead of their registers, so
+# that m_axi_wready missed the pager's gate by 47 ps (run T25). The tree
+# builder may copy them towards their registers.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -clone_clock_gates
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/dse_top/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/dse_top/post_cts.tcl

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------
 # Runs before the floorplan is made. The lanes stand in one row along the
 # south edge; the north band above them holds the AXI4 master, the
-# staging buffers, the link registers and clamps. The die is as wide as
+# pager's staging buffer, the link registers and clamps. The die is as wide as
 # TOP_WIDTH and as tall as a lane plus the north band.
 
 # The flow's repair at the end of this step runs before it sets the

@@ -3,15 +3,15 @@
 # -----------------------------------------------------------------
 # fakeram pins lie on the left edge (M4): R0 faces them west, MY east.
 #
-#   north band   stream pins and stream logic | link registers and clamps
-#                over each lane, staging buffers under the AXI4 pins | APB,
-#                TAP, sequencer
+#   north band   report pins and stream logic | link registers and clamps
+#                over each lane, the pager's staging buffer under the AXI4
+#                pins | APB, TAP, sequencer
 #   south row    west column with the context macros and the dispatcher
-#                between them | lane 0 to 3
+#                between them, and the park ring under them beside the
+#                stream input pins | lane 0 to 3
 #
 # The lanes' pins are on their north edges, under the link registers.
-# The two context macros face each other around the dispatcher, and the
-# two staging buffers around the pager.
+# The two context macros face each other around the dispatcher.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -108,17 +108,28 @@ top_place [lindex $contexts 0] $core_left $y MY
 top_place [lindex $contexts 1] [expr {$west_edge - 2 * 1.08 - $context_width}] $y R0
 
 # -----------------------------------------------------------------
-# Staging buffers under the AXI4 pins
+# Staging buffers
 # -----------------------------------------------------------------
-# A mirrored pair around the pager at the middle of the north band, with
-# 16 rows above them for the AXI4 pin registers. The pager's channel takes
-# the 256-bit write and read words of both buffers.
-lassign [top_size [lindex $staging 0]] staging_width staging_height
-set pager_channel 40.0
+# Staging buffer 0 is the dispatcher's park ring. It stands at the foot
+# of the west column under the context macros, pins west towards the
+# stream input pins, so that its write and read words stay in the column.
+# As a pair with the pager's buffer in the middle of the north band (run
+# T12), those words crossed the band twice and overflowed the rows over
+# lanes 0 and 1; at the top of the column (T16) it left the band's
+# traffic only M6 over it and global routing failed. Staging buffer 1 is
+# the pager's, in the middle of the band with 16 rows above it for the
+# AXI4 pin registers, pins west towards the pager.
+set park  [lmap inst $staging {expr {[string match *u_dispatcher* [$inst getName]] ? $inst : [continue]}}]
+set stage [lmap inst $staging {expr {[string match *u_pager* [$inst getName]] ? $inst : [continue]}}]
+if {[llength $park] != 1 || [llength $stage] != 1} {
+  error "Top macros: expected one staging buffer of the dispatcher and one of the pager"
+}
+lassign [top_size $park] staging_width staging_height
+top_place $park [expr {$west_edge - 2 * 1.08 - $context_width - $staging_width}] $core_bottom R0
+
 set middle [expr {($core_left + $core_right) / 2}]
 set y [expr {$core_top - 16 * $row_height - $staging_height}]
-top_place [lindex $staging 0] [expr {$middle - $pager_channel / 2 - $staging_width}] $y MY
-top_place [lindex $staging 1] [expr {$middle + $pager_channel / 2}] $y R0
+top_place $stage [expr {$middle + 20.0}] $y R0
 
 # -----------------------------------------------------------------
 # Link bands
@@ -164,13 +175,34 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
   [expr {round($column_right * $dbu)}] [expr {round($core_top * $dbu)}]
 set group [odb::dbGroup_create $region stream]
+
+# The root clock gates of the skid and first stage take their enables
+# from s_axis_tvalid and are clocked some 200 ps before the registers
+# that the port budget counts from. They stand beside the stream control
+# pins (pins.tcl); placed by their loads, their enables missed by 31 ps
+# (run T17).
+set region [odb::dbRegion_create $block stream_gates]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round(50.0 * $dbu)}] \
+  [expr {round(($core_left + 25.0) * $dbu)}] [expr {round(75.0 * $dbu)}]
+set gate_group [odb::dbGroup_create $region stream_gates]
+
 set members 0
+set gates 0
 foreach cell [$block getInsts] {
   set name [$cell getName]
-  if {([string match "u_data_path.u_dispatcher.*" $name] || [string match "u_core_reset_sync.*" $name])
-      && ![[$cell getMaster] isBlock]} {
+  if {[[$cell getMaster] isBlock]} {
+    continue
+  }
+  if {[regexp {^u_data_path\.u_dispatcher\.(u_skid_gate|u_r0_gate)\.} $name]} {
+    $gate_group addInst $cell
+    incr gates
+  } elseif {[string match "u_data_path.u_dispatcher.*" $name] || [string match "u_core_reset_sync.*" $name]} {
     $group addInst $cell
     incr members
   }
+}
+if {$gates != 2} {
+  error "Top macros: expected the two root clock gates of the stream input, found $gates"
 }
 puts [format "Top macros: %d cells of the dispatcher and reset in the west column, x up to %.2f um" $members $column_right]

@@ -1,10 +1,10 @@
 # -----------------------------------------------------------------
 # pins.tcl  Top pins by interface and edge
 # -----------------------------------------------------------------
-# Streams on the west edge above the context macros, AXI4 on the north
-# edge around its middle,
-# registers, TAP, test and regulator on the east edge of the north band,
-# above the last lane.
+# The input stream on the west edge under the context macros, the report
+# stream on the west edge above them, AXI4 on the north edge around its
+# middle, registers, TAP, test and regulator on the east edge of the
+# north band, above the last lane.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -30,16 +30,25 @@ proc top_pin_names {patterns} {
   return $names
 }
 
-set west_pins  [top_pin_names {s_axis_* m_axis_*}]
-set north_pins [top_pin_names {m_axi_* clk rst_n}]
-set east_pins  [top_pin_names {apb_* irq pclk presetn tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out* pwr_*}]
+set input_pins   [top_pin_names {s_axis_tdata*}]
+set control_pins [top_pin_names {s_axis_tvalid s_axis_tready s_axis_tkeep* s_axis_tlast s_axis_tuser*}]
+set west_pins    [top_pin_names {m_axis_*}]
+set north_pins   [top_pin_names {m_axi_* clk rst_n}]
+set east_pins    [top_pin_names {apb_* irq pclk presetn tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out* pwr_*}]
 
+# The input stream enters at the column's foot beside the park ring, its
+# handshake, keep and user pins together in the middle of its data pins
+set_io_pin_constraint -region [format "left:%.3f-%.3f" 4.0 120.0] -pin_names $input_pins
+set_io_pin_constraint -region [format "left:%.3f-%.3f" 55.0 70.0] -pin_names $control_pins
 set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$lane_top + 4.0}] [expr {$die_height - 2.0}]] -pin_names $west_pins
-set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {0.25 * $die_width}] [expr {0.75 * $die_width}]] -pin_names $north_pins
+
+# AXI4 over the pager's staging buffer; spread over half the edge (run
+# T17), read data pins stood up to 170 um from their registers
+set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {0.35 * $die_width}] [expr {0.65 * $die_width}]] -pin_names $north_pins
 set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$lane_top + 4.0}] [expr {$die_height - 2.0}]] -pin_names $east_pins
 
 # Every port must be in one of the groups
-set placed [concat $west_pins $north_pins $east_pins]
+set placed [concat $input_pins $control_pins $west_pins $north_pins $east_pins]
 foreach port [get_ports *] {
   if {[lsearch -exact $placed [get_full_name $port]] < 0} {
     error "Top pins: port [get_full_name $port] belongs to no group"
