@@ -70,25 +70,11 @@ signoff: final-top
 # -----------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------
-# GDS, netlist, parasitics and constraints of both levels, with the
-# lane's LEF and Liberty views, in build/handoff. The constraints pick
-# their mode from SIGNOFF_MODE (func, lanes_off, shift or mbist).
-HANDOFF = build/handoff
-
+# Both levels brought up to date to GDS, then their GDS, netlists, SPEF,
+# LEF, Liberty, one SDC a mode and UPF in build/handoff with a manifest
+# (handoff-views in tools/tools.mk)
 handoff: final-top
-	@mkdir -p $(HANDOFF)/dse_lane $(HANDOFF)/dse_top
-	cp build/dse_lane/final.gds $(HANDOFF)/dse_lane/dse_lane.gds
-	cp build/dse_lane/final.v $(HANDOFF)/dse_lane/dse_lane.v
-	cp build/dse_lane/views/dse_lane.lef build/dse_lane/views/dse_lane_*.lib $(HANDOFF)/dse_lane/
-	for corner in slow typ fast; do cp build/dse_lane/dse_lane_$$corner.spef $(HANDOFF)/dse_lane/; done
-	cp constraints/dse_lane.sdc $(HANDOFF)/dse_lane/
-	cp build/dse_top/final.gds $(HANDOFF)/dse_top/dse_top.gds
-	DEF=build/dse_top/final.def EXTRA_LEFS=build/dse_lane/views/dse_lane.lef \
-	  NETLIST=$(HANDOFF)/dse_top/dse_top.v SPEF=$(HANDOFF)/dse_top/dse_top.spef \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/common/write_handoff.tcl
-	cp constraints/dse_top.sdc upf/dse_top.upf $(HANDOFF)/dse_top/
-	cp upf/dse_lane.upf $(HANDOFF)/dse_lane/
-	@ls -l $(HANDOFF)/dse_lane $(HANDOFF)/dse_top
+	$(MAKE) --no-print-directory handoff-views HANDOFF_UP_TO_DATE=1
 
 # -----------------------------------------------------------------
 # Continuous integration

@@ -93,7 +93,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # -----------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views for chip integration are written with SDC_VIEWS=1, without
+# the driver, which would else count into every arc of the view.
+if {!([info exists ::env(SDC_VIEWS)] && $::env(SDC_VIEWS))} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

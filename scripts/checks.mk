@@ -89,7 +89,16 @@ check-figures:
 	LANE_DEF=$(LANE_FINAL) TOP_DEF=$(TOP_FINAL) LANE_REPORT=$(LANE_OUT)/report.json TOP_REPORT=$(TOP_OUT)/report.json \
 	  EXTRA_LEFS=$(LANE_LEF) $(CHECK_OPENROAD) scripts/check_figures.tcl
 
-# The maps go into doc/images, one for each net of each level
+# The maps go into doc/images, one for each net of each level, with the
+# worst pin of each in ir_LEVEL.txt, and beside them the bump plan of the
+# final top from the flow's bump rule and settings. The top's maps take
+# the die and the lane boxes from the bump sites.
+BUMP_SITES = $(CHECKS)/bump_sites.csv
+
 ir-maps:
+	@mkdir -p $(CHECKS)
+	DEF=$(TOP_FINAL) EXTRA_LEFS=$(LANE_LEF) OUT=$(BUMP_SITES) $(TOP_BUMP_SETTINGS) $(CHECK_OPENROAD) scripts/bump_plan.tcl
+	$(PYTHON) scripts/ir_maps.py --bumps $(BUMP_SITES) --source $(TOP_FINAL)
 	$(PYTHON) scripts/ir_maps.py --ir $(LANE_OUT)/ir --level dse_lane --nets VDD_LANE:power VSS:ground
-	$(PYTHON) scripts/ir_maps.py --ir $(TOP_OUT)/ir --level dse_top --nets VDD:power VDD_LANE:power VSS:ground
+	$(PYTHON) scripts/ir_maps.py --ir $(TOP_OUT)/ir --level dse_top --nets VDD:power VDD_LANE:power VSS:ground \
+	  --outline $(BUMP_SITES)

@@ -1,0 +1,430 @@
+==============================
+Geldrop-DSE Integration Notes
+==============================
+
+Geldrop-DSE is delivered as one hard block, ``dse_top``, that holds four
+copies of the hardened lane partition ``dse_lane`` (``u_lane0`` to
+``u_lane3``). The top is on VDD and stays powered. The lanes are on
+VDD_LANE, which the chip's regulator switches under the control of the
+block's power sequencer. This document gives the chip team what it needs to
+place, power, time and test the block. The function at the ports and the
+registers is specified in the interface document, and the implementation
+plan in the specification.
+
+Figures from a layout name the run that gave them. The final run of both
+levels has not been recorded yet, so layout figures are those of the top's
+run T11 and the lane's run S6, and will change with it.
+
+1. Outline
+==========
+
+The top is a rectangle with the four lanes in a row along its south edge,
+lane 0 in the west, and 12 um channels between them. The top's own logic
+fills a west column and a north band above the lanes. The outline of the
+latest recorded runs is given in this table.
+
+==========================  =====================  =======================
+Figure                      Lane (S6)              Top (T11)
+==========================  =====================  =======================
+die                         134.0 x 299.43 um      675.0 x 423.63 um
+core                        131.81 x 297.27 um     672.84 x 421.47 um
+channels between lanes                             11.968 um
+signal routing              M2 to M6               M2 to M7
+supply grid                 M1, M2, M5, M6         M1, M2, M5, M7 to M9
+supply pins                 M6 straps              M9 straps under bumps
+==========================  =====================  =======================
+
+At the lane utilization of 54% that the flow aims at, the specification,
+section 6.3, gives a lane of 134.0 x 305.10 um and a top of 675.0 x 429.30
+um.
+Each level's LEF marks every layer that the level uses as blocked over its
+whole area, so nothing can be routed over the top below the bump layer.
+
+2. Pins
+=======
+
+All signal pins of the top are on its west, north and east edges, grouped
+by interface. None is on the south edge, which the lanes fill. The edges
+and layers are given in this table.
+
+====================================  =====  =====
+Ports                                 Edge   Layer
+====================================  =====  =====
+``s_axis_*``, ``m_axis_*``            west   M4
+``m_axi_*``, ``clk``, ``rst_n``       north  M5
+``apb_*``, ``irq``, ``pclk``,         east   M4
+``presetn``, ``tck``, ``trst_n``,
+``tms``, ``tdi``, ``tdo``,
+``test_mode``, ``scan_en``,
+``scan_in``, ``scan_out``,
+``pwr_req``, ``pwr_good``
+====================================  =====  =====
+
+The AXI4 pins lie around the middle of the north edge, and the east pins
+above the lanes. The place of every pin is given by ``dse_top.lef`` of the
+hand-off.
+
+The supply pins VDD, VDD_LANE and VSS are the M9 straps of each net. The
+lane's signal pins are all on its north edge on M5, and its supply pins
+VDD_LANE and VSS are its M6 straps. The ports themselves are listed in the
+interface document, section 1.
+
+3. Power
+========
+
+3.1 Rails and bumps
+-------------------
+
+The block has three supply nets. VDD feeds the top's cells, the SRAM
+macros of the top and the isolation clamps. VDD_LANE feeds the four lanes
+and is switched off chip. VSS is shared and joined in metal across every
+lane edge. Both supplies are 0.63, 0.70 and 0.77 V at the SS, TT and FF
+corners.
+
+Bumps stand on a square array at a 50 um pitch with 16 um pads, power and
+VSS alternating like a checkerboard. A power bump over a lane carries
+VDD_LANE, any other power bump VDD. The array is centred on the die and
+shifted by whole strap pitches so that no pad lies over a channel between
+lanes. Under every bump column run M9 straps and under every row M8 straps,
+2 um wide, with eight pairs of one power and one VSS strap a bump pitch, so
+that each bump lands on straps of its own net. The bump counts of T11 are
+given in this table.
+
+==========  =====  =========================================
+Rail        Bumps  Fed area
+==========  =====  =========================================
+VDD         20     west column and north band
+VDD_LANE    36     over the four lanes
+VSS         56     whole die
+==========  =====  =========================================
+
+``make ir-maps`` draws the bump plan of the final top into
+``doc/images/bump_plan.png`` and lists every bump with its rail in
+``doc/images/bump_plan.txt``.
+
+.. image:: images/bump_plan.png
+   :width: 480
+
+3.2 Regulator handshake
+-----------------------
+
+The block asks for VDD_LANE with ``pwr_req`` and learns that it is in range
+from ``pwr_good``, which is asynchronous and synchronized inside. The
+regulator must hold ``pwr_good`` low until VDD_LANE is in range. It must
+also take longer than 16 cycles of ``clk`` to switch, because a rise of
+``pwr_good`` within 16 cycles of a rise of ``pwr_req`` is taken as the end
+of an earlier switch, and the sequencer then drops ``pwr_req`` again.
+
+The sequencer powers the lanes up in this order:
+
+1. ``pwr_req`` high;
+2. a rising ``pwr_good`` seen through its synchronizer;
+3. lane clocks on with the lane reset asserted for 16 cycles;
+4. lane reset released;
+5. clamps opened;
+6. rule load from system memory, after which the lanes take flows.
+
+It powers them down only after every resident page has been evicted, in
+this order:
+
+1. clamps closed;
+2. lane reset asserted;
+3. lane clocks stopped;
+4. ``pwr_req`` low, and the lanes count as off once ``pwr_good`` is seen
+   low.
+
+A fall of ``pwr_good`` while the lanes are on closes the clamps at once and
+raises ``irq`` (interface document, section 4.3). After a core reset
+``pwr_req`` stays low until ``pwr_good`` has been seen low. The policy
+register chooses always on, always off or power-down after an idle time
+(interface document, sections 4.1 and 4.2). The regulator takes
+milliseconds to switch, so the lanes stay powered between bursts of
+traffic.
+
+3.3 Static drop
+---------------
+
+The static drop limit is 3% at 1.25 times peak power, which is 2.4% at
+peak. Because the drops of the two levels add, the limit is shared out as
+0.6% inside a lane, from its M6 supply pins to its cells, and 1.8% in the
+top, from the bump feed points to the top's cells and the lanes' pins. The
+drop ahead of the bumps (package and chip grid) is outside this budget.
+The budget and the latest results are given in this table. The lane's
+run gives one figure, that of its worse rail.
+
+==========  ==============  ==========  ===============
+Rail        Lane (S6)       Top (T11)   Total at peak
+==========  ==============  ==========  ===============
+budget      0.6%            1.8%        2.4%
+VDD                         1.113%      1.113%
+VDD_LANE    0.271% at most  0.870%      1.141% at most
+VSS         0.271% at most  1.008%      1.279% at most
+==========  ==============  ==========  ===============
+
+Peak power is all four lanes inflating and scanning while the AXI4 master
+streams a window swap, 354.5 mW in T11 with each lane at 77.49 mW (S6).
+Power and drop are estimates, because the 256x256 and 2048x39 SRAM macros
+have a typical view only. ``make ir-maps`` draws the drop of each rail
+into ``doc/images`` and gives each map's worst node and its location in
+``doc/images/ir_dse_lane.txt`` and ``doc/images/ir_dse_top.txt``.
+
+3.4 Power intent
+----------------
+
+``dse_top.upf`` and ``dse_lane.upf`` are written in UPF 2.1 (IEEE
+1801-2013). The top's file is loaded at the scope of the ``dse_top``
+instance and connects the lane instances' VDD_LANE and VSS pins. It
+describes the domain PD_TOP on VDD and the domain PD_LANE of the four lanes
+on VDD_LANE, and a state table in which VDD_LANE may be off while VDD is
+on. The lane's file describes its single domain for a tool that reads the
+lane alone.
+
+No power switch is described, since VDD_LANE is switched by the regulator
+outside the block, and no level shifter, since both supplies have the same
+voltages. Every lane output is clamped to 0 in the top by an AND gate on
+VDD whose enable is the sequencer's active-low ``lane_clamp_n[k]``. These
+gates are part of the netlist, and one isolation strategy for each lane
+names them by ``-instance``, so a tool that reads the UPF must insert no
+clamps of its own. The lanes keep no state while off. Their pages are
+saved to system memory before the power-down, and their rules are loaded
+again after the power-up.
+
+4. Clocks and resets
+====================
+
+The three clocks are mutually asynchronous, and ``tdo`` changes on the
+falling edge of ``tck``. The clocks are given in this table.
+
+=========  ===========================  =========================================
+Clock      Period                       Domain
+=========  ===========================  =========================================
+``clk``    0.888 ns (1.126 GHz); 10 ns  everything but the APB slave and the TAP;
+           in scan shift                each lane behind its root clock gate
+``pclk``   10 ns                        APB slave
+``tck``    40 ns                        TAP controller and BIST control
+=========  ===========================  =========================================
+
+The timing allows 27 ps of uncertainty for setup and 8 ps for hold on every
+clock. The clock insertion delay of ``clk`` inside the block is 558 ps at
+SS, with 35.2 ps of skew (T11); inside a lane it is 289 ps at SS, 212 ps
+typical and 166 ps fast (S6 and S4). The timing views carry these delays.
+
+Each reset is asserted asynchronously and released through a synchronizer
+in its own domain. The minimum lengths and what each reset alone does are
+given in this table (interface document, section 7).
+
+===========  ==============  ===================================================
+Reset        Minimum length  What it alone does
+===========  ==============  ===================================================
+``rst_n``    32 ``clk``      clears the core, the sequencer and the lane
+                             resets, aborts every AXI4 transaction, then clears
+                             the 2,048 flow records in 2,048 cycles before the
+                             stream is accepted
+``presetn``  4 ``pclk``      clears the APB handshake and the ``irq`` output
+                             stage; the registers keep their values
+``trst_n``   2 ``tck``       clears the TAP controller, its instruction and
+                             the BIST control without ``tck``; a BIST run
+                             stops within 4 cycles of ``clk``
+===========  ==============  ===================================================
+
+``rst_n`` is also ARESETn of the AXI4 master and must be shared with the
+interconnect, so that no transaction survives a core reset. ``clk`` and
+``pclk`` must run while ``rst_n`` and ``presetn`` are asserted. ``tms``
+must be held at 1 over the first two rising edges of ``tck`` after
+``trst_n`` rises.
+
+5. Timing
+=========
+
+5.1 Port budgets
+----------------
+
+The block's constraints leave the time outside the block to the chip as
+given in this table. Each budget is the largest outside delay, counted
+from the mean clock arrival at the block's registers, and the smallest
+outside delay is 0 on every port, so the chip must hold each input until
+that clock edge has passed.
+
+===========================================  ======  ===========  ===========
+Ports                                        Clock   Inputs       Outputs
+===========================================  ======  ===========  ===========
+``s_axis_*``, ``m_axis_*``                   clk     355 ps       355 ps
+``m_axi_*``                                  clk     490 ps       490 ps
+``apb_*``, ``irq``                           pclk    5 ns         5 ns
+``tms``, ``tdi``; ``tdo`` (falling edge)     tck     20 ns        20 ns
+``test_mode``, ``scan_en``, chains 0 to 19   clk     20% of the   20% of the
+                                                     period       period
+chain 20                                     pclk    2 ns         2 ns
+chain 21                                     tck     8 ns         8 ns
+===========================================  ======  ===========  ===========
+
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on
+every output. ``rst_n``, ``presetn``, ``trst_n`` and ``pwr_good`` are
+asynchronous, and ``pwr_req`` is a level that the regulator waits on. Each
+of them is bounded to one period of its clock inside the block.
+
+5.2 Timing views
+----------------
+
+The timing modes are ``func``, ``lanes_off`` (clamps closed, lane clocks
+stopped), ``shift`` (scan shift at 10 ns) and ``mbist`` (memory BIST at
+speed). The lane has ``func``, ``shift`` and ``mbist``. The views to use
+for each purpose are given in this table.
+
+=============================  ===================================================
+Purpose                        Files
+=============================  ===================================================
+chip timing with the block     ``dse_top_slow.lib`` for setup, ``dse_top_fast.lib``
+as one cell                    for hold, ``dse_top_typ.lib`` for power
+timing through the block,      ``dse_top.v`` and ``dse_lane.v``;
+every mode                     ``dse_top_CORNER.spef``, and ``dse_lane_CORNER.spef``
+                               read once for each lane instance; the mode's
+                               ``dse_top_MODE.sdc``
+block placement and routing    ``dse_top.lef``
+power intent                   ``dse_top.upf`` with ``dse_lane.upf``
+=============================  ===================================================
+
+Each Liberty view was written with one corner loaded, in mode ``func``,
+with the routed wires and the built clock tree, and with the lanes timed by
+their own views of that corner. The other modes are timed through the
+netlists. The views leave out the block's exceptions that end at a port,
+so ``pwr_req`` has a plain arc from ``clk`` in them. It is a level that
+the regulator waits on and needs no budget in the chip. The kit has one
+set of extraction rules, so the three SPEF files of a level hold the same
+parasitics. SRAM macro paths carry a 10% derate, because the macros have a
+typical view only.
+
+6. Test
+=======
+
+6.1 Scan
+--------
+
+The block has 22 scan chains, with ``scan_in`` and ``scan_out`` mapped as
+in this table (interface document, section 5.2). The lengths are those
+that the flow's stitching step reported in the layout build made after
+commit 2138ef7. The stitching cuts the scan flops of each clock into
+stripes of equal length, so the lengths change only with the number of
+registers.
+
+=======  ======================================  =======================
+Bits     Chains                                  Length (flops)
+=======  ======================================  =======================
+[15:0]   lane chains, lane k on bits [4k+3:4k]   2,101 or 2,102
+[19:16]  the top's ``clk`` chains                2,436 or 2,437
+[20]     the top's ``pclk`` chain                142
+[21]     the top's ``tck`` chain                 191
+=======  ======================================  =======================
+
+Every scan flop inverts, since ASAP7's scan flop has only an inverted
+output. The reset synchronizers and the nine TAP flops with an asynchronous
+reset are on no chain.
+
+Scan is set up as follows:
+
+* the lanes are powered (``pwr_good`` high) before ``test_mode`` is set,
+  since test mode opens the clamps;
+* ``test_mode`` is 1 for shift and capture; it holds the clamps open,
+  ``pwr_req`` high, the lane resets released and the lane clock gates open,
+  and it bypasses the reset synchronizers so that each reset pin drives its
+  domain's resets;
+* ``scan_en`` is 1 for shift;
+* shift runs at 10 ns on ``clk`` and ``pclk``, and ``tck`` is timed at
+  40 ns.
+
+6.2 TAP instructions
+--------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
+instructions are listed in this table (interface document, section 5.1).
+
+==========  ======  =============  =================================================
+Name        Code    Register       Function
+==========  ======  =============  =================================================
+IDCODE      0001    32 bits        reads 0x1D5E0001; the reset instruction
+MBIST_CTRL  1000    2 bits         [0] RUN: 1 starts memory BIST of all 60 macros
+MBIST_STAT  1001    62 bits        [0] DONE, [1] FAIL, [61:2] one bit a macro
+BYPASS      1111    1 bit          bypass; every other code acts as BYPASS
+==========  ======  =============  =================================================
+
+6.3 Memory BIST
+---------------
+
+Memory BIST runs March C- on every macro at the speed of ``clk`` and
+destroys their contents. It is run as follows:
+
+1. Power the lanes (STATUS.LANES_ON = 1), since the clamps hold the lanes'
+   BIST outputs at 0 while the lanes are off.
+2. Release ``trst_n`` with ``tms`` high, load MBIST_CTRL and shift RUN = 1.
+   The run starts at Update-DR.
+3. Load MBIST_STAT and read it until DONE is 1. DONE reads 0 at the first
+   read after RUN is set.
+4. FAIL is 1 if any macro failed. The failing macros are named by bits
+   [61:2] in this order: lane 0's 14 macros (window 0 to 7, transitions 0
+   to 3, literal/length table, distance table), then lanes 1, 2 and 3, then
+   the two context macros and the two staging buffers.
+5. Assert ``rst_n`` and load the rules again before functional use.
+
+The largest macros have 2,048 words, so a run takes at least 20,480 cycles
+of ``clk`` (18.2 us). ``trst_n`` stops a run within 4 cycles of ``clk``.
+
+7. Hand-off
+===========
+
+``make handoff`` brings both levels up to date to GDS and writes the
+hand-off into ``build/handoff``, with one folder for each level. The files
+are listed in this table.
+
+==============================  ===================================================
+File                            Content
+==============================  ===================================================
+``LEVEL.gds``                   layout; the top's holds the lanes' layout
+``LEVEL.v``                     netlist without taps, fill and decaps
+``LEVEL_physical.v``            netlist with every cell and its supply connections
+``LEVEL_slow.spef``,            parasitics of each corner
+``LEVEL_typ.spef``,
+``LEVEL_fast.spef``
+``LEVEL.lef``                   abstract
+``LEVEL_slow.lib``,             timing views of each corner
+``LEVEL_typ.lib``,
+``LEVEL_fast.lib``
+``LEVEL_MODE.sdc``              constraints of each mode, written by the timer
+                                from the project's constraints; they use no
+                                variable and read no other file
+``LEVEL.upf``                   power intent
+``MANIFEST.rst``                commit, build stamps and SHA-256 of every file
+==============================  ===================================================
+
+The files of the modes ``func`` and ``mbist`` are equal, since the
+constraints set the same case analysis in both. The lane's LEF and Liberty
+views are the files that the top's layout and the top's sign-off read. The
+manifest gives their SHA-256 beside that recorded by the top's sign-off
+run in ``build/signoff/dse_top``, and the hand-off stops if that record is
+missing or differs.
+
+8. Limitations and open items
+=============================
+
+The block is not signed off. The known limitations and open items are
+these:
+
+* The top's whole sign-off run must be repeated with the current bench.
+  T11 passed every check but the mutant score, which the later bench
+  raised to 90.0% (run M1).
+* The kit's SRAM macros are abstracts, whose layout is empty in the GDS.
+  The 256x256 and 2048x39 macros have a typical timing view only, so
+  power, drop and paths through them are estimates.
+* The lane has 34,157 cells against the 26,000 planned, and the top's own
+  logic 29,736 against 16,000 (specification, section 6.2). The lane's
+  utilization was 55.0% in S6 against 54%.
+* Each SDC's port budgets name the register at the mean clock arrival of
+  the slow corner. The timer picks it again at each corner from the
+  project's constraints, so hold at the fast corner may differ slightly in
+  a chip session that reads the written file.
+* Scan capture and ATPG patterns have not been generated. Scan shift
+  through every chain is simulated on the layout's netlists.
+* The reset synchronizers and the nine TAP flops with an asynchronous reset
+  are on no scan chain.
+* T11's global route left an overflow of 4,782 tracks, which detailed
+  routing cleared with no violation. Sign-off ran the design rule deck on
+  a sample of windows.
