@@ -27,7 +27,18 @@ set_max_transition 288 [current_design]
 # pin is static in every mode, the tree gets its slew repaired.
 unset_case_analysis [get_ports test_mode]
 set_false_path -setup -from [get_ports test_mode]
-source $::env(TOP_CLAMPS_TCL)
-hold_clamps 0
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -setup_margin 10 -hold_margin 8
-release_clamps
+
+# The lane has no clamps; its hold margin is larger, because flat timing
+# reads hold inside a lane 4 to 6 ps worse than the lane alone
+set hold_margin 8
+if {[info exists ::env(ROUTE_HOLD_MARGIN)]} {
+  set hold_margin $::env(ROUTE_HOLD_MARGIN)
+}
+if {[info exists ::env(TOP_CLAMPS_TCL)]} {
+  source $::env(TOP_CLAMPS_TCL)
+  hold_clamps 0
+}
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -setup_margin 10 -hold_margin $hold_margin
+if {[info exists ::env(TOP_CLAMPS_TCL)]} {
+  release_clamps
+}

@@ -51,7 +51,8 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) LANE_BUILD=$(abspath $(LANE)) \
   WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' SKIP_REPORT_METRICS=1 \
+  POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl)
 endef
 
 orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
@@ -69,7 +70,7 @@ TOP_DONT_USE = $(filter-out ICG*,$(FLOW_DONT_USE)) *DC_ASAP7*
 # The top's core is mostly free, so its repair may spend area on speed.
 define orfs_top
 $(call orfs,dse_top) TOP_BUILD=$(abspath $(TOP)) LANE_VIEWS=$(abspath $(LANE)/views) DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  PNR_AREA_PER_PERIOD=20 PNR_CLOSE_REACHABLE=1 POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
+  PNR_AREA_PER_PERIOD=20 PNR_CLOSE_REACHABLE=1 \
   TOP_CLAMPS_TCL=$(abspath flow/dse_top/clamps.tcl)
 endef
 
@@ -133,7 +134,7 @@ endef
 
 CTS_SCRIPTS   = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/report_timing.tcl
 GRT_SCRIPTS   = flow/common/report_timing.tcl
-ROUTE_SCRIPTS = flow/common/report_timing.tcl
+ROUTE_SCRIPTS = flow/common/report_timing.tcl tools/route_repair.tcl
 FINAL_SCRIPTS = flow/common/report_timing.tcl flow/common/save_image.tcl
 
 .PHONY: cts-lane grt-lane route-lane final-lane views-lane abstract-lane lane
@@ -375,3 +376,81 @@ final-top: route-top
 	  && DEF=$(TOP)/final.def OUT=doc/images/dse_top.png EXTRA_LEFS=$(LANE)/views/dse_lane.lef QT_QPA_PLATFORM=offscreen \
 	     $(OPENROAD) -exit -no_init -threads $(THREADS) flow/dse_top/save_image.tcl > $(TOP)/final_image.log 2>&1 \
 	  && tail -1 $(TOP)/power_sources.log)
+
+# -----------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------
+# Netlists, parasitics, the top's LEF and Liberty and one SDC a mode of
+# both levels, written from the final layouts, each corner and each mode
+# in a session of its own; handoff_manifest.py then copies the GDS, the
+# lane's views and the UPF, holds them to the sign-off runs' records and
+# writes the manifest. make handoff runs final-top first.
+HANDOFF            ?= $(BUILD)/handoff
+HANDOFF_LOGS        = $(HANDOFF).logs
+HANDOFF_SIGNOFF    ?= $(BUILD)/signoff
+HANDOFF_UP_TO_DATE ?=
+
+# The top's sessions of one corner: $(1) corner, $(2) view name, $(3)
+# outputs written only once
+define handoff_top_corner
+IN=$(TOP)/final.odb CORNER=$(1) SDC=constraints/dse_top.sdc SDC_VIEWS=1 SDC_MODE=func \
+  EXTRA_LIBS=$(LANE)/views/dse_lane_$(2).lib SPEF=$(HANDOFF)/dse_top/dse_top_$(2).spef \
+  LIB=$(HANDOFF)/dse_top/dse_top_$(2).lib $(3) \
+  $(LAYPNR) -exit -threads $(THREADS) flow/common/write_handoff.tcl > $(HANDOFF_LOGS)/dse_top_$(2).log 2>&1 \
+  && tail -1 $(HANDOFF_LOGS)/dse_top_$(2).log || { tail -3 $(HANDOFF_LOGS)/dse_top_$(2).log; exit 1; }
+endef
+
+# One mode's SDC, written and then read back: $(1) level, $(2) mode,
+# $(3) slow-corner SPEF, $(4) the lanes' slow view at the top
+define handoff_sdc
+IN=$(BUILD)/$(1)/final.odb SPEF=$(3) EXTRA_LIBS='$(4)' SDC=constraints/$(1).sdc SDC_MODE=$(2) \
+  OUT=$(HANDOFF)/$(1)/$(1)_$(2).sdc FIGURES=$(HANDOFF_LOGS)/$(1)_$(2).slack \
+  $(LAYPNR) -exit -threads $(THREADS) flow/common/write_mode_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2).log 2>&1 \
+  && IN=$(BUILD)/$(1)/final.odb SPEF=$(3) EXTRA_LIBS='$(4)' SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc SDC_MODE=$(2) \
+  COMPARE=$(HANDOFF_LOGS)/$(1)_$(2).slack \
+  $(LAYPNR) -exit -threads $(THREADS) flow/common/write_mode_sdc.tcl >> $(HANDOFF_LOGS)/$(1)_$(2).log 2>&1 \
+  && tail -1 $(HANDOFF_LOGS)/$(1)_$(2).log || { tail -3 $(HANDOFF_LOGS)/$(1)_$(2).log; exit 1; }
+endef
+
+.PHONY: handoff-views
+handoff-views:
+	@for file in $(LANE)/final.odb $(TOP)/final.odb; do \
+	  test -f $$file || { echo "FAIL handoff: no $$file (make final-top writes it)"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	@mkdir -p $(HANDOFF)/dse_lane $(HANDOFF)/dse_top $(HANDOFF_LOGS)
+	@IN=$(LANE)/final.odb CORNER=SS \
+	  NETLIST=$(HANDOFF)/dse_lane/dse_lane.v PHYSICAL_NETLIST=$(HANDOFF)/dse_lane/dse_lane_physical.v \
+	  $(LAYPNR) -exit -threads $(THREADS) flow/common/write_handoff.tcl > $(HANDOFF_LOGS)/dse_lane.log 2>&1 \
+	  && tail -1 $(HANDOFF_LOGS)/dse_lane.log || { tail -3 $(HANDOFF_LOGS)/dse_lane.log; exit 1; }
+	@for mode in func shift mbist; do \
+	  $(call handoff_sdc,dse_lane,$$mode,$(LANE)/dse_lane_slow.spef,); \
+	done
+	@$(call handoff_top_corner,SS,slow,NETLIST=$(HANDOFF)/dse_top/dse_top.v \
+	  PHYSICAL_NETLIST=$(HANDOFF)/dse_top/dse_top_physical.v LEF=$(HANDOFF)/dse_top/dse_top.lef)
+	@$(call handoff_top_corner,TT,typ,)
+	@$(call handoff_top_corner,FF,fast,)
+	@for mode in func lanes_off shift mbist; do \
+	  $(call handoff_sdc,dse_top,$$mode,$(HANDOFF)/dse_top/dse_top_slow.spef,$(LANE)/views/dse_lane_slow.lib); \
+	done
+	@$(PYTHON) flow/common/handoff_manifest.py --handoff $(HANDOFF) --build $(BUILD) --signoff $(HANDOFF_SIGNOFF) \
+	  $(if $(HANDOFF_UP_TO_DATE),--up-to-date)
+
+# -----------------------------------------------------------------
+# Congestion maps
+# -----------------------------------------------------------------
+# The global router's last congestion report of each level drawn over
+# its macros, with the overflow by tile, from the saved global route
+.PHONY: congestion-maps
+congestion-maps:
+	@for level in dse_lane dse_top; do \
+	  results=$(BUILD)/$$level/orfs/results/asap7/$$level/base; \
+	  report=$(BUILD)/$$level/orfs/reports/asap7/$$level/base/congestion_post_recover_power.rpt; \
+	  test -f $$results/5_1_grt.odb -a -f $$report || { echo "FAIL congestion-maps: no global route of $$level"; exit 1; }; \
+	  IN=$$results/5_1_grt.odb OUT=$(BUILD)/$$level/grt.def \
+	    $(LAYPNR) -exit -threads $(THREADS) flow/common/write_def.tcl > $(BUILD)/$$level/grt_def.log 2>&1 || exit 1; \
+	  $(PYTHON) scripts/congestion_map.py --def $(BUILD)/$$level/grt.def \
+	    $(foreach lef,$(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef),--lef $(lef)) --lef $(LANE)/views/dse_lane.lef \
+	    --report $$report --out doc/images/congestion_$$level.png --tile 25 > doc/images/congestion_$$level.txt || exit 1; \
+	  head -1 doc/images/congestion_$$level.txt; \
+	done
