@@ -14,6 +14,9 @@ module dse_tap_driver
 
   bit abort = 0;
 
+  // Triggered at the rising tck edge that enters Update-DR
+  event update_entered;
+
   // Rising tck edges since trst_n rose, saturating at 2
   int release_edges = 2;
 
@@ -26,10 +29,11 @@ module dse_tap_driver
   // TAP reset release
   // ===============================================================
   // The controller stays in Test-Logic-Reset for two rising tck edges after
-  // trst_n rises, so tms is held at 1 from trst_n low over those edges.
+  // trst_n rises, so tms is held at 1 over those edges. While trst_n is low
+  // tms is held at 0, so that only trst_n itself can reset the controller.
 
   always @(negedge trst_n) begin
-    tms = 1;
+    tms = 0;
     release_edges = 0;
   end
 
@@ -49,14 +53,13 @@ module dse_tap_driver
   // falling edge, is sampled on the rising edge.
 
   // While `abort` is set the driver stops clocking its sequence. Cycles
-  // with tms at 1 come first while trst_n is low or newly released; they
-  // keep the controller in Test-Logic-Reset.
+  // with trst_n low, then two with tms at 1 after it rises, come first.
   task automatic clock(input bit mode, input bit data, output bit sampled);
     sampled = 0;
     if (abort) return;
     @(negedge tck);
     while (!abort && (!trst_n || release_edges < 2)) begin
-      tms = 1;
+      tms = trst_n;
       tdi = 0;
       @(posedge tck);
       @(negedge tck);
@@ -93,6 +96,7 @@ module dse_tap_driver
       data_out[index] = sampled;
     end
     step(1);
+    if (!instruction) -> update_entered;
     step(0);
   endtask
 

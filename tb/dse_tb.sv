@@ -1234,6 +1234,53 @@ module dse_tb;
       fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, data, value, mask));
   endtask
 
+  // ID read from the first pclk cycle after a reset. It must complete,
+  // with the ID or, while the core counts as in reset, PSLVERR and 0.
+  task automatic first_id_read(string when);
+    logic [31:0] data;
+    bit error;
+    int outcome;
+    u_apb.access(0, REG_ID, 0, 4'h0, 3'b001, data, error, outcome);
+    if (outcome != 0) fail($sformatf("ID read in the first pclk cycle %s did not complete", when));
+    if (!error && data != 32'h4453_4501) fail($sformatf("ID read %08h in the first pclk cycle %s", data, when));
+    if (error && data != 0) fail($sformatf("refused ID read returned %08h in the first pclk cycle %s", data, when));
+    note($sformatf("ID read in the first pclk cycle %s: %s", when, error ? "PSLVERR" : "completed"));
+  endtask
+
+  // All three resets from the start state, each at its minimum length and
+  // its port accessed in the first cycle after it ends, then registers
+  task automatic bring_up_minimum(int flow);
+    hardware_image = new();
+    hardware_image.build_random(seed * 7 + 3, 96);
+    u_memory.page_base = PAGE_BASE;
+    current_rule_address = place_image(hardware_image);
+    #0.1;
+    note($sformatf("start state: pwr_req %b, s_axis_tready %b, m_axis_tvalid %b, m_axi_arvalid %b, apb_pready %b",
+                   pwr_req, s_axis_tready, m_axis_tvalid, m_axi_arvalid, apb_pready));
+    fork
+      begin
+        repeat (32) @(posedge clk);
+        #(clk_period_ns / 4.0);
+        rst_n = 1;
+        open_stream(flow, make_stream(STREAM_FIXED, 700, 1, 700));
+        send_bytes(flow, remaining(flow));
+      end
+      begin
+        repeat (4) @(posedge pclk);
+        #2.5;
+        presetn = 1;
+        first_id_read("after presetn from the start state");
+      end
+      begin
+        #79.9;
+        trst_n = 1;
+        check_idcode("after trst_n from the start state");
+      end
+    join
+    u_regulator.checking = 1;
+    configure(0, 0);
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     bit error;
@@ -1244,7 +1291,7 @@ module dse_tb;
     logic [31:0] control_value;
 
     watchdog_ns = 1500000.0;
-    bring_up(0, 0);
+    bring_up_minimum(30);
     memory_back_pressure();
     u_sink.ready_percent = 80;
     u_source.gap_percent = 20;
@@ -1419,7 +1466,9 @@ module dse_tb;
     u_tap.abort = 1;
     fork
       begin
-        wait_cycles(32);
+        wait_cycles(31);
+        @(posedge clk);
+        #(clk_period_ns / 4.0);
         rst_n = 1;
         open_stream(80, make_stream(STREAM_FIXED, 700, 1, 700));
         send_bytes(80, remaining(80));
@@ -1428,6 +1477,7 @@ module dse_tb;
         repeat (4) @(posedge pclk);
         #1.0;
         presetn = 1;
+        first_id_read("after all three resets");
       end
       begin
         #80.0;
@@ -2026,6 +2076,194 @@ module dse_tb;
   // ===============================================================
   // Run: tap
   // ===============================================================
+  // The TAP has two crossings: the BIST start (RUN, from tck into clk)
+  // and the BIST status (from clk into tck). trst_n and rst_n are each
+  // asserted at their minimum lengths in every cycle of both.
+
+  localparam logic [31:0] KEPT_TIMEOUT = 32'h0000_A5C3;
+
+  // Every control output stays known while the sweeps run. With trst_n
+  // alone acting, the core keeps its lanes on and sends nothing.
+  bit crossing_watch  = 0;
+  bit core_idle_watch = 0;
+
+  always @(posedge clk) begin
+    if (crossing_watch) begin
+      if ($isunknown({s_axis_tready, m_axis_tvalid, m_axi_awvalid, m_axi_wvalid, m_axi_bready, m_axi_arvalid,
+                      m_axi_rready, pwr_req}))
+        fail($sformatf("a control output is unknown around the TAP's crossings (tready tvalid aw w b ar r pwr_req %b)",
+                       {s_axis_tready, m_axis_tvalid, m_axi_awvalid, m_axi_wvalid, m_axi_bready, m_axi_arvalid,
+                        m_axi_rready, pwr_req}));
+      if (core_idle_watch && (!pwr_req || m_axis_tvalid || m_axi_awvalid || m_axi_wvalid || m_axi_arvalid))
+        fail($sformatf("the idle core moved with only trst_n acting (pwr_req %0d tvalid %0d aw %0d w %0d ar %0d)",
+                       pwr_req, m_axis_tvalid, m_axi_awvalid, m_axi_wvalid, m_axi_arvalid));
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (crossing_watch && $isunknown({apb_pready, apb_pslverr, irq}))
+      fail($sformatf("an APB control output is unknown around the TAP's crossings (pready %b pslverr %b irq %b)",
+                     apb_pready, apb_pslverr, irq));
+    if (crossing_watch && core_idle_watch && irq) fail("irq rose on the idle core with only trst_n acting");
+  end
+
+  always @(posedge tck) begin
+    if (crossing_watch && $isunknown(tdo)) fail("tdo is unknown around the TAP's crossings");
+  end
+
+  // Four bits into MBIST_CTRL: the last two in become RUN and the reserved
+  // bit, and the first two in come out behind the two captured bits, which
+  // shows a 2-bit register under the MBIST_CTRL instruction
+  task automatic write_run(bit run, output bit previous, input string when);
+    logic [63:0] captured;
+    u_tap.data(4, {60'h0, 1'b0, run, 2'b11}, captured);
+    if (captured[3:1] != 3'b110)
+      fail($sformatf("MBIST_CTRL scan %s shifted out %04b; a 2-bit register with bit 1 reading 0 gives 110 and RUN",
+                     when, captured[3:0]));
+    previous = captured[0];
+  endtask
+
+  // Each reset for its minimum length: 32 clk or 2 tck
+  task automatic hold_reset(bit core);
+    if (core) begin
+      assert_core_reset();
+      repeat (32) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1;
+    end else begin
+      trst_n = 0;
+      u_tap.abort = 1;
+      #80.0;
+      trst_n = 1;
+      u_tap.abort = 0;
+    end
+  endtask
+
+  // Registers and lanes that trst_n alone must leave as they were
+  task automatic check_core_kept(string when);
+    check_register(REG_CONTROL, 32'h7, 32'h1, $sformatf("CONTROL %s", when));
+    check_register(REG_IDLE_TIMEOUT, 32'h00FF_FFFF, KEPT_TIMEOUT, $sformatf("IDLE_TIMEOUT %s", when));
+    check_register(REG_STATUS, STATUS_READY | STATUS_LANES_ON, STATUS_READY | STATUS_LANES_ON,
+                   $sformatf("STATUS %s", when));
+  endtask
+
+  // Sets RUN and polls DONE and FAIL until the run has ended
+  task automatic run_bist_to_done(string what);
+    logic [63:0] captured;
+    bit previous;
+    real deadline;
+    u_tap.instruction(4'b1000);
+    write_run(1, previous, $sformatf("that starts %s", what));
+    if (previous) fail($sformatf("RUN read 1 before %s", what));
+    u_tap.instruction(4'b1001);
+    deadline = $realtime + 800000.0;
+    do begin
+      u_tap.data(2, 64'h0, captured);
+      if (captured[1]) fail($sformatf("MBIST_STAT shows FAIL during %s", what));
+      if ($realtime > deadline) fail($sformatf("%s not done after 800 us", what));
+    end while (!captured[0]);
+    u_tap.instruction(4'b1000);
+  endtask
+
+  // Reset in the BIST start crossing. RUN is loaded at the tck edge that
+  // leaves Update-DR. Point -1 asserts the reset just after the falling
+  // edge inside Update-DR, where IEEE 1149.1 updates a data register, and
+  // point k just after the k-th clk edge that follows the loading edge.
+  task automatic reset_in_start_crossing(bit core, int point, output bit previous);
+    fork
+      write_run(1, previous, $sformatf("that sets RUN at point %0d", point));
+      begin
+        @(u_tap.update_entered);
+        if (point < 0) begin
+          @(negedge tck);
+          @(posedge clk);
+        end else begin
+          @(posedge tck);
+          repeat (point) @(posedge clk);
+        end
+        #0.05;
+        hold_reset(core);
+      end
+    join
+  endtask
+
+  // Reset in the BIST status crossing. After a completed run, clearing RUN
+  // sends DONE back into tck; the reset falls in the middle of the tck
+  // cycle in which DONE changes in clk (cycle 0) or of the next (cycle 1).
+  task automatic reset_in_status_crossing(bit core, int cycle);
+    logic [63:0] captured;
+    bit previous;
+    string where;
+    where = $sformatf("trst_n in cycle %0d of the BIST status crossing", cycle);
+    if (core) where = $sformatf("rst_n in cycle %0d of the BIST status crossing", cycle);
+    fork
+      write_run(0, previous, "that clears RUN after a completed run");
+      begin
+        @(u_tap.update_entered);
+        @(posedge tck);
+        repeat (cycle) @(posedge tck);
+        #20.0;
+        hold_reset(core);
+      end
+    join
+    if (!previous) fail("MBIST_CTRL read RUN 0 after a run it had started");
+
+    // The registers are set again before the lanes power up and load rules
+    if (core) configure(0, 0);
+
+    // trst_n resets the TAP and RUN, rst_n leaves both
+    if (!core) begin
+      check_idcode($sformatf("after %s", where));
+      u_tap.instruction(4'b1000);
+    end
+    write_run(0, previous, $sformatf("after %s", where));
+    if (previous) fail($sformatf("MBIST_CTRL reads RUN 1 after %s", where));
+
+    // No macro failed, so FAIL must read 0; DONE is not specified here
+    u_tap.instruction(4'b1001);
+    u_tap.data(2, 64'h0, captured);
+    if (captured[1]) fail($sformatf("MBIST_STAT reads FAIL after %s", where));
+    note($sformatf("%s: MBIST_STAT DONE reads %0d", where, captured[0]));
+    u_tap.instruction(4'b1000);
+  endtask
+
+  // trst_n in each cycle of the BIST start crossing; the TAP, RUN and the
+  // status must then read as after reset, and the core must keep its state
+  task automatic sweep_start_trst();
+    logic [63:0] captured;
+    bit previous;
+    u_tap.reset_by_tms();
+    u_tap.instruction(4'b1000);
+    for (int point = -1; point <= 4; point++) begin
+      reset_in_start_crossing(0, point, previous);
+      if (previous) fail($sformatf("MBIST_CTRL read RUN 1 before point %0d; trst_n resets it", point));
+      check_idcode($sformatf("after trst_n at point %0d of the BIST start crossing", point));
+      u_tap.instruction(4'b1001);
+      u_tap.data(2, 64'h0, captured);
+      if (captured[1])
+        fail($sformatf("MBIST_STAT shows FAIL after trst_n at point %0d of the BIST start crossing", point));
+      u_tap.instruction(4'b1000);
+    end
+    write_run(0, previous, "after the last trst_n of the start crossing");
+    if (previous) fail("MBIST_CTRL reads RUN 1 after trst_n at point 4 of the BIST start crossing");
+  endtask
+
+  // rst_n in each cycle of the BIST start crossing; the TAP and RUN must
+  // come through it unchanged
+  task automatic sweep_start_core();
+    bit previous;
+    u_tap.reset_by_tms();
+    u_tap.instruction(4'b1000);
+    for (int point = -1; point <= 4; point++) begin
+      write_run(0, previous, $sformatf("before point %0d", point));
+      if (point >= 0 && !previous)
+        fail($sformatf("MBIST_CTRL reads RUN 0 after rst_n at point %0d of the BIST start crossing", point - 1));
+      reset_in_start_crossing(1, point, previous);
+      if (previous) fail($sformatf("MBIST_CTRL read RUN 1 at point %0d just after it was cleared", point));
+    end
+    write_run(0, previous, "after the last rst_n of the start crossing");
+    if (!previous) fail("MBIST_CTRL reads RUN 0 after rst_n at point 4 of the BIST start crossing");
+  endtask
 
   task automatic run_tap();
     logic [63:0] captured;
@@ -2059,6 +2297,9 @@ module dse_tb;
     if (captured[31:0] != 32'h1D5E_0001) fail($sformatf("IDCODE instruction read %08h", captured[31:0]));
 
     // Memory BIST of all 60 macros
+    reg_write(REG_IDLE_TIMEOUT, KEPT_TIMEOUT);
+    crossing_watch = 1;
+    core_idle_watch = 1;
     u_tap.instruction(4'b1000);
     u_tap.data(2, 64'h1, captured);
     u_tap.data(2, 64'h1, captured);
@@ -2081,26 +2322,35 @@ module dse_tb;
       fail($sformatf("memory BIST reports FAIL %0d, failing macros %015h", captured[1], captured[61:2]));
     note("memory BIST passed");
     u_tap.instruction(4'b1000);
-    u_tap.data(2, 64'h0, captured);
 
-    // Core reset and rule load before functional use
-    core_reset(40);
-    configure(0, 0);
-    start_traffic(600, 4, 1200);
-    wait_idle(200000.0, "traffic after the memory BIST");
+    // Resets in the BIST status crossing. Each point costs a completed run
+    // of about 18 us, so trst_n falls in cycle 1, while DONE is inside the
+    // synchronizer, and rst_n in cycle 0, before its first edge.
+    reset_in_status_crossing(0, 1);
+    check_core_kept("after trst_n in the BIST status crossing");
+    core_idle_watch = 0;
+    run_bist_to_done("the second memory BIST run");
+    reset_in_status_crossing(1, 0);
 
-    // trst_n stops a BIST run; the engine then works after a core reset
-    u_tap.reset_by_tms();
+    // trst_n in the BIST start crossing, and 2,000 cycles into a run
+    reg_write(REG_IDLE_TIMEOUT, KEPT_TIMEOUT);
+    core_idle_watch = 1;
+    sweep_start_trst();
     u_tap.instruction(4'b1000);
     u_tap.data(2, 64'h1, captured);
     wait_cycles(2000);
     trst_n = 0;
     #80.0;
     trst_n = 1;
-    wait_cycles(8);
+    check_idcode("after trst_n during memory BIST");
+    check_core_kept("after trst_n in the BIST start crossing and during a run");
+    core_idle_watch = 0;
+
+    // rst_n in the BIST start crossing; the engine then works after a core reset
+    sweep_start_core();
+    crossing_watch = 0;
     core_reset(40);
     configure(0, 0);
-    check_idcode("after trst_n during memory BIST");
     start_traffic(610, 4, 1200);
 
     // No run since the core reset, so DONE and FAIL read 0

@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------
 # run.sh  Builds the top-level testbench and runs every entry
 # ---------------------------------------------------------------
-# Usage: tb/run.sh [ENTRY ...]   where an entry is "test=NAME [seed=N] [case=NAME]"
+# Usage: tb/run.sh [ENTRY ...]   where an entry is "test=NAME [seed=N] [case=NAME] [start=random]"
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,7 +16,7 @@ ENTRIES=(
   "test=workload"
   "test=swap"
   "test=streams"
-  "test=resets"
+  "test=resets start=random"
   "test=power"
   "test=pages"
   "test=rules"
@@ -71,8 +71,19 @@ failed=0
 total_start=$(date +%s.%N)
 for entry in "${ENTRIES[@]}"; do
   args=()
+  start_seed=1
   for word in $entry; do
-    args+=("+$word")
+    case "$word" in
+      seed=*) start_seed="${word#seed=}" ;;
+    esac
+  done
+  for word in $entry; do
+    if [ "$word" = "start=random" ]; then
+      # Every four-state variable without an initial value starts random
+      args+=("+verilator+rand+reset+2" "+verilator+seed+$start_seed")
+    else
+      args+=("+$word")
+    fi
   done
   args+=("+period_ns=$PERIOD_NS")
   log="$OUT/logs/$(echo "$entry" | tr ' =' '_-').log"
