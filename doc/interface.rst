@@ -332,6 +332,17 @@ through a synchronizer that the core reset does not clear. Only then may a
 power-up begin, so a short core reset never restarts the handshake while the
 regulator is still switching.
 
+The power-up after a core reset does not wait for software. POWER_POLICY
+resets to always on, so the lanes are powered up once ``pwr_good`` has been
+seen low, and the rule load that follows reads 260 beats at RULE_BASE, whose
+reset value is 0, whatever CONTROL.ENABLE is. The system must answer these
+reads, and an error response sets IRQ_STATUS.AXI_ERROR. After a core reset,
+software therefore writes PAGE_BASE and RULE_BASE, waits until STATUS shows
+RULES_VALID at 1 and RULE_LOAD_BUSY at 0, and starts a load with
+COMMAND.RULE_LOAD, since a command during the power-up load may be ignored
+(section 2.5). It sets CONTROL.ENABLE once RULE_GEN has advanced and
+RULE_LOAD_BUSY reads 0 again.
+
 4.3 Loss of VDD_LANE
 --------------------
 
@@ -362,28 +373,67 @@ control register to their reset values, without ``tck``. The release of
 ``trst_n`` is synchronized to ``tck``, so the controller stays in
 Test-Logic-Reset for the first two rising edges of ``tck`` after ``trst_n``
 rises. ``tms`` must be held at 1 over those edges, as the standard's pull-up
-on ``tms`` does. The instructions are
-listed in this table.
+on ``tms`` does. The instruction and RUN take their new values at the rising
+edge of ``tck`` that leaves Update-IR or Update-DR, half a cycle after the
+falling edge on which the standard updates them. The instructions are listed
+in this table.
 
 ==========  ======  ====================  =====================================
 Name        Code    Data register         Function
 ==========  ======  ====================  =====================================
 IDCODE      0001    32 bits               reads 0x1D5E0001; the reset
                                           instruction
-MBIST_CTRL  1000    2 bits                [0] RUN: 1 starts memory BIST of all
-                                          60 macros at speed; [1] reserved,
-                                          reads 0
+MBIST_CTRL  1000    2 bits                [0] RUN, captured as its present
+                                          value: a change from 0 to 1 starts
+                                          memory BIST of all 60 macros at
+                                          speed, and 0 stops a run;
+                                          [1] reserved, captured as 0 and
+                                          ignored at update
 MBIST_STAT  1001    62 bits               [0] DONE, [1] FAIL (any macro),
                                           [61:2] failing macros, one bit each
 BYPASS      1111    1 bit                 bypass
 others      -       1 bit                 act as BYPASS
 ==========  ======  ====================  =====================================
 
-Memory BIST runs March C- on every macro and destroys their contents. After a
-BIST run, a core reset and a rule load are needed before functional use. The
+Memory BIST runs March C- on every macro and destroys their contents. The
 order of the 60 fail bits is: lane 0's 14 macros (window 0 to 7, transitions 0
 to 3, literal/length table, distance table), then lanes 1, 2 and 3, then the
 two context macros and the two staging buffers.
+
+RUN reaches the engines through two-flop synchronizers in ``clk``, and the
+status returns through a two-flop synchronizer in ``tck``, so a Capture-DR of
+MBIST_STAT shows the status as it stood two or three rising edges of ``tck``
+earlier. DONE rises once every macro has been tested, and FAIL and the fail
+bits are valid when it does. Loading RUN with 1 while it is 1 starts nothing,
+and MBIST_STAT keeps its result. Clearing RUN stops a run in progress or ends
+a completed one, and MBIST_STAT then reads all zeros. The status settles well
+within the instruction scan that must come between a load of RUN and a read of
+MBIST_STAT, so that read already shows it.
+
+``trst_n`` clears RUN at any time, without ``tck``, and so stops a run as
+clearing RUN does. Test-Logic-Reset, reached by ``trst_n`` or by ``tms``,
+also clears RUN at each rising edge of ``tck`` in that state. A RUN of 1 that ``trst_n`` clears while it is still
+crossing into ``clk`` may start some of the engines for a few cycles of
+``clk`` before they stop. ``rst_n`` leaves RUN as it is, but stops a run in
+progress and clears MBIST_STAT to all zeros. If RUN is still 1 when ``rst_n``
+ends, a new run starts, on the top's four macros at once and on each lane's
+macros when the lane's reset is released in the power-up that follows the core
+reset (section 4.2). DONE then rises when both have finished. The same holds
+for a RUN that ``rst_n`` meets while it is crossing into ``clk``.
+
+A run owns the macros from its start to its end. The data path's own accesses
+to them are lost and its reads return undefined data, while the run's result
+is not affected. Traffic and rule loads must therefore not overlap a run.
+Before RUN is set, CONTROL.ENABLE must be 0, STATUS must show no lane busy and
+no rule load busy, and the lanes must be on (STATUS.LANES_ON) with POWER_POLICY
+always on. A lane that loses its power during a run holds DONE at 0, and it
+repeats its test when it is powered up again while RUN is 1.
+
+Every run destroys the contents of the macros it has touched, including a run
+stopped early and a start that ``trst_n`` cuts short. Before functional use,
+RUN is cleared (or ``trst_n`` asserted), and then a core reset and a rule load
+follow, in that order. A core reset while RUN is 1 would start another run,
+which the rule load after the power-up would overlap.
 
 5.2 Scan
 --------
@@ -415,6 +465,15 @@ several ``pclk`` cycles. An access that starts while the core is in reset ends
 with PSLVERR, reads 0 and has no effect. An access whose request is in flight
 when the core reset asserts ends with PSLVERR, and any write is lost in the
 reset.
+
+For the register block the core leaves reset at the third or fourth rising
+edge of ``clk`` after ``rst_n`` rises, and the APB slave learns of it through a
+two-flop synchronizer in ``pclk``. An access whose setup phase is sampled at
+least one ``pclk`` cycle after the fourth edge is served. An earlier one may
+still be refused as above. ``presetn`` refuses no access. An access begun while ``presetn`` is
+low waits with ``apb_pready`` at 0 until the slave's reset synchronizer
+releases, two or three rising edges of ``pclk`` after ``presetn`` rises, and
+is then taken like any other access.
 
 6.2 Register map
 ----------------
@@ -467,7 +526,11 @@ contains the stream's last byte.
 7. Resets
 =========
 
-The resets and their minimum lengths are given in this table.
+The resets and their minimum lengths are given in this table. The length of
+``rst_n`` and ``presetn`` counts the rising edges of the named clock while the
+reset is low, because the registers behind them clear only at a clock edge.
+``trst_n`` needs no edge of ``tck``, so its length is a time, two periods of
+``tck``.
 
 ===========  ==============  ==================================================
 Reset        Minimum length  What it alone does
@@ -477,17 +540,23 @@ Reset        Minimum length  What it alone does
                              ``pwr_good`` is seen low), lane resets; aborts
                              every AXI4 transaction together with the
                              interconnect; then clears the 2,048 records in
-                             2,048 cycles before the stream is accepted
+                             2,048 cycles before the stream is accepted;
+                             stops a BIST run and clears MBIST_STAT, but
+                             keeps RUN (section 5.1)
 ``presetn``  4 ``pclk``      clears the APB slave's handshake and ``irq``
                              output stage; the registers keep their values; an
-                             access in flight is dropped
-``trst_n``   2 ``tck``       clears the TAP controller, its instruction and
-                             BIST control without ``tck``; a BIST run in
-                             progress stops within 4 cycles of ``clk``
+                             access in flight is dropped, and a write in it
+                             may or may not take effect
+``trst_n``   80 ns           clears the TAP controller, its instruction and
+                             RUN without ``tck``, which stops a BIST run and
+                             clears MBIST_STAT (section 5.1); changes nothing
+                             else
 ===========  ==============  ==================================================
 
 No port accepts a transfer while the logic behind it is in reset: during
 ``rst_n`` and the record clear ``s_axis_tready`` is 0, ``m_axis_tvalid`` is 0 and
 every AXI4 valid and ready output is 0. During ``presetn`` ``apb_pready`` is 0.
 The clocks ``clk``, ``pclk`` and ``tck`` must run during ``rst_n`` and
-``presetn``.
+``presetn``. Each reset must be asserted once after power-up. The TAP has no
+other reset, so RUN is undefined until ``trst_n`` has been asserted or the
+controller has passed through Test-Logic-Reset with ``tck`` running.

@@ -146,9 +146,12 @@ module dse_tap (
     end
   end
 
-  // BIST control, cleared by TRST as above
+  // BIST control, cleared by TRST as above and in Test-Logic-Reset, where
+  // IEEE 1149.1 leaves the system logic free of the test logic
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
+      bist_run_q <= 1'b0;
+    end else if (state_q == TEST_LOGIC_RESET) begin
       bist_run_q <= 1'b0;
     end else if (state_q == UPDATE_DR && ir_q == IR_MBIST_CTRL) begin
       bist_run_q <= dr_shift_q[0];
