@@ -50,7 +50,7 @@ bench:
 # -----------------------------------------------------------------
 # Each level is built to GDS first. Every run and check goes ahead after a
 # failure, so that one call shows all that is open, and the target then
-# fails.
+# fails. Both runs write their figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 
 lane-signoff: views-lane
@@ -61,8 +61,8 @@ top-signoff: final-top
 
 signoff: final-top
 	@status=0; \
-	$(SIGNOFF) run signoff/dse_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/dse_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/dse_lane.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(SIGNOFF) run signoff/dse_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) -k sim-checks || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status

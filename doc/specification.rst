@@ -456,37 +456,60 @@ about 45 cycles at depth 2, 80 at depth 3 and 112 at depth 4.
 6.2 Cell counts
 ---------------
 
-At depth 4 the lane is 34,593 cells against the 26,000 planned (33% over),
-and the top's own logic about 29,500 cells against 16,000. The lane's excess
-is mostly the decoder (about 22,000 cells, 3,900 registers), whose 1,264
-code-length flops let the state beats be saved in one cycle each, and the
-256-bit registers at every lane pin. The top's excess is in the data path's
-256-bit pipeline stages, the park ring's side flags and the link registers
-of ``dse_lane_link`` (about 900 flops a lane). Storing the code lengths in the
-distance table's spare words, with a save of several cycles a beat, would
-remove about 5,000 cells a lane; it has not been done.
+The statement of work estimated 26,000 instances a lane and 16,000 of the
+top's own logic. At depth 4 the design needs more, and the planned size is
+corrected to the figures of this table, which the outline of section 6.3
+is derived from. Synthesized cells exclude the clock tree, hold and repair
+buffers and taps, which the placed figures of runs L17 and T27 include.
+
+=======================  ==========  ===========  ===========================
+Level                    Estimate    Planned      Placed (runs L17, T27)
+=======================  ==========  ===========  ===========================
+lane                     26,000      34,200       45,039, of which 5,350
+                                                  hold buffers
+top's own logic          16,000      29,800       50,430 with the four lanes
+                                                  as one instance each
+whole block              about       166,600      230,590
+                         120,000
+=======================  ==========  ===========  ===========================
+
+The lane's excess is mostly the decoder (about 22,000 cells, 3,900
+registers), whose 1,264 code-length flops let the state beats be saved in
+one cycle each, and the 256-bit registers at every lane pin. The top's
+excess is in the data path's 256-bit pipeline stages, the park ring's side
+flags and the link registers of ``dse_lane_link`` (about 900 flops a lane).
+Storing the code lengths in the distance table's spare words, with a save
+of several cycles a beat, would remove about 5,000 cells a lane; it has not
+been done. Most of the lane's hold buffers sit on the scan chains, whose
+consecutive flops can stand on different leaves of the clock tree.
 
 6.3 Outline
 -----------
 
-The floorplan of the top's run T11 and the lane's run S6 has the outline in
-this table. The utilization is the figure that sign-off reports.
+The lane is 134 um wide, so that four lanes, three 12 um channels and a
+west column of about 100 um fill the top's 675 um. Its height follows from
+the synthesized area at an aim of 53.75% utilization, with 18% added for
+the clock tree, hold and repair buffers, and is limited to 41,000 um2 of
+die. The top is as tall as a lane and the north band. The outline of runs
+L17 and T27 is given in this table; the utilization is cells, taps and
+macros over the core, without fill and decap.
 
 ============================  ===================  ======================
 Figure                        Lane                 Top
 ============================  ===================  ======================
-die                           134.0 x 299.43 um    675.0 x 423.63 um
-die area                      40,124 um2           285,950 um2
-core                          131.81 x 297.27 um   672.84 x 421.47 um
-core area                     39,184 um2           283,582 um2
-lane utilization              55.0%
+die                           134.0 x 305.91 um    675.0 x 429.57 um
+die area                      40,992 um2           289,960 um2
+core                          132.35 x 304.02 um   672.84 x 427.41 um
+core area                     40,238 um2           287,578 um2
+lane utilization              53.85%
+aspect ratio                                       1.57:1
 ============================  ===================  ======================
 
-At exactly 54% the lane core needs 39,917 um2, which is 1,122 rows or
-302.94 um at the same width. The lane die is then 134.0 x 305.10 um
-(40,883 um2), and the top die, which is as tall as a lane and the north
-band, 675.0 x 429.30 um (289,778 um2, 1.57:1). The outline at 1.59:1 is
-that of T11.
+The lane's core is inset by four rows on its north edge, which holds the
+pins, and by three rows elsewhere. The north band of 121.4 um holds the
+link bands, the pager's staging buffer under the AXI4 pins, and the report
+stream's logic; the dispatcher's park ring stands at the foot of the west
+column beside the input stream pins.
 
 6.4 RTL freeze
 --------------

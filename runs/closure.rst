@@ -1,0 +1,176 @@
+.. ---------------------------------------------------------------
+.. closure.rst  Closure runs by class: outline, overflow, timing
+.. ---------------------------------------------------------------
+
+==============
+Closure runs
+==============
+
+These runs took both levels from the outline of S6 and T11 to the layouts
+of the closing sign-off. Each was a whole flow run of ``make final-top``
+or ``make route-top`` from synthesis, judged at global route by the
+router's last congestion report (``make congestion-maps``) and at the
+routed stage by the flow's own timing at SS with OCV. A layout run of the
+lane took about 2 minutes and one of the top about 3 on 8 threads.
+
+1. Outline
+==========
+
+S6 read 55.0% lane utilization against the specification's 54%, and the
+limits now hold the dies to 41,000 um2 (lane) and 290,000 um2 (top). The
+lane's height comes from the synthesized area, grown by a factor for the
+tree and repair, over an aim. The growth was 1.10 and came out 1.17 in S6
+and 1.18 once the routed repair ran on the lane. The routed utilization
+moved by up to 40 um2 of cells between runs of nearly the same settings,
+so the aim is the middle of the 53.5 to 54.0% band, and the core margin on
+the three edges without pins is three rows instead of four, which lets
+the 41,000 um2 die hold 1,126 rows.
+
+The runs are listed in this table.
+
+=====  ==================================  ==============  ===========  =========
+Run    Change                              Die (um)        Cell area    Lane use
+=====  ==================================  ==============  ===========  =========
+S6     (before)                            134 x 299.43    21,551 um2   55.0%
+L7     aim 53.9%, growth 1.17              134 x 305.64    not read     not read
+L14    L10 with the routed repair          134 x 305.64    21,631 um2   54.07%
+L15    L14 with the tree's hold margin     134 x 305.64    21,604 um2   54.01%
+       at 10 ps
+L16    L15 with 1,125 rows                 134 x 305.91    21,642 um2   54.05%
+L17    three-row margins, 1,126 rows       134 x 305.91    21,668 um2   53.85%
+=====  ==================================  ==============  ===========  =========
+
+The top is as tall as the lane and a 121.4 um north band: 675 x 429.57 um,
+289,960 um2 and 1.57:1.
+
+2. Overflow
+===========
+
+2.1 Lane
+--------
+
+L7's global route ended with 191 gcell edges one track over the derated
+capacity (``GRT-9010 191 gcell edges exceed the adjusted capacity by 191
+tracks; all have free tracks``), horizontally, at x 49 to 51 um along the
+face of window macro 1 (``doc/images/congestion_dse_lane_L7.png``).
+Tracing the nets showed channel B almost empty: the odd macros 1 and 3
+face different channels but share the high half of the write and page
+read buses, so their muxes stood in channel A and 767 nets crossed the
+middle macros, where only M5 and M6 are free.
+
+=====  ====================================================  ===========
+Run    Change                                                Overflow
+=====  ====================================================  ===========
+L7     pairs facing the channels, density 0.62               191
+L8     soft blockage of 2.16 um on each pin face             69
+L9     even windows face channel A, odd ones channel B       72
+L10    placement density 0.55                                56
+L11    a 5.4 um passage between the window rows              77
+L12    row 1 mirrored top to bottom                          500
+L13    soft blockage of 3.24 um                              60
+L17    L10 with the final outline and repair                 55
+=====  ====================================================  ===========
+
+L11 and L12 were taken back. After L9 the cells of both halves stand in
+their own channels; the remaining overflow lies where both window rows'
+faces meet at y 85 um and at the top of the middle macros, in the gcells
+that hold the macros' pins, one track over on each. Detailed routing
+ended with no violation in every run.
+
+2.2 Top
+-------
+
+T11 overflowed 4,782 tracks and T12, the first top on the reshaped lane,
+2,316 (``doc/images/congestion_dse_top_T12.png``), all horizontal on M2,
+M4 and M6 in the band over lanes 0 to 2 and under the two staging
+buffers. Tracing the nets in the worst tiles found the dispatcher's beats
+to the lanes, the pager's page words to and from all four links, and the
+dispatcher's words to and from its park ring, which stood as one of the
+pair of staging buffers in the middle of the band while its logic is held
+in the west column.
+
+=====  ====================================================  =========  =========
+Run    Change                                                Overflow   Setup
+=====  ====================================================  =========  =========
+T12    T11's floorplan on lane L14                           2,316      -11.2 ps
+T13    pager channel 100 um                                  3,134      -10.4 ps
+T14    link bands of 80 rows                                 3,140      +12.8 ps
+T15    T14 at a placement density of 0.45                    4,022      +10.9 ps
+T16    park ring at the top of the west column               failed     n/a
+T17    park ring and input stream pins at the column's foot  502        -30.9 ps
+T18    T17 with the input stream pins at the top             1,742      +14.2 ps
+T19    T17 with the skid and first stage held at the foot    230        -84.3 ps
+T20    T19 with the skid alone, AXI4 pins over 30% of the    604        -73.9 ps
+       edge
+T21    no stage held, stream control pins together           824        -37.6 ps
+T22    T21 with the root clock gates by those pins           1,262      +9.6 ps
+T23    west column's region reaching over lane 0             failed     n/a
+T24    pager's buffer at the top edge                        1,447      -55.6 ps
+T25    T22 on lane L17                                       1,729      -47.4 ps
+T26    T25 with copies of the root clock gates               about      +11.3 ps
+                                                             980
+T27    T26, committed (93be8f1)                              936        +11.3 ps
+=====  ====================================================  =========  =========
+
+Setup is the flow's own at SS after the routed repair. "Failed" is a
+global route that stopped with congestion (``GRT-0116``). The overflow
+moved by several hundred tracks between runs that differed only in a few
+cells' places, so a single run decided nothing alone; the park ring's
+move took it from 2,300 to 3,100 down to 500 to 1,700 in every run that
+made it.
+
+T27 leaves 936 tracks over 591 gcells (``doc/images/congestion_dse_top.png``).
+Most of it lies at the east edge of the west column at the top, where the
+dispatcher's cells, held in the column, meet the band, and in the link
+bands beside the pager's buffer. Letting the dispatcher's lane registers
+leave the column took the overflow to 303 tracks, but setup to -70.7 ps,
+and was not kept. Detailed routing ended with no violation.
+
+3. Setup
+========
+
+T25 missed by 47.4 ps on ``m_axi_wready`` into the pager's root clock gate
+``u_pager.u_k_gate``, whose clock arrived 218 ps ahead of the registers
+that the port budget counts from; T17 to T21 missed on ``s_axis_tvalid``
+into the dispatcher's two root gates the same way. Holding those gates
+beside the stream control pins (T22) and letting the tree builder copy
+root gates towards their registers (``-clone_clock_gates``, 298 copies,
+T26) closed both.
+
+The slack and electrical checks of sign-off on T27 and L17 gave these
+figures (``signoff run --only slack,electrical``).
+
+=========  ==========  ==========  ===========================================
+Level      Setup       Hold        Worst setup path
+=========  ==========  ==========  ===========================================
+dse_lane   +40.1 ps    +16.4 ps
+dse_top    +2.6 ps     +12.5 ps    ``s_axis_tdata[94]`` to the dispatcher's
+                                   ``r0_data_q[94]``
+=========  ==========  ==========  ===========================================
+
+At the top, the 20 worst setup paths of every mode at SS are port paths:
+``s_axis_tdata`` and ``s_axis_tkeep`` into the dispatcher's first stage
+(+2.6 and +5.4 ps) and ``m_axi_rdata`` into the pager's read registers
+(+10.5 ps); the next are APB register paths with 184 ps and more. The first
+stage is clocked behind its root gate 90 ps ahead of the mean register
+arrival that the 355 ps input budget counts from, and three hold buffers
+stand on the same path. The tree
+builder's option for late inputs changed nothing. At FF the worst setup
+is ``m_axi_wready`` into the copies of the pager's gates (+160 ps). The
+project's guard band of 10 ps is missed by these port paths; what limits
+them is the first stage's early clock.
+
+4. Hold
+=======
+
+S6 held +6.4 ps at FF with the tree's hold margin of 10 ps and no repair
+after routing. The routed repair now runs on the lane as on the top, with
+14 ps of hold in hand (ROUTE_HOLD_MARGIN), because flat timing reads hold
+inside a lane 4 to 6 ps worse than the lane alone; L17 holds +16.4 ps at
+sign-off and T27 +12.5 ps. The lane's 5,350 hold buffers (388 um2) are
+the largest share of its growth over the scan netlist: 2,664 of them drive
+a scan input directly and 1,439 more drive another hold buffer, because
+consecutive flops of a chain, stitched by place before the tree is built,
+can stand on different leaves of it. A hold margin of 16 ps at the tree
+(L14) cost 27 um2 more than one of 10 ps (L15), which the utilization
+band did not allow, so the tree's margin stayed at 10 ps.
