@@ -1,0 +1,25 @@
+// ---------------------------------------------------------------------------
+// fakeram7_2048x39.sv  Model of fakeram7_2048x39 with the BIST fault hook
+// ---------------------------------------------------------------------------
+module fakeram7_2048x39 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [10:0] addr_in,
+  input  logic [38:0] wd_in,
+  output logic [38:0] rd_out
+);
+
+  bist_fault_memory #(
+    .WORDS (2048),
+    .WIDTH (39)
+  ) u_memory (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// ---------------------------------------------------------------------------
+// fakeram_256x64.sv  Model of fakeram_256x64 with the BIST fault hook
+// ---------------------------------------------------------------------------
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  bist_fault_memory #(
+    .WORDS (256),
+    .WIDTH (64)
+  ) u_memory (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+  );
+
+endmodule
