@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------
-# checks.mk  Simulation checks on poppy: unknowns, power-off, scan
+# checks.mk  Simulation checks on poppy: unknowns, power-off, scan, BIST
 # -----------------------------------------------------------------
 # Included by the project's Makefile after tools.mk. Every target prints
 # one verdict line (PASS or FAIL with the reason) and fails on FAIL. The
@@ -129,3 +129,114 @@ scan-sim-top: $(KIT_CELLS)
 	  tests/scan/scan_shifter.sv tests/scan/tb_scan_top.sv > $(CHECKS)/scan-sim-top/files.f
 	@$(VERDICT) scan-sim-top $(CHECKS)/scan-sim-top/sim.log $(POPPY_SIM) -f $(CHECKS)/scan-sim-top/files.f \
 	  +incdir+$(CHECKS)/scan-sim-top --top tb_scan_top
+
+# -----------------------------------------------------------------
+# Memory BIST on the final netlists
+# -----------------------------------------------------------------
+# The routed lane's netlist four times under the routed top's, with the
+# March C- of all 60 macros run from the TAP: once with the SRAM models of
+# tb/models, then once for each run of the fault plan with the models of
+# tests/bist/models, which plant that run's faults. BIST_DELAYS=sdf
+# annotates the routed delays of both layouts (slow corner, mbist mode);
+# zero runs without delays, as synthesized netlists must.
+LANE_NETLIST ?= $(BUILD)/dse_lane/final.v
+TOP_NETLIST  ?= $(HANDOFF)/dse_top/dse_top.v
+BIST_DELAYS  ?= sdf
+BIST_CORNER  ?= SS
+BIST_LANE_DB ?= $(BUILD)/dse_lane/final.odb
+BIST_TOP_DB  ?= $(BUILD)/dse_top/final.odb
+BIST_VIEWS   ?= $(BUILD)/dse_lane/views
+BIST_FAULTS  ?= tests/cases/bist_faults.txt
+BIST_RUNS    ?= $(shell grep -v '^\#' $(BIST_FAULTS) | awk '{ print $$1 }' | uniq)
+BIST_OUT      = $(CHECKS)/bist-netlist
+BIST_MACROS   = fakeram_256x128,fakeram_256x64,fakeram7_256x32,fakeram7_2048x39,fakeram7_256x256
+
+# The lanes' delays sit under each lane instance and the top's above them,
+# without the top's entries for the lane cells and for the wires into
+# their pins (drop_sdf_cells.py prints the longest). The macro models are
+# timed at their pins.
+BIST_SDF_ARGS = -sdf max:tb_bist_netlist.dut=$(BIST_OUT)/dse_top_cells.sdf \
+                $(foreach lane,0 1 2 3,-sdf max:tb_bist_netlist.dut.u_lane$(lane)=$(BIST_OUT)/dse_lane.sdf) \
+                -sdf_port_wires -sdf_macro $(BIST_MACROS)
+BIST_SIM      = timeout $(CHECK_TIMEOUT) $(POPPY) sim --seed $(CHECK_SEED) --threads $(SIM_THREADS) \
+                --build-threads $(SIM_THREADS) $(if $(filter sdf,$(BIST_DELAYS)),$(BIST_SDF_ARGS),-nospecify) \
+                +delays=$(BIST_DELAYS)
+
+# Each timing violation is reported, not turned into an unknown. Without
+# delays there are no checks, and the report would slow the run about
+# fifty times.
+bist_report = $(if $(filter sdf,$(BIST_DELAYS)),-tchk_report $(BIST_OUT)/$(1).tchk)
+
+# Every cell and wire of each of the five files must have been annotated:
+# $(1) log, $(2) run
+define bist_sdf_applied
+	grep '^\[sdf\]' $(1) | grep -v -q -E 'cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\).* 0 unresolved\).* parse errors 0;' \
+	  && { echo "FAIL bist-netlist $(2): SDF not fully applied (log $(1))"; exit 1; }; \
+	test "$$(grep -c '^\[sdf\]' $(1))" -eq 5 || { echo "FAIL bist-netlist $(2): not all five SDF files read (log $(1))"; exit 1; }
+endef
+
+# The flops start unknown, so the first clock edges under reset violate,
+# and a synchronizer's first flop sees asynchronous data by design. Any
+# other violation after the resets' release fails: $(1) log, $(2) report
+# (times in ps), $(3) run
+define bist_timing_checks
+	released=$$(sed -n 's/^resets released at \([0-9.]*\) ns$$/\1/p' $(1)); \
+	test -n "$$released" && test -f $(2) || { echo "FAIL bist-netlist $(3): no reset release or no timing report"; exit 1; }; \
+	awk -F'\t' -v from="$$released" -v run="$(3)" ' \
+	  NR > 1 && $$1 / 1000.0 <= from { early++ } \
+	  NR > 1 && $$1 / 1000.0 > from && $$2 ~ /_sync\.stage1/ { synchronizer++ } \
+	  NR > 1 && $$1 / 1000.0 > from && $$2 !~ /_sync\.stage1/ { other++; if (other <= 5) print "ERROR " run ": " $$4 " at " $$1 " ps on " $$2 } \
+	  END { printf "timing %s: %d violations under reset; after it %d at synchronizer inputs and %d elsewhere\n", \
+	        run, early, synchronizer, other; exit other > 0 }' $(2)
+endef
+
+.PHONY: bist-netlist
+bist-netlist: $(KIT_CELLS)
+	@for file in $(LANE_NETLIST) $(TOP_NETLIST) $(BIST_FAULTS); do \
+	  test -f $$file || { echo "FAIL bist-netlist: no $$file (final-lane and handoff-views write the netlists)"; exit 1; }; \
+	done
+	@case "$(BIST_DELAYS)" in zero|sdf) ;; *) echo "FAIL bist-netlist: BIST_DELAYS must be zero or sdf"; exit 1;; esac
+	@mkdir -p $(BIST_OUT)
+	@echo "bist-netlist: commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), delays $(BIST_DELAYS)"
+	@for file in $(LANE_NETLIST) $(TOP_NETLIST); do \
+	  echo "bist-netlist: $$file sha256 $$(sha256sum $$file | cut -c1-12), $$(date -r $$file '+%F %T')"; \
+	done
+	@if [ "$(BIST_DELAYS)" = sdf ]; then \
+	  for file in $(BIST_LANE_DB) $(BIST_TOP_DB) $(BIST_VIEWS)/dse_lane_slow.lib; do \
+	    test -f $$file || { echo "FAIL bist-netlist: no $$file for the routed delays"; exit 1; }; \
+	  done; \
+	  IN=$(BIST_LANE_DB) SDC=constraints/dse_lane.sdc SDC_MODE=mbist CORNER=$(BIST_CORNER) OUT=$(BIST_OUT)/dse_lane.sdf \
+	    $(LAYPNR) -exit -threads $(SIM_THREADS) flow/common/write_sdf.tcl > $(BIST_OUT)/dse_lane_sdf.log 2>&1 \
+	    || { echo "FAIL bist-netlist: no SDF of $(BIST_LANE_DB) (log $(BIST_OUT)/dse_lane_sdf.log)"; exit 1; }; \
+	  IN=$(BIST_TOP_DB) SDC=constraints/dse_top.sdc SDC_MODE=mbist CORNER=$(BIST_CORNER) LANE_VIEWS=$(BIST_VIEWS) \
+	    OUT=$(BIST_OUT)/dse_top.sdf $(LAYPNR) -exit -threads $(SIM_THREADS) flow/common/write_sdf.tcl \
+	    > $(BIST_OUT)/dse_top_sdf.log 2>&1 \
+	    || { echo "FAIL bist-netlist: no SDF of $(BIST_TOP_DB) (log $(BIST_OUT)/dse_top_sdf.log)"; exit 1; }; \
+	  $(PYTHON) tests/bist/drop_sdf_cells.py --celltype dse_lane $(BIST_OUT)/dse_top.sdf $(BIST_OUT)/dse_top_cells.sdf \
+	    || { echo "FAIL bist-netlist: the lanes' entries could not be taken out of the top's SDF"; exit 1; }; \
+	  tail -1 $(BIST_OUT)/dse_lane_sdf.log; \
+	  tail -1 $(BIST_OUT)/dse_top_sdf.log; \
+	fi
+	@printf '%s\n' $(KIT_CELLS) $(SRAM_MODELS) $(LANE_NETLIST) $(TOP_NETLIST) "-f tests/bist/bist_netlist.f" \
+	  > $(BIST_OUT)/clean.f
+	@printf '%s\n' $(KIT_CELLS) $(sort $(wildcard tests/bist/models/*.sv)) $(LANE_NETLIST) $(TOP_NETLIST) \
+	  "-f tests/bist/bist_netlist.f" > $(BIST_OUT)/faults.f
+	@failed=0; \
+	$(VERDICT) "bist-netlist clean" $(BIST_OUT)/clean.log $(BIST_SIM) $(call bist_report,clean) \
+	  -f $(BIST_OUT)/clean.f --top tb_bist_netlist || failed=1; \
+	for run in $(BIST_RUNS); do \
+	  $(VERDICT) "bist-netlist $$run" $(BIST_OUT)/$$run.log $(BIST_SIM) $(call bist_report,$$run) \
+	    -f $(BIST_OUT)/faults.f --top tb_bist_netlist +bist_faults=$(BIST_FAULTS) +bist_run=$$run || failed=1; \
+	done; \
+	if [ "$(BIST_DELAYS)" = sdf ]; then \
+	  for run in clean $(BIST_RUNS); do \
+	    ( $(call bist_sdf_applied,$(BIST_OUT)/$$run.log,$$run) ) || failed=1; \
+	    ( $(call bist_timing_checks,$(BIST_OUT)/$$run.log,$(BIST_OUT)/$$run.tchk,$$run) ) || failed=1; \
+	  done; \
+	fi; \
+	grep -h -E '^(MBIST_STAT|CYCLES)' $(BIST_OUT)/clean.log; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "PASS bist-netlist: the clean run and $(words $(BIST_RUNS)) fault runs, delays $(BIST_DELAYS)"; \
+	else \
+	  echo "FAIL bist-netlist: a run above failed"; exit 1; \
+	fi
