@@ -50,7 +50,8 @@ bench:
 # -----------------------------------------------------------------
 # Each level is built to GDS first. Every run and check goes ahead after a
 # failure, so that one call shows all that is open, and the target then
-# fails. Both runs write their figures to runs/signoff.csv.
+# fails. Both runs write their figures to runs/signoff.csv. The hand-off
+# views follow, and the memory BIST is simulated on the routed netlists.
 SIGNOFF_JOBS ?= 8
 
 lane-signoff: views-lane
@@ -65,6 +66,8 @@ signoff: final-top
 	$(SIGNOFF) run signoff/dse_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) -k sim-checks || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_UP_TO_DATE=1 || status=1; \
+	$(MAKE) bist-netlist || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------

@@ -92,11 +92,6 @@ export SCAN_PORT_FIRST               = 16
 # -----------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------
-# The root clock gates of the stream input and of the pager take their
-# enables from ports and stood some 220 ps ahead of their registers, so
-# that m_axi_wready missed the pager's gate by 47 ps (run T25). The tree
-# builder may copy them towards their registers.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -clone_clock_gates
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/dse_top/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/dse_top/post_cts.tcl

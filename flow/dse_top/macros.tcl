@@ -178,13 +178,14 @@ set group [odb::dbGroup_create $region stream]
 
 # The root clock gates of the skid and first stage take their enables
 # from s_axis_tvalid and are clocked some 200 ps before the registers
-# that the port budget counts from. They stand beside the stream control
-# pins (pins.tcl); placed by their loads, their enables missed by 31 ps
-# (run T17).
+# that the port budget counts from. They are placed beside the stream
+# control pins (pins.tcl); placed by their loads, their enables missed by
+# 31 ps (run T17). The tree builder still moves them towards their
+# registers.
 set region [odb::dbRegion_create $block stream_gates]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round(50.0 * $dbu)}] \
-  [expr {round(($core_left + 25.0) * $dbu)}] [expr {round(75.0 * $dbu)}]
+odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round(110.0 * $dbu)}] \
+  [expr {round(($core_left + 25.0) * $dbu)}] [expr {round(135.0 * $dbu)}]
 set gate_group [odb::dbGroup_create $region stream_gates]
 
 set members 0

@@ -36,10 +36,13 @@ set west_pins    [top_pin_names {m_axis_*}]
 set north_pins   [top_pin_names {m_axi_* clk rst_n}]
 set east_pins    [top_pin_names {apb_* irq pclk presetn tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out* pwr_*}]
 
-# The input stream enters at the column's foot beside the park ring, its
-# handshake, keep and user pins together in the middle of its data pins
+# The input stream enters at the column's foot beside the park ring. Its
+# handshake, keep and user pins stand together at the top of that range,
+# nearest the dispatcher's first stage, whose root clock gates take their
+# enable from s_axis_tvalid: from the middle of the range (run T28) that
+# enable missed by 56 ps.
 set_io_pin_constraint -region [format "left:%.3f-%.3f" 4.0 120.0] -pin_names $input_pins
-set_io_pin_constraint -region [format "left:%.3f-%.3f" 55.0 70.0] -pin_names $control_pins
+set_io_pin_constraint -region [format "left:%.3f-%.3f" 118.0 133.0] -pin_names $control_pins
 set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$lane_top + 4.0}] [expr {$die_height - 2.0}]] -pin_names $west_pins
 
 # AXI4 over the pager's staging buffer; spread over half the edge (run
