@@ -119,12 +119,52 @@ cells' places, so a single run decided nothing alone; the park ring's
 move took it from 2,300 to 3,100 down to 500 to 1,700 in every run that
 made it.
 
-T27 leaves 936 tracks over 591 gcells (``doc/images/congestion_dse_top.png``).
+T27 leaves 936 tracks over 591 gcells.
 Most of it lies at the east edge of the west column at the top, where the
 dispatcher's cells, held in the column, meet the band, and in the link
 bands beside the pager's buffer. Letting the dispatcher's lane registers
 leave the column took the overflow to 303 tracks, but setup to -70.7 ps,
 and was not kept. Detailed routing ended with no violation.
+
+2.3 After the TAP change
+------------------------
+
+Commit 60bbb89 added one clear term to the TAP's RUN register. That moved
+the top's placement, and T28 missed setup by 56 ps: the tree builder had
+copied the dispatcher's root clock gates and moved them up the west
+column, about 240 um from ``s_axis_tvalid``, which enables them. These
+runs followed.
+
+=====  ====================================================  =========  =========
+Run    Change from T28                                       Overflow   Setup
+=====  ====================================================  =========  =========
+T28    T27 with the TAP change                               332        -56.1 ps
+T29    the stream's root gates kept from repair              not read   -253.0 ps
+T30    no gate copies, AXI4 handshake pins together, the     1,437      -56.0 ps
+       pager's root gates held under them
+T31    the stream's first stage held at the column's foot    149        -119.4 ps
+T32    the tree evened out before repair                     426        -58.8 ps
+T33    input stream pins back at the top of the column, no   not read   +2.9 ps
+       gate copies or gate region
+T34    T33 with gate copies and the AXI4 span of T27         not read   +2.7 ps
+T35    stream control pins at 118 to 133 um                  not read   -57.6 ps
+T36    T35 with the data pins at 40 to 135 um                not read   +0.5 ps
+T37    no gate copies                                        298        -6.3 ps
+T38    the stream's root gates locked before the tree        not read   -154.0 ps
+T39    T30 with all five port-enabled gates locked           not read   -195.4 ps
+T40    T37 with the control pins and the gates' region at    585        +2.3 ps
+       118 to 133 um
+T41    T40 with 20 ps of setup margin in the routed repair   not read   +0.1 ps
+=====  ====================================================  =========  =========
+
+Sign-off's slack check gave T40 +4.3 ps of setup and +13.7 ps of hold,
+and T41 -19.4 ps on ``s_axis_tvalid``, so T40 was committed (8fab8b2).
+It leaves 585 tracks of overflow over 428 gcells
+(``doc/images/congestion_dse_top.png``), most of it at the top of the west
+column's east edge, and detailed routing ends with no violation.
+The tree builder moves root clock gates towards their registers whatever
+region placement held them in; the control pins at the top of the input
+range stand nearest where it puts them.
 
 3. Setup
 ========
