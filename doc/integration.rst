@@ -222,9 +222,10 @@ Reset        Minimum length  What it alone does
                              stream is accepted
 ``presetn``  4 ``pclk``      clears the APB handshake and the ``irq`` output
                              stage; the registers keep their values
-``trst_n``   2 ``tck``       clears the TAP controller, its instruction and
-                             the BIST control without ``tck``; a BIST run
-                             stops within 4 cycles of ``clk``
+``trst_n``   80 ns           clears the TAP controller, its instruction and
+                             the BIST control bit RUN without ``tck``, which
+                             stops a BIST run and clears MBIST_STAT
+                             (interface document, section 5.1)
 ===========  ==============  ===================================================
 
 ``rst_n`` is also ARESETn of the AXI4 master and must be shared with the
@@ -356,17 +357,28 @@ destroys their contents. It is run as follows:
 1. Power the lanes (STATUS.LANES_ON = 1), since the clamps hold the lanes'
    BIST outputs at 0 while the lanes are off.
 2. Release ``trst_n`` with ``tms`` high, load MBIST_CTRL and shift RUN = 1.
-   The run starts at Update-DR.
+   RUN takes its new value at the rising edge of ``tck`` that leaves
+   Update-DR, and the run starts once RUN has crossed into ``clk`` through
+   a two-flop synchronizer.
 3. Load MBIST_STAT and read it until DONE is 1. DONE reads 0 at the first
    read after RUN is set.
 4. FAIL is 1 if any macro failed. The failing macros are named by bits
    [61:2] in this order: lane 0's 14 macros (window 0 to 7, transitions 0
    to 3, literal/length table, distance table), then lanes 1, 2 and 3, then
    the two context macros and the two staging buffers.
-5. Assert ``rst_n`` and load the rules again before functional use.
+5. Clear RUN by shifting RUN = 0 into MBIST_CTRL, by asserting ``trst_n``
+   or by taking the TAP to Test-Logic-Reset. MBIST_STAT then reads all
+   zeros.
+6. Assert ``rst_n``, then load the rules again, before functional use. A
+   core reset while RUN is 1 would start another run, which the rule load
+   after the power-up would overlap (interface document, section 5.1).
 
 The largest macros have 2,048 words, so a run takes at least 20,480 cycles
-of ``clk`` (18.2 us). ``trst_n`` stops a run within 4 cycles of ``clk``.
+of ``clk`` (18.2 us). Clearing RUN in any of the ways of step 5 stops a
+run in progress, and so does ``rst_n``, which also clears MBIST_STAT but
+leaves RUN as it is. A RUN of 1 that ``trst_n`` clears while it is still
+crossing into ``clk`` may start some of the engines for a few cycles of
+``clk`` before they stop (interface document, sections 5.1 and 7).
 
 7. Hand-off
 ===========

@@ -1015,6 +1015,58 @@ module dse_tb;
       fail($sformatf("case %s inflated %0d Mb/s, below one byte a cycle a lane", name, $rtoi(case_rate_mbps)));
   endfunction
 
+  // Long copies from the window at a distance of five beats. Each source
+  // beat then lies in the macro pair of the output beat that waits to be
+  // written, so a lane that read the pair for every source byte would stall.
+  localparam int FAR_DISTANCE = 160;
+
+  function automatic deflate_stream far_copy_stream(int output_bytes);
+    deflate_stream stream;
+    stream = new();
+    stream.start_fixed(1);
+    for (int index = 0; index < FAR_DISTANCE; index++) stream.literal(deflate_stream::text_byte());
+    while (stream.produced.size() < output_bytes) begin
+      stream.match(258, FAR_DISTANCE);
+      for (int index = 0; index < 8; index++) stream.literal(deflate_stream::text_byte());
+    end
+    stream.end_block(1);
+    stream.finish();
+    return stream;
+  endfunction
+
+  // Every lane alone at one byte a cycle
+  task automatic check_far_copies();
+    int        flows [$];
+    bit        lane_seen [4];
+    real       lane_mbps;
+    rule_image image;
+    lane_mbps = 8000.0 / clk_period_ns;
+
+    // Rules that match about every 32 bytes, so that reports time each flow
+    image = new();
+    image.build_random(seed * 7 + 5, 32);
+    software_rule_load(image, 1);
+
+    flows = '{1960, 1961, 1962, 1963};
+    foreach (flows[index]) open_stream(flows[index], far_copy_stream(12000));
+    u_sink.clear_matches();
+    u_sink.record_matches = 1;
+    send_round_robin(flows, 64);
+    wait_idle(200000.0, "far copies");
+    u_sink.record_matches = 0;
+    foreach (flows[index]) begin
+      real rate;
+      rate = flow_rate_mbps(flows[index]);
+      note($sformatf("far copies: flow %0d on lane %0d inflates %0.0f Mb/s", flows[index],
+                     u_sink.last_lane[flows[index]], rate));
+      if (rate < 0.99 * lane_mbps)
+        fail($sformatf("far copies: flow %0d on lane %0d inflated %0d Mb/s, below one byte a cycle",
+                       flows[index], u_sink.last_lane[flows[index]], $rtoi(rate)));
+      if (u_sink.last_lane[flows[index]] >= 0) lane_seen[u_sink.last_lane[flows[index]]] = 1;
+    end
+    foreach (lane_seen[lane]) if (!lane_seen[lane]) fail($sformatf("far copies: no flow ran on lane %0d", lane));
+  endtask
+
   task automatic run_workload();
     watchdog_ns = 900000.0;
     bring_up(0, 0);
@@ -1042,6 +1094,8 @@ module dse_tb;
 
     play_case("dynamic_per_packet", 1, 200000.0);
     $display("FIGURE payload_dynamic_mbps %0d", $rtoi(case_rate_mbps));
+
+    check_far_copies();
     finish_run();
   endtask
 
@@ -2265,6 +2319,36 @@ module dse_tb;
     if (!previous) fail("MBIST_CTRL reads RUN 0 after rst_n at point 4 of the BIST start crossing");
   endtask
 
+  // Test-Logic-Reset reached by tms 2,000 cycles into a run. A run takes
+  // 20,480 cycles on the 2,048-word context macros, so a run left going
+  // would show DONE in a status read 21,000 cycles after RUN loads.
+  // MBIST_CTRL is read last, because its scan updates RUN and would stop
+  // a run that Test-Logic-Reset had left going.
+  task automatic stop_by_test_logic_reset();
+    logic [63:0] captured;
+    longint loaded;
+    bit previous;
+    u_tap.instruction(4'b1000);
+    u_tap.data(2, 64'h1, captured);
+    loaded = core_cycle;
+    wait_cycles(2000);
+    u_tap.reset_by_tms();
+
+    u_tap.instruction(4'b1001);
+    u_tap.data(62, 64'h0, captured);
+    if (captured[61:0] != 0)
+      fail($sformatf("MBIST_STAT reads %016h after Test-Logic-Reset by tms during memory BIST", captured[61:0]));
+
+    if (core_cycle < loaded + 21000) wait_cycles(int'(loaded + 21000 - core_cycle));
+    u_tap.data(62, 64'h0, captured);
+    if (captured[61:0] != 0)
+      fail($sformatf("MBIST_STAT reads %016h at the end of a run stopped by Test-Logic-Reset", captured[61:0]));
+
+    u_tap.instruction(4'b1000);
+    write_run(0, previous, "after Test-Logic-Reset by tms during memory BIST");
+    if (previous) fail("MBIST_CTRL captures RUN 1 after Test-Logic-Reset by tms during memory BIST");
+  endtask
+
   task automatic run_tap();
     logic [63:0] captured;
     real deadline;
@@ -2300,6 +2384,7 @@ module dse_tb;
     reg_write(REG_IDLE_TIMEOUT, KEPT_TIMEOUT);
     crossing_watch = 1;
     core_idle_watch = 1;
+    stop_by_test_logic_reset();
     u_tap.instruction(4'b1000);
     u_tap.data(2, 64'h1, captured);
     u_tap.data(2, 64'h1, captured);
