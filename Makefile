@@ -31,7 +31,7 @@ cases:
 
 model-tests:
 	$(PYTHON) -m unittest discover tests/model
-	$(PYTHON) model/dse_model.py check $(filter-out tests/cases/murphi/,$(wildcard tests/cases/*/))
+	$(PYTHON) model/dse_model.py check $(filter-out tests/cases/murphi/ tests/cases/mutants/,$(wildcard tests/cases/*/))
 
 # -----------------------------------------------------------------
 # Protocol models
