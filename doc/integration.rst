@@ -11,32 +11,29 @@ place, power, time and test the block. The function at the ports and the
 registers is specified in the interface document, and the implementation
 plan in the specification.
 
-Figures from a layout name the run that gave them. The final run of both
-levels has not been recorded yet, so layout figures are those of the top's
-run T11 and the lane's run S6, and will change with it.
+Figures from a layout name the run that gave them. The layouts are those
+of the lane's run L17 and the top's run T40, which the closing sign-off run
+C1 rebuilt and signed off (runs/closing_signoff.rst).
 
 1. Outline
 ==========
 
 The top is a rectangle with the four lanes in a row along its south edge,
 lane 0 in the west, and 12 um channels between them. The top's own logic
-fills a west column and a north band above the lanes. The outline of the
-latest recorded runs is given in this table.
+fills a west column and a north band above the lanes. The outline is given
+in this table.
 
 ==========================  =====================  =======================
-Figure                      Lane (S6)              Top (T11)
+Figure                      Lane (L17)             Top (T40)
 ==========================  =====================  =======================
-die                         134.0 x 299.43 um      675.0 x 423.63 um
-core                        131.81 x 297.27 um     672.84 x 421.47 um
-channels between lanes                             11.968 um
+die                         134.0 x 305.91 um      675.0 x 429.57 um
+core                        132.35 x 304.02 um     672.84 x 427.41 um
+channels between lanes                             11.988 um
 signal routing              M2 to M6               M2 to M7
 supply grid                 M1, M2, M5, M6         M1, M2, M5, M7 to M9
 supply pins                 M6 straps              M9 straps under bumps
 ==========================  =====================  =======================
 
-At the lane utilization of 54% that the flow aims at, the specification,
-section 6.3, gives a lane of 134.0 x 305.10 um and a top of 675.0 x 429.30
-um.
 Each level's LEF marks every layer that the level uses as blocked over its
 whole area, so nothing can be routed over the top below the bump layer.
 
@@ -60,8 +57,11 @@ Ports                                 Edge   Layer
 ``pwr_req``, ``pwr_good``
 ====================================  =====  =====
 
-The AXI4 pins lie around the middle of the north edge, and the east pins
-above the lanes. The place of every pin is given by ``dse_top.lef`` of the
+The input stream's pins lie on the west edge from 4 to 133 um, under the
+context macros, with its handshake, keep and user pins at 118 to 133 um.
+The report stream's pins lie on the west edge above the lanes' height. The
+AXI4 pins lie on the middle 30% of the north edge, and the east pins above
+the lanes. The place of every pin is given by ``dse_top.lef`` of the
 hand-off.
 
 The supply pins VDD, VDD_LANE and VSS are the M9 straps of each net. The

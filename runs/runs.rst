@@ -69,3 +69,25 @@ setup, so the margin went into the routed repair only. T10 lowered the
 slew limit of the routed repair, which left the nine pins over the limit
 unchanged, because they lie on the test_mode tree that the flow holds
 constant. T11 freed that pin in the routed repair.
+
+The closure runs after the outline goals were added are listed in this
+table; runs/closure.rst gives every run of the closure and its change.
+WNS and hold are the flow's figures after the routed repair at SS and FF,
+overflow the global router's last figure in tracks, and DRC the detailed
+router's violations; C1 is the closing sign-off (runs/closing_signoff.rst).
+
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+Run    Level      Stage       WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Cells     Commit
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+L7     dse_lane   route       +20.7      0         +4.4     191       0      n/r       not kept
+L17    dse_lane   route       +31.8      0         +16.7    55        0      45,039    1dfcc4b
+T12    dse_top    route       -11.2      n/r       +10.1    2,316     0      n/r       not kept
+T27    dse_top    route       +11.3      0         +12.9    936       0      50,434    1dfcc4b
+T28    dse_top    route       -56.1      n/r       +12.6    332       n/r    n/r       60bbb89
+T40    dse_top    route       +2.3       0         +14.0    585       0      n/r       8fab8b2
+C1     dse_lane   sign-off    +40.1      0         +16.4    55        0      34,157    8856c6d
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+
+Cells of L17 and T27 count every placed cell but fill, decap and taps, the
+four lanes as one cell each at the top; C1's is sign-off's count of
+synthesized cells.

@@ -1,24 +1,26 @@
 name,figure,value
-dse_lane,bench_cycles,147826
-dse_lane,bench_payload_dynamic_mbps,30948
-dse_lane,bench_payload_len3_mbps,36031
+dse_lane,bench_cycles,71081
+dse_lane,bench_idle_end_ns,16183
+dse_lane,bench_idle_start_ns,14083
+dse_lane,bench_payload_dynamic_mbps,30752
+dse_lane,bench_payload_len3_mbps,36030
 dse_lane,bench_payload_mbps,36036
-dse_lane,bench_peak_end_ns,48626
-dse_lane,bench_peak_start_ns,44924
+dse_lane,bench_peak_end_ns,22465
+dse_lane,bench_peak_start_ns,18763
 dse_lane,bench_swap_cycles,1031
-dse_lane,cell_area_um2,6649.44
-dse_lane,core_area_um2,39184.3
-dse_lane,die_area_um2,40123.6
+dse_lane,cell_area_um2,6758.52
+dse_lane,core_area_um2,40238.3
+dse_lane,die_area_um2,40991.9
 dse_lane,excepted_endpoints,5754
 dse_lane,exceptions,6
-dse_lane,hold_slack_ns,0.006403
+dse_lane,hold_slack_ns,0.016381
 dse_lane,max_delays_ns,10.888
 dse_lane,period_ns,0.888
-dse_lane,power_mw,77.4887
-dse_lane,setup_slack_ns,0.044113
+dse_lane,power_mw,84.0622
+dse_lane,setup_slack_ns,0.040079
 dse_lane,synth_cells,34157
 dse_lane,timed_endpoints,56198
-dse_lane,wire_length_um,555962
+dse_lane,wire_length_um,578318
 dse_top,bench_cycles,147826
 dse_top,bench_payload_dynamic_mbps,30948
 dse_top,bench_payload_len3_mbps,36031

@@ -1,0 +1,109 @@
+.. ---------------------------------------------------------------
+.. closing_signoff.rst  The closing sign-off run C1 of both levels
+.. ---------------------------------------------------------------
+
+=====================
+Closing sign-off C1
+=====================
+
+C1 is one ``make signoff`` in a fresh clone of commit 8856c6d with an
+empty build folder, started at 02:19. It built both levels from synthesis
+to GDS (the lane's layout is that of run L17, the top's that of T40, since
+the stages repeat exactly from the same files), ran ``signoff run --record``
+on the lane and then on the top, and then the project's checks.
+
+1. Lane
+=======
+
+The lane's run gave ``SIGNOFF PASS dse_lane: 28 passed`` (frozen,
+antenna, rebuilt, levels and faults not applicable). Its figures are in
+this table, as recorded in runs/signoff.csv.
+
+==========================  ====================================
+Figure                      Value
+==========================  ====================================
+setup, every mode at SS     +40.1 ps (``u_aligner.count``)
+hold                        +16.4 ps
+die                         134 x 305.91 um, 40,992 um2
+core                        40,238 um2
+synthesized cells           34,157
+cell area                   6,758.5 um2
+power (workload, TT)        84.06 mW
+static drop                 VDD_LANE 0.377%, VSS 0.339% (limit
+                            0.6% at this level)
+port skew                   18.7 ps at SS (limit 44.4 ps)
+coverage                    lines 99.8%, branches 97.9%
+mutants                     90.0% of 30, 85.0% of 20 in control
+==========================  ====================================
+
+The six survivors are 8, 13, 18, 95, 96 and 108, as in S6. The top's rows
+of runs/signoff.csv are still those of T11 until the top's run records its
+own.
+
+2. Top
+======
+
+The top's run in C1 stopped in its DRC check with ``OSError: [Errno 28] No
+space left on device`` while it cut window 114 of the layout; the scratch
+layouts of the closure runs had filled the disk. Every check before it
+had passed (lock, size, structure, placement, crossings, design, equiv,
+rtl, parasitics, electrical, slack, corners). The scratch folders were
+removed and the top's whole ``signoff run signoff/dse_top.toml -j 8
+--record`` was made again in the same clone and build folder (C1b,
+started at 03:15). At 03:23, while the project's checks of C1 ran beside
+it, the kernel ended C1b for lack of memory (exit 137), after lock, size,
+structure, placement, design, crossings, equiv and grid had passed. A
+third run (C1c) started at 03:53 with the other runs marked to be ended
+first.
+
+3. The project's checks
+=======================
+
+``make signoff`` went on to the project's checks after the top's run.
+Those that read the top's sign-off folder (the figures' clock lines, the
+top's IR maps and the hand-off manifest) failed for want of it and are
+made again after C1c. The others gave these results.
+
+=====================  ==========================================================
+Check                  Result
+=====================  ==========================================================
+four-state reset       pass (``tb_top_xcheck`` and the lane's cases)
+power-off proof        pass, three cases: clamps held every lane output, lanes
+                       resumed with correct reports
+scan shift             pass at both levels: every bit left its chain after
+                       exactly the chain's length
+power intent           pass at both levels (UPF 2.1, two domains, four
+                       isolation strategies at the top)
+connectivity           pass: 1,376 clamps, 142,843 lane instances on VDD_LANE
+                       and VSS, 396,536 top instances on VDD and VSS
+flat timing            FAIL in func and mbist at SS: setup -5.0 ps; hold +13.6
+                       ps at FF; lanes_off +4.3 ps; shift passes
+idle power             pass: 5.561 mW idle, 14.2% of the 39.270 mW peak
+figures                SLVT 9.2% of 229,406 cells; lane utilization 53.85%;
+                       channels 11.968 um; lane clocks 290.5 ps insertion,
+                       43.5 ps skew
+IR maps, lane          VDD_LANE 2.64 mV (0.38%), VSS 2.37 mV (0.34%)
+bump plan              112 bumps at 50 um, none over no strap of its net
+BIST on the netlists   see below
+=====================  ==========================================================
+
+The flat failure is on ``m_axi_rdata`` into ``u_pager.r_data_q``, the
+paths that the top's own sign-off (C1, slack check) passes: the flat script
+counts the port budget from the mean clock arrival over every register of
+both levels, and the lanes' registers lie later than the top's. Each such
+path carries seven hold buffers, which the port's hold at FF asks for.
+
+The memory BIST on the routed netlists of C1 (``make bist-netlist`` with
+the slow corner's SDF) passed the clean run, with all 60 macros passing
+March C- from the TAP, and the fault runs, each with its five planted faults
+reported at their macros.
+
+4. Bench after C1
+=================
+
+Commit 913aecc added the Test-Logic-Reset check and the far-copy check to
+the bench after C1 had started, so C1's bench, coverage and mutant checks
+ran the bench of commit 8856c6d. B2 ran ``signoff run --only
+lock,design,bench,coverage,mutants`` on both levels with the bench of
+913aecc: both passed, the lane with the same figures as C1 and the top
+with 93.3% of its mutants caught (28 of 30) and 100% of the control ones.
