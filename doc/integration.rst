@@ -418,17 +418,21 @@ missing or differs.
 =============================
 
 The block is not signed off. The known limitations and open items are
-these:
+these, and the README lists them with their figures:
 
-* The top's whole sign-off run must be repeated with the current bench.
-  T11 passed every check but the mutant score, which the later bench
-  raised to 90.0% (run M1).
-* The kit's SRAM macros are abstracts, whose layout is empty in the GDS.
-  The 256x256 and 2048x39 macros have a typical timing view only, so
-  power, drop and paths through them are estimates.
-* The lane has 34,157 cells against the 26,000 planned, and the top's own
-  logic 29,736 against 16,000 (specification, section 6.2). The lane's
-  utilization was 55.0% in S6 against 54%.
+* Flat timing over both levels misses setup by 5.0 ps in the functional
+  and BIST modes at SS, on ``m_axi_rdata`` into the pager's read
+  registers, while the top's own sign-off, with the lanes' views, passes.
+* Global routing ends with overflow at both levels (55 tracks in the lane,
+  585 at the top), which detailed routing clears with no violation.
+  Sign-off ran the design rule deck on a sample of windows.
+* The top's setup margin on its input ports is under 10 ps.
+* The kit's SRAM macros are abstracts, whose layout is empty in the GDS,
+  with a typical timing view only, so power, drop and paths through them
+  are estimates.
+* The lane has 34,157 cells and the top's own logic about 29,300, against
+  the statement's estimates of 26,000 and 16,000 (specification, section
+  6.2).
 * Each SDC's port budgets name the register at the mean clock arrival of
   the slow corner. The timer picks it again at each corner from the
   project's constraints, so hold at the fast corner may differ slightly in
@@ -437,6 +441,3 @@ these:
   through every chain is simulated on the layout's netlists.
 * The reset synchronizers and the nine TAP flops with an asynchronous reset
   are on no scan chain.
-* T11's global route left an overflow of 4,782 tracks, which detailed
-  routing cleared with no violation. Sign-off ran the design rule deck on
-  a sample of windows.
