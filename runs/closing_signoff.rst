@@ -54,7 +54,18 @@ started at 03:15). At 03:23, while the project's checks of C1 ran beside
 it, the kernel ended C1b for lack of memory (exit 137), after lock, size,
 structure, placement, design, crossings, equiv and grid had passed. A
 third run (C1c) started at 03:53 with the other runs marked to be ended
-first.
+first. Its checks passed in this order: lock, size, structure, placement,
+design, equiv, crossings, parasitics, electrical, slack (96 of 96 items),
+corners, grid, bench, rtl, macros, power, coverage, lvs, gatesim, ir,
+exceptions, clocks, constrained, sdc, routing and mutants. The design rule
+check cuts the top into 585 windows; 186 of them were done when
+this record was written, and the run has no verdict yet. C1c's mutant
+check ran the bench of 8856c6d and left survivors 3, 5 and 20; B2 below
+catches 3.
+
+The top's static drop in C1c is VDD 8.89 mV (1.27%) and VSS 6.73 mV
+(0.96%) at the park ring's macro, and VDD_LANE 6.51 mV (0.93%) at lane 3
+(``make ir-maps``, doc/images/ir_dse_top.txt).
 
 3. The project's checks
 =======================
