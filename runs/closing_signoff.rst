@@ -37,8 +37,7 @@ mutants                     90.0% of 30, 85.0% of 20 in control
 ==========================  ====================================
 
 The six survivors are 8, 13, 18, 95, 96 and 108, as in S6. The top's rows
-of runs/signoff.csv are still those of T11 until the top's run records its
-own.
+of runs/signoff.csv are C1c's.
 
 2. Top
 ======
@@ -58,8 +57,11 @@ first. Its checks passed in this order: lock, size, structure, placement,
 design, equiv, crossings, parasitics, electrical, slack (96 of 96 items),
 corners, grid, bench, rtl, macros, power, coverage, lvs, gatesim, ir,
 exceptions, clocks, constrained, sdc, routing and mutants. The design rule
-check cuts the top into 585 windows; 186 of them were done when
-this record was written, and the run has no verdict yet. C1c's mutant
+check then ran the deck on 585 of the die's 2,924 windows in 71 minutes
+and passed, and C1c gave ``SIGNOFF PASS dse_top: 29 passed`` (frozen,
+antenna, rebuilt and faults not applicable). Its figures are setup +4.3
+ps and hold +13.7 ps, 29,341 synthesized cells, 7,347 um2 of cell area,
+289,960 um2 of die and 379.78 mW, recorded in runs/signoff.csv. C1c's mutant
 check ran the bench of 8856c6d and left survivors 3, 5 and 20; B2 below
 catches 3.
 
@@ -72,8 +74,9 @@ The top's static drop in C1c is VDD 8.89 mV (1.27%) and VSS 6.73 mV
 
 ``make signoff`` went on to the project's checks after the top's run.
 Those that read the top's sign-off folder (the figures' clock lines, the
-top's IR maps and the hand-off manifest) failed for want of it and are
-made again after C1c. The others gave these results.
+top's IR maps and the hand-off manifest) failed for want of it and were
+made again after C1c: the figures then passed with the top's clock at
+535.1 ps of insertion and 49.1 ps of skew, and the IR maps as below. The others gave these results.
 
 =====================  ==========================================================
 Check                  Result
