@@ -121,3 +121,13 @@ ran the bench of commit 8856c6d. B2 ran ``signoff run --only
 lock,design,bench,coverage,mutants`` on both levels with the bench of
 913aecc: both passed, the lane with the same figures as C1 and the top
 with 93.3% of its mutants caught (28 of 30) and 100% of the control ones.
+
+5. Hand-off
+===========
+
+After C1c, ``make handoff-views HANDOFF_UP_TO_DATE=1`` in the same clone
+wrote the 29 hand-off files and ``build/handoff/MANIFEST.rst`` and
+passed (``PASS handoff: 29 files``): the lane's abstracts match those that
+C1c read, and each mode's written SDC times as the project's constraints
+(the top in func at SS: setup +2.30 ps and hold +34.56 ps in the flow's
+timer, against C1c's +4.3 ps and +13.7 ps).
