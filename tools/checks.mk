@@ -97,7 +97,7 @@ power-off-proof:
 # Scan shift through every chain of the placed netlists
 # -----------------------------------------------------------------
 # The latest layout of each level: final, routed, clock tree or placed
-scan_database = $(firstword $(wildcard $(1)/final.odb $(1)/route.odb $(1)/cts.odb $(1)/place.odb) $(1)/place.odb)
+scan_database = $(firstword $(wildcard $(1)/final.odb $(1)/eco.odb $(1)/route.odb $(1)/cts.odb $(1)/place.odb) $(1)/place.odb)
 SCAN_LANE_DB ?= $(call scan_database,$(BUILD)/dse_lane)
 SCAN_TOP_DB  ?= $(call scan_database,$(BUILD)/dse_top)
 

@@ -329,7 +329,7 @@ IN=$(1) STAGE=$(2) SDC=constraints/dse_top.sdc SDC_MODE=func LANE_VIEWS=$(abspat
 && grep -H -E '^(wns|tns|hold)' $(3)_ss.txt $(3)_ff.txt
 endef
 
-.PHONY: cts-top route-top final-top
+.PHONY: cts-top route-top eco-top final-top
 # Clock tree, balanced to the lanes' insertion delay, and repair at both
 # corners against the built tree
 cts-top: place-top
@@ -357,16 +357,29 @@ route-top: cts-top
 	  && cp $(call orfs_results,dse_top)/5_route.sdc $(TOP)/route.sdc \
 	  && $(call top_timing,$(TOP)/route.odb,route,$(TOP)/route_timing))
 
+# Surplus hold buffers of the input port paths removed on the routed
+# top, and their nets routed again
+eco-top: route-top
+	$(call content_stage,$(TOP)/eco.stamp, \
+	  $(TOP)/route.odb $(TOP)/route.sdc flow/dse_top/eco_ports.tcl flow/dse_top/report_timing.tcl \
+	  constraints/dse_top.sdc $(LANE)/views/*, \
+	  $(TOP)/eco.odb $(TOP)/eco.sdc $(TOP)/eco_ports.txt $(TOP)/eco_timing_ss.txt, \
+	  IN=$(TOP)/route.odb OUT=$(TOP)/eco.odb REPORT=$(TOP)/eco_ports.txt SDC=constraints/dse_top.sdc SDC_MODE=func \
+	    LANE_VIEWS=$(abspath $(LANE)/views) $(LAYPNR) -exit -threads $(THREADS) flow/dse_top/eco_ports.tcl > $(TOP)/eco.log 2>&1 \
+	  && cp $(TOP)/route.sdc $(TOP)/eco.sdc \
+	  && tail -1 $(TOP)/eco.log \
+	  && $(call top_timing,$(TOP)/eco.odb,route,$(TOP)/eco_timing))
+
 # Final database, DEF and GDS with the lanes' GDS merged, the bumps'
 # feed points for sign-off and the picture of the routed top
-final-top: route-top
+final-top: eco-top
 	@test -f $(LANE)/final.gds || { echo "final-top: no $(LANE)/final.gds of the routed lane"; exit 1; }
 	$(call content_stage,$(TOP)/final.stamp, \
-	  $(TOP)/route.odb $(TOP)/route.sdc $(LANE)/final.gds flow/dse_top/config.mk flow/dse_top/final_rc.tcl \
+	  $(TOP)/eco.odb $(TOP)/eco.sdc $(LANE)/final.gds flow/dse_top/config.mk flow/dse_top/final_rc.tcl \
 	  flow/dse_top/power_sources.tcl flow/dse_top/bumps.tcl flow/dse_top/save_image.tcl, \
 	  $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.gds doc/images/dse_top.png, \
-	  cp $(TOP)/route.odb $(call orfs_results,dse_top)/5_route.odb \
-	  && cp $(TOP)/route.sdc $(call orfs_results,dse_top)/5_route.sdc \
+	  cp $(TOP)/eco.odb $(call orfs_results,dse_top)/5_route.odb \
+	  && cp $(TOP)/eco.sdc $(call orfs_results,dse_top)/5_route.sdc \
 	  && $(call orfs_top) do-finish do-gds > $(TOP)/final.log 2>&1 \
 	  && cp $(call orfs_results,dse_top)/6_final.odb $(TOP)/final.odb \
 	  && cp $(call orfs_results,dse_top)/6_final.def $(TOP)/final.def \
