@@ -216,16 +216,25 @@ given in this table (interface document, section 7).
 ===========  ==============  ===================================================
 Reset        Minimum length  What it alone does
 ===========  ==============  ===================================================
-``rst_n``    32 ``clk``      clears the core, the sequencer and the lane
-                             resets, aborts every AXI4 transaction, then clears
-                             the 2,048 flow records in 2,048 cycles before the
-                             stream is accepted
+``rst_n``    32 ``clk``      clears the core, the registers included, asserts
+                             the lane resets and aborts every AXI4
+                             transaction. ``pwr_req`` stays low until
+                             ``pwr_good`` is seen low, so the lanes are
+                             powered down, and then up again because
+                             POWER_POLICY resets to always on. The 2,048 flow
+                             records are cleared in 2,048 cycles before the
+                             stream is accepted. A BIST run is stopped and
+                             MBIST_STAT is cleared, but RUN keeps its value,
+                             and a RUN of 1 starts a new run when the reset
+                             ends (section 6.3).
 ``presetn``  4 ``pclk``      clears the APB handshake and the ``irq`` output
-                             stage; the registers keep their values
+                             stage. The registers keep their values. An
+                             access in flight is dropped, and a write in it
+                             may or may not take effect.
 ``trst_n``   80 ns           clears the TAP controller, its instruction and
                              the BIST control bit RUN without ``tck``, which
-                             stops a BIST run and clears MBIST_STAT
-                             (interface document, section 5.1)
+                             stops a BIST run and clears MBIST_STAT. It
+                             changes nothing else.
 ===========  ==============  ===================================================
 
 ``rst_n`` is also ARESETn of the AXI4 master and must be shared with the
@@ -343,7 +352,9 @@ instructions are listed in this table (interface document, section 5.1).
 Name        Code    Register       Function
 ==========  ======  =============  =================================================
 IDCODE      0001    32 bits        reads 0x1D5E0001; the reset instruction
-MBIST_CTRL  1000    2 bits         [0] RUN: 1 starts memory BIST of all 60 macros
+MBIST_CTRL  1000    2 bits         [0] RUN: a change from 0 to 1 starts memory
+                                   BIST of all 60 macros, and 0 stops a run;
+                                   [1] reserved, reads 0
 MBIST_STAT  1001    62 bits        [0] DONE, [1] FAIL, [61:2] one bit a macro
 BYPASS      1111    1 bit          bypass; every other code acts as BYPASS
 ==========  ======  =============  =================================================
@@ -352,16 +363,24 @@ BYPASS      1111    1 bit          bypass; every other code acts as BYPASS
 ---------------
 
 Memory BIST runs March C- on every macro at the speed of ``clk`` and
-destroys their contents. It is run as follows:
+destroys their contents. A run owns the macros from its start to its end.
+The data path's own accesses to them are lost in that time, and its reads
+return undefined data, so traffic and rule loads must not overlap a run. A
+run is made as follows:
 
-1. Power the lanes (STATUS.LANES_ON = 1), since the clamps hold the lanes'
-   BIST outputs at 0 while the lanes are off.
-2. Release ``trst_n`` with ``tms`` high, load MBIST_CTRL and shift RUN = 1.
-   RUN takes its new value at the rising edge of ``tck`` that leaves
-   Update-DR, and the run starts once RUN has crossed into ``clk`` through
-   a two-flop synchronizer.
-3. Load MBIST_STAT and read it until DONE is 1. DONE reads 0 at the first
-   read after RUN is set.
+1. Bring the block to rest with the lanes powered. Before RUN is set,
+   CONTROL.ENABLE must be 0, STATUS must show LANE_BUSY and RULE_LOAD_BUSY
+   at 0, POWER_POLICY must be always on and the lanes must be on
+   (STATUS.LANES_ON = 1). The clamps hold the lanes' BIST outputs at 0
+   while the lanes are off, and the automatic policy would power them down
+   during the run.
+2. Assert ``trst_n`` for at least 80 ns and release it with ``tms`` held at
+   1, load MBIST_CTRL and shift RUN = 1. Only a change of RUN from 0 to 1
+   starts a run. RUN takes its new value at the rising edge of ``tck`` that
+   leaves Update-DR, and the run starts once RUN has crossed into ``clk``
+   through a two-flop synchronizer.
+3. Load MBIST_STAT and read it until DONE is 1. DONE stays 0 until every
+   macro has been tested.
 4. FAIL is 1 if any macro failed. The failing macros are named by bits
    [61:2] in this order: lane 0's 14 macros (window 0 to 7, transitions 0
    to 3, literal/length table, distance table), then lanes 1, 2 and 3, then
@@ -369,16 +388,27 @@ destroys their contents. It is run as follows:
 5. Clear RUN by shifting RUN = 0 into MBIST_CTRL, by asserting ``trst_n``
    or by taking the TAP to Test-Logic-Reset. MBIST_STAT then reads all
    zeros.
-6. Assert ``rst_n``, then load the rules again, before functional use. A
-   core reset while RUN is 1 would start another run, which the rule load
-   after the power-up would overlap (interface document, section 5.1).
+6. With RUN at 0, assert ``rst_n`` and bring the block up as after any core
+   reset, with a rule load before CONTROL.ENABLE is set (interface document,
+   section 4.2). The run has overwritten the flow records and the
+   transition tables, but it does not clear STATUS.RULES_VALID.
 
 The largest macros have 2,048 words, so a run takes at least 20,480 cycles
-of ``clk`` (18.2 us). Clearing RUN in any of the ways of step 5 stops a
-run in progress, and so does ``rst_n``, which also clears MBIST_STAT but
-leaves RUN as it is. A RUN of 1 that ``trst_n`` clears while it is still
-crossing into ``clk`` may start some of the engines for a few cycles of
-``clk`` before they stop (interface document, sections 5.1 and 7).
+of ``clk`` (18.2 us). Clearing RUN in any of the ways of step 5 stops a run
+in progress. A RUN of 1 that ``trst_n`` clears while it is still crossing
+into ``clk`` may start some of the engines for a few cycles of ``clk``
+before they stop.
+
+A core reset also stops a run in progress and clears MBIST_STAT, but it
+leaves RUN as it is. If RUN is still 1 when ``rst_n`` ends, a new run
+starts on the top's four macros at once, and on each lane's macros when the
+lane's reset is released in the power-up that follows the core reset. DONE
+rises when both have finished. The same holds for a RUN that ``rst_n``
+meets while it is crossing into ``clk``. The new run overlaps the clearing
+of the flow records and the rule load after the power-up, so RUN must be
+cleared before the core reset of step 6. A lane that loses its power during
+a run holds DONE at 0, and it repeats its test when it is powered up again
+while RUN is 1 (interface document, sections 5.1 and 7).
 
 7. Hand-off
 ===========

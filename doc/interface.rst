@@ -324,8 +324,8 @@ the rule load.
 A rise of ``pwr_good`` within 16 cycles of raising ``pwr_req`` is taken as the
 end of an earlier switch: the sequencer drops ``pwr_req`` again and waits for
 ``pwr_good`` low, because a regulator needs far longer than 16 cycles to switch.
-STATUS.LANES_ON is 1 from the opening of the clamps, and so during the rule
-load after power-up.
+STATUS.LANES_ON rises with the start of the rule load after power-up, four
+cycles after the clamps open, and stays 1 during that rule load.
 
 After a core reset, ``pwr_req`` stays low until ``pwr_good`` has been seen low
 through a synchronizer that the core reset does not clear. Only then may a
