@@ -29,6 +29,16 @@ name = "fakeram7_2048x39"
 name = "fakeram7_256x256"
 
 # -----------------------------------------------------------------
+# Lane bench
+# -----------------------------------------------------------------
+# The top-level bench sees the lane only through the top. This bench drives
+# and checks the lane's own ports.
+[[extra_bench]]
+top      = "dse_lane_tb"
+files    = ["tb/dse_tb_pkg.sv", "tb/lane/dse_lane_tb.sv"]
+plusargs = ["+test=status", "+test=idle"]
+
+# -----------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------
 [[mode]]
