@@ -200,6 +200,52 @@ is ``m_axi_wready`` into the copies of the pager's gates (+160 ps). The
 project's guard band of 10 ps is missed by these port paths; what limits
 them is the first stage's early clock.
 
+3.1 Input port paths after routing
+----------------------------------
+
+On T40, sign-off's setup of +4.3 ps and flat timing's -5.0 ps both lay on
+``m_axi_rdata`` into the pager's read registers ``r_data_q``. Each of
+these paths carried five to nine hold buffers, put in by the hold repair
+after the tree, while sign-off read their hold at FF between +17.7 and
++36 ps: the repair pads in steps of one buffer (13 to 17 ps at FF, 30 to
+41 ps at SS), and the routed repair keeps buffers that setup then needs.
+Flat timing reads these paths 9.3 ps worse than the top's sign-off, since
+its port budget counts from the mean clock arrival over the lanes'
+registers too (590.4 against 581.1 ps at SS).
+
+The scripted stage ``eco-top`` (``flow/dse_top/eco_ports.tcl``) now runs
+on the routed top. On each input port path under 30 ps of setup it swaps
+hold buffers for BUFx2, timing each swap and undoing it where hold would
+fall under HOLD_KEEP, then removes the buffers whose fast-corner delay the
+remaining hold slack covers, and routes the changed nets again. The
+trials on the T40 layout are listed in this table. Flow figures are the
+stage's own after its routing, sign-off figures those of ``signoff run
+--only slack,electrical``, and flat timing that of ``make flat-timing``'s
+script in func at SS.
+
+=====  ============================  =========  ============  ==============  =========
+Trial  Change                        Flow       Sign-off      Sign-off hold   Flat
+                                     setup      setup
+=====  ============================  =========  ============  ==============  =========
+E0     removals only, HOLD_KEEP 12   +5.8 ps    not run       not run         not run
+E1     swaps and removals, 12 ps     +13.5 ps   +12.4 ps      +7.5 ps         not run
+E2     swaps and removals, 14 ps     +12.5 ps   +12.4 ps      +9.3 ps         +5.8 ps
+E3     swaps and removals, 15 ps     +12.4 ps   +12.4 ps      +8.2 ps         not run
+=====  ============================  =========  ============  ==============  =========
+
+E2 swapped 274 buffers and removed 104; it was committed (1065330 with
+HOLD_KEEP 14). Sign-off reads these paths' hold about 4 ps worse than the
+stage does after its routing, and a swap's hold, timed before the nets are
+routed again, came out up to 3.4 ps lower after them (``m_axi_rdata[177]``
+in E3), so a higher HOLD_KEEP did not raise sign-off's hold. What limits
+the class is the window between the 490 ps input budget and a minimum
+input delay of 0: the reference register and the read registers share the
+clock tree only down to its third level, so the early and late derates of
+the rest (84 ps at SS, 68 ps at FF) come off the window, and each path's
+setup and hold can only be traded against each other. The guard band of
+10 ps is met at the top's sign-off in setup and missed by 0.7 ps in hold;
+in flat timing, setup holds +5.8 ps.
+
 4. Hold
 =======
 
