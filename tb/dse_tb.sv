@@ -2134,7 +2134,12 @@ module dse_tb;
   // and the BIST status (from clk into tck). trst_n and rst_n are each
   // asserted at their minimum lengths in every cycle of both.
 
-  localparam logic [31:0] KEPT_TIMEOUT = 32'h0000_A5C3;
+  localparam logic [31:0] KEPT_TIMEOUT     = 32'h0000_A5C3;
+  localparam logic [31:0] STATUS_LANE_BUSY = 32'h0000_00F0;
+
+  // CONTROL for memory BIST. POWER_POLICY 3 keeps the lanes on as 0 does
+  // but differs from the reset value, so check_core_kept sees a reset.
+  localparam logic [31:0] BIST_CONTROL     = 32'h0000_0006;
 
   // Every control output stays known while the sweeps run. With trst_n
   // alone acting, the core keeps its lanes on and sends nothing.
@@ -2195,10 +2200,31 @@ module dse_tb;
 
   // Registers and lanes that trst_n alone must leave as they were
   task automatic check_core_kept(string when);
-    check_register(REG_CONTROL, 32'h7, 32'h1, $sformatf("CONTROL %s", when));
+    check_register(REG_CONTROL, 32'h7, BIST_CONTROL, $sformatf("CONTROL %s", when));
     check_register(REG_IDLE_TIMEOUT, 32'h00FF_FFFF, KEPT_TIMEOUT, $sformatf("IDLE_TIMEOUT %s", when));
     check_register(REG_STATUS, STATUS_READY | STATUS_LANES_ON, STATUS_READY | STATUS_LANES_ON,
                    $sformatf("STATUS %s", when));
+  endtask
+
+  // Block at rest for memory BIST
+  task automatic rest_for_bist();
+    reg_write(REG_CONTROL, BIST_CONTROL);
+    wait_status(STATUS_LANES_ON | STATUS_RULE_BUSY | STATUS_LANE_BUSY, STATUS_LANES_ON, 60000.0,
+                "block at rest for memory BIST");
+  endtask
+
+  // Conditions read over APB just before RUN is set
+  task automatic check_bist_ready(string when);
+    logic [31:0] control;
+    logic [31:0] status;
+    reg_read(REG_CONTROL, control);
+    read_status(status);
+    if (control[0] || control[2:1] == 2'd1 || control[2:1] == 2'd2)
+      fail($sformatf("CONTROL is %08h before RUN is set %s; memory BIST needs ENABLE 0 and POWER_POLICY always on",
+                     control, when));
+    if (!status[2] || status[3] || status[7:4] != 0)
+      fail($sformatf("STATUS is %08h before RUN is set %s; memory BIST needs LANES_ON 1, RULE_LOAD_BUSY 0, LANE_BUSY 0",
+                     status, when));
   endtask
 
   // Sets RUN and polls DONE and FAIL until the run has ended
@@ -2207,6 +2233,7 @@ module dse_tb;
     bit previous;
     real deadline;
     u_tap.instruction(4'b1000);
+    check_bist_ready($sformatf("for %s", what));
     write_run(1, previous, $sformatf("that starts %s", what));
     if (previous) fail($sformatf("RUN read 1 before %s", what));
     u_tap.instruction(4'b1001);
@@ -2289,6 +2316,7 @@ module dse_tb;
     u_tap.reset_by_tms();
     u_tap.instruction(4'b1000);
     for (int point = -1; point <= 4; point++) begin
+      check_bist_ready($sformatf("at point %0d of the trst_n sweep", point));
       reset_in_start_crossing(0, point, previous);
       if (previous) fail($sformatf("MBIST_CTRL read RUN 1 before point %0d; trst_n resets it", point));
       check_idcode($sformatf("after trst_n at point %0d of the BIST start crossing", point));
@@ -2303,7 +2331,9 @@ module dse_tb;
   endtask
 
   // rst_n in each cycle of the BIST start crossing; the TAP and RUN must
-  // come through it unchanged
+  // come through it unchanged. Each point after the first sets RUN while
+  // the lanes are still off after the last core reset, against the BIST
+  // procedure, because this sweep tests the reset crossing and not a run.
   task automatic sweep_start_core();
     bit previous;
     u_tap.reset_by_tms();
@@ -2329,6 +2359,7 @@ module dse_tb;
     longint loaded;
     bit previous;
     u_tap.instruction(4'b1000);
+    check_bist_ready("for the run stopped by Test-Logic-Reset");
     u_tap.data(2, 64'h1, captured);
     loaded = core_cycle;
     wait_cycles(2000);
@@ -2382,10 +2413,12 @@ module dse_tb;
 
     // Memory BIST of all 60 macros
     reg_write(REG_IDLE_TIMEOUT, KEPT_TIMEOUT);
+    rest_for_bist();
     crossing_watch = 1;
     core_idle_watch = 1;
     stop_by_test_logic_reset();
     u_tap.instruction(4'b1000);
+    check_bist_ready("for the memory BIST of all macros");
     u_tap.data(2, 64'h1, captured);
     u_tap.data(2, 64'h1, captured);
     if (captured[1] != 0) fail("MBIST_CTRL reserved bit reads 1");
@@ -2419,9 +2452,11 @@ module dse_tb;
 
     // trst_n in the BIST start crossing, and 2,000 cycles into a run
     reg_write(REG_IDLE_TIMEOUT, KEPT_TIMEOUT);
+    rest_for_bist();
     core_idle_watch = 1;
     sweep_start_trst();
     u_tap.instruction(4'b1000);
+    check_bist_ready("for the run cut by trst_n");
     u_tap.data(2, 64'h1, captured);
     wait_cycles(2000);
     trst_n = 0;
