@@ -1,5 +1,5 @@
 name,figure,value
-dse_lane,bench_cycles,71081
+dse_lane,bench_cycles,84085
 dse_lane,bench_idle_end_ns,16183
 dse_lane,bench_idle_start_ns,14083
 dse_lane,bench_payload_dynamic_mbps,30752
@@ -21,7 +21,7 @@ dse_lane,setup_slack_ns,0.040079
 dse_lane,synth_cells,34157
 dse_lane,timed_endpoints,56198
 dse_lane,wire_length_um,578318
-dse_top,bench_cycles,71081
+dse_top,bench_cycles,84085
 dse_top,bench_idle_end_ns,16183
 dse_top,bench_idle_start_ns,14083
 dse_top,bench_payload_dynamic_mbps,30752
@@ -30,16 +30,16 @@ dse_top,bench_payload_mbps,36036
 dse_top,bench_peak_end_ns,22465
 dse_top,bench_peak_start_ns,18763
 dse_top,bench_swap_cycles,1031
-dse_top,cell_area_um2,7347.02
+dse_top,cell_area_um2,7332.25
 dse_top,core_area_um2,287579
 dse_top,die_area_um2,289960
 dse_top,excepted_endpoints,5330
 dse_top,exceptions,24
-dse_top,hold_slack_ns,0.013732
+dse_top,hold_slack_ns,0.00934
 dse_top,max_delays_ns,50.888
 dse_top,period_ns,0.888
 dse_top,power_mw,379.78
-dse_top,setup_slack_ns,0.004348
+dse_top,setup_slack_ns,0.012401
 dse_top,synth_cells,29341
 dse_top,timed_endpoints,91004
-dse_top,wire_length_um,1.38134e+06
+dse_top,wire_length_um,1.38128e+06
