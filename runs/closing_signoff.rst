@@ -1,10 +1,87 @@
 .. ---------------------------------------------------------------
-.. closing_signoff.rst  The closing sign-off run C1 of both levels
+.. closing_signoff.rst  The closing sign-off runs C1 and C2
 .. ---------------------------------------------------------------
 
-=====================
-Closing sign-off C1
-=====================
+=======================
+Closing sign-off runs
+=======================
+
+C2 is the closing run of record. C1, the first closing run, is kept below
+it, because the top's sign-off in C1 could not finish in one call.
+
+1. C2
+=====
+
+C2 is one ``make signoff`` in a fresh clone of commit 71ed7f6 with an
+empty build folder, started at 07:06 on 2026-12-24 with nothing else
+running beside it but short timing sessions, and ended at 09:16 with exit
+status 0. It built both levels from synthesis to GDS (lane layout L17,
+top layout T40 with the port-path ECO E2; the stages repeated these runs
+exactly), ran ``signoff run --record`` on the lane and then on the top,
+then the project's checks, the hand-off views and the memory BIST on the
+routed netlists.
+
+1.1 Verdicts
+------------
+
+The lane gave ``SIGNOFF PASS dse_lane: 28 passed`` (frozen, antenna,
+rebuilt, levels, faults and record not applicable) and the top ``SIGNOFF
+PASS dse_top: 29 passed`` (frozen, antenna, rebuilt, faults and record not
+applicable). The top's design rule check took 3,391 s. The figures of both
+levels are in runs/signoff.csv and in this table.
+
+==========================  =========================  =========================
+Figure                      dse_lane                   dse_top
+==========================  =========================  =========================
+setup, every mode at SS     +40.1 ps                   +12.4 ps
+hold                        +16.4 ps                   +9.3 ps
+synthesized cells           34,157                     29,341
+cell area                   6,758.5 um2                7,332.3 um2
+die                         40,992 um2                 289,960 um2
+power (workload, TT)        84.06 mW                   379.78 mW
+coverage, lines, branches   99.8%, 97.9%               98.9%, 96.5%
+mutants, all and control    96.7%, 85.0%               93.3%, 100.0%
+survivors                   18, 95, 96, 108            5, 20
+==========================  =========================  =========================
+
+The lane's mutant figures count the lane bench (``dse_lane_tb``), which
+sign-off runs as an extra bench; by the top-level bench alone they are
+90.0% and 85.0%. The lane bench caught mutants 8 and 13. The top's worst
+setup and hold are both on ``m_axi_rdata`` into the pager's read
+registers (runs/closure.rst, section 3.1).
+
+1.2 The project's checks
+------------------------
+
+Every check of ``make signoff`` after the two runs passed, as listed in
+this table.
+
+=====================  ==========================================================
+Check                  Result
+=====================  ==========================================================
+four-state reset       pass (``tb_top_xcheck``, RTL and the lane's cases)
+power-off proof        pass, three cases
+scan shift             pass at both levels
+power intent           pass at both levels
+connectivity           pass: 1,376 clamps, 142,843 lane instances on VDD_LANE
+                       and VSS, 396,853 other top instances on VDD and VSS
+flat timing            pass in every mode and corner: func and mbist setup
+                       +5.8 ps at SS, hold +12.9 ps at FF; lanes_off +12.4 and
+                       +9.3 ps; shift +4,037.0 and +13.6 ps
+idle power             pass: 5.561 mW idle, 14.2% of the 39.270 mW peak
+figures                SLVT 9.2% of 229,302 cells; lane utilization 53.85%;
+                       channels 11.968 um; lane clocks 290.5 ps insertion and
+                       43.5 ps skew; top clocks 535.1 and 49.1 ps
+IR maps                lane VDD_LANE 0.38%, VSS 0.34%; top VDD 1.27%,
+                       VDD_LANE 0.93%, VSS 0.96%
+bump plan              112 bumps at 50 um, none over no strap of its net
+hand-off views         pass, 29 files with the manifest
+BIST on the netlists   pass: the clean run (60 of 60 macros) and 29 fault runs,
+                       with the slow corner's SDF
+=====================  ==========================================================
+
+2. C1
+=====
 
 C1 is one ``make signoff`` in a fresh clone of commit 8856c6d with an
 empty build folder, started at 02:19. It built both levels from synthesis
@@ -12,8 +89,8 @@ to GDS (the lane's layout is that of run L17, the top's that of T40, since
 the stages repeat exactly from the same files), ran ``signoff run --record``
 on the lane and then on the top, and then the project's checks.
 
-1. Lane
-=======
+2.1 Lane
+--------
 
 The lane's run gave ``SIGNOFF PASS dse_lane: 28 passed`` (frozen,
 antenna, rebuilt, levels and faults not applicable). Its figures are in
@@ -39,8 +116,8 @@ mutants                     90.0% of 30, 85.0% of 20 in control
 The six survivors are 8, 13, 18, 95, 96 and 108, as in S6. The top's rows
 of runs/signoff.csv are C1c's.
 
-2. Top
-======
+2.2 Top
+--------
 
 The top's run in C1 stopped in its DRC check with ``OSError: [Errno 28] No
 space left on device`` while it cut window 114 of the layout; the scratch
@@ -69,8 +146,8 @@ The top's static drop in C1c is VDD 8.89 mV (1.27%) and VSS 6.73 mV
 (0.96%) at the park ring's macro, and VDD_LANE 6.51 mV (0.93%) at lane 3
 (``make ir-maps``, doc/images/ir_dse_top.txt).
 
-3. The project's checks
-=======================
+2.3 The project's checks
+------------------------
 
 ``make signoff`` went on to the project's checks after the top's run.
 Those that read the top's sign-off folder (the figures' clock lines, the
@@ -112,8 +189,8 @@ the slow corner's SDF) passed the clean run, with all 60 macros passing
 March C- from the TAP, and the fault runs, each with its five planted faults
 reported at their macros.
 
-4. Bench after C1
-=================
+2.4 Bench after C1
+------------------
 
 Commit 913aecc added the Test-Logic-Reset check and the far-copy check to
 the bench after C1 had started, so C1's bench, coverage and mutant checks
@@ -122,8 +199,8 @@ lock,design,bench,coverage,mutants`` on both levels with the bench of
 913aecc: both passed, the lane with the same figures as C1 and the top
 with 93.3% of its mutants caught (28 of 30) and 100% of the control ones.
 
-5. Hand-off
-===========
+2.5 Hand-off
+------------
 
 After C1c, ``make handoff-views HANDOFF_UP_TO_DATE=1`` in the same clone
 wrote the 29 hand-off files and ``build/handoff/MANIFEST.rst`` and

@@ -74,7 +74,8 @@ The closure runs after the outline goals were added are listed in this
 table; runs/closure.rst gives every run of the closure and its change.
 WNS and hold are the flow's figures after the routed repair at SS and FF,
 overflow the global router's last figure in tracks, and DRC the detailed
-router's violations; C1 is the closing sign-off (runs/closing_signoff.rst).
+router's violations; C1 and C2 are the closing sign-off runs
+(runs/closing_signoff.rst), whose figures are sign-off's own.
 
 =====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
 Run    Level      Stage       WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Cells     Commit
@@ -85,9 +86,16 @@ T12    dse_top    route       -11.2      n/r       +10.1    2,316     0      n/r
 T27    dse_top    route       +11.3      0         +12.9    936       0      50,434    1dfcc4b
 T28    dse_top    route       -56.1      n/r       +12.6    332       n/r    n/r       60bbb89
 T40    dse_top    route       +2.3       0         +14.0    585       0      n/r       8fab8b2
+E2     dse_top    eco         +12.7      0         +13.7    n/a       0      n/r       1065330
 C1     dse_lane   sign-off    +40.1      0         +16.4    55        0      34,157    8856c6d
+C2     dse_lane   sign-off    +40.1      0         +16.4    55        0      34,157    71ed7f6
+C2     dse_top    sign-off    +12.4      0         +9.3     585       0      29,341    71ed7f6
 =====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
 
+E2 is the port-path ECO on T40's routed layout (runs/closure.rst, section
+3.1); it routes only the nets it changed, so it has no global route
+overflow of its own, and T40's stands for it.
+
 Cells of L17 and T27 count every placed cell but fill, decap and taps, the
-four lanes as one cell each at the top; C1's is sign-off's count of
+four lanes as one cell each at the top; C1's and C2's are sign-off's counts of
 synthesized cells.
