@@ -162,10 +162,9 @@ BIST_SIM      = timeout $(CHECK_TIMEOUT) $(POPPY) sim --seed $(CHECK_SEED) --thr
                 --build-threads $(SIM_THREADS) $(if $(filter sdf,$(BIST_DELAYS)),$(BIST_SDF_ARGS),-nospecify) \
                 +delays=$(BIST_DELAYS)
 
-# Each timing violation is reported, not turned into an unknown. Without
-# delays there are no checks, and the report would slow the run about
-# fifty times.
-bist_report = $(if $(filter sdf,$(BIST_DELAYS)),-tchk_report $(BIST_OUT)/$(1).tchk)
+# Each timing violation is reported (-tchk_report), not turned into an
+# unknown. Without delays there are no checks, and the report would slow
+# the run about fifty times.
 
 # Every cell and wire of each of the five files must have been annotated:
 # $(1) log, $(2) run
@@ -190,13 +189,19 @@ define bist_timing_checks
 	        run, early, synchronizer, other; exit other > 0 }' $(2)
 endef
 
-.PHONY: bist-netlist
-bist-netlist: $(KIT_CELLS)
+# The runs go side by side under make -j, after the SDF files and file
+# lists are written. Each run leaves its exit status beside its log, and
+# the verdict reads them all, so a run that did not happen fails.
+BIST_STATUS = $(foreach run,clean $(BIST_RUNS),$(BIST_OUT)/$(run).status)
+
+.PHONY: bist-netlist bist-prepare $(BIST_STATUS)
+bist-prepare: $(KIT_CELLS)
 	@for file in $(LANE_NETLIST) $(TOP_NETLIST) $(BIST_FAULTS); do \
 	  test -f $$file || { echo "FAIL bist-netlist: no $$file (final-lane and handoff-views write the netlists)"; exit 1; }; \
 	done
 	@case "$(BIST_DELAYS)" in zero|sdf) ;; *) echo "FAIL bist-netlist: BIST_DELAYS must be zero or sdf"; exit 1;; esac
 	@mkdir -p $(BIST_OUT)
+	@rm -f $(BIST_OUT)/*.status
 	@echo "bist-netlist: commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown), delays $(BIST_DELAYS)"
 	@for file in $(LANE_NETLIST) $(TOP_NETLIST); do \
 	  echo "bist-netlist: $$file sha256 $$(sha256sum $$file | cut -c1-12), $$(date -r $$file '+%F %T')"; \
@@ -221,19 +226,27 @@ bist-netlist: $(KIT_CELLS)
 	  > $(BIST_OUT)/clean.f
 	@printf '%s\n' $(KIT_CELLS) $(sort $(wildcard tests/bist/models/*.sv)) $(LANE_NETLIST) $(TOP_NETLIST) \
 	  "-f tests/bist/bist_netlist.f" > $(BIST_OUT)/faults.f
+
+# One run: the clean one with the plain models, each other one with the
+# fault models and that run's faults
+$(BIST_STATUS): bist-prepare
+	@run=$(basename $(notdir $@)); \
+	if [ $$run = clean ]; then files=$(BIST_OUT)/clean.f; args=; \
+	else files=$(BIST_OUT)/faults.f; args="+bist_faults=$(BIST_FAULTS) +bist_run=$$run"; fi; \
+	$(VERDICT) "bist-netlist $$run" $(BIST_OUT)/$$run.log $(BIST_SIM) \
+	  $(if $(filter sdf,$(BIST_DELAYS)),-tchk_report $(BIST_OUT)/$$run.tchk) \
+	  -f $$files --top tb_bist_netlist $$args; \
+	echo $$? > $@
+
+bist-netlist: $(BIST_STATUS)
 	@failed=0; \
-	$(VERDICT) "bist-netlist clean" $(BIST_OUT)/clean.log $(BIST_SIM) $(call bist_report,clean) \
-	  -f $(BIST_OUT)/clean.f --top tb_bist_netlist || failed=1; \
-	for run in $(BIST_RUNS); do \
-	  $(VERDICT) "bist-netlist $$run" $(BIST_OUT)/$$run.log $(BIST_SIM) $(call bist_report,$$run) \
-	    -f $(BIST_OUT)/faults.f --top tb_bist_netlist +bist_faults=$(BIST_FAULTS) +bist_run=$$run || failed=1; \
-	done; \
-	if [ "$(BIST_DELAYS)" = sdf ]; then \
-	  for run in clean $(BIST_RUNS); do \
+	for run in clean $(BIST_RUNS); do \
+	  test "$$(cat $(BIST_OUT)/$$run.status 2>/dev/null)" = 0 || failed=1; \
+	  if [ "$(BIST_DELAYS)" = sdf ]; then \
 	    ( $(call bist_sdf_applied,$(BIST_OUT)/$$run.log,$$run) ) || failed=1; \
 	    ( $(call bist_timing_checks,$(BIST_OUT)/$$run.log,$(BIST_OUT)/$$run.tchk,$$run) ) || failed=1; \
-	  done; \
-	fi; \
+	  fi; \
+	done; \
 	grep -h -E '^(MBIST_STAT|CYCLES)' $(BIST_OUT)/clean.log; \
 	if [ $$failed -eq 0 ]; then \
 	  echo "PASS bist-netlist: the clean run and $(words $(BIST_RUNS)) fault runs, delays $(BIST_DELAYS)"; \
