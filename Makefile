@@ -50,9 +50,13 @@ bench:
 # -----------------------------------------------------------------
 # Each level is built to GDS first. Every run and check goes ahead after a
 # failure, so that one call shows all that is open, and the target then
-# fails. Both runs write their figures to runs/signoff.csv. The hand-off
-# views follow, and the memory BIST is simulated on the routed netlists.
+# fails. Both runs write their figures to runs/signoff.csv; RELEASE=1 adds
+# the release bars. The project's checks and the hand-off views then run
+# side by side, and the memory BIST follows on the hand-off netlists.
 SIGNOFF_JOBS ?= 8
+CHECK_JOBS   ?= 5
+RELEASE      ?=
+SIGNOFF_ARGS  = -j $(SIGNOFF_JOBS) --record $(if $(RELEASE),--release)
 
 lane-signoff: views-lane
 	$(SIGNOFF) run signoff/dse_lane.toml -j $(SIGNOFF_JOBS)
@@ -62,12 +66,10 @@ top-signoff: final-top
 
 signoff: final-top
 	@status=0; \
-	$(SIGNOFF) run signoff/dse_lane.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(SIGNOFF) run signoff/dse_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) -k sim-checks || status=1; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) --no-print-directory handoff-views HANDOFF_UP_TO_DATE=1 || status=1; \
-	$(MAKE) bist-netlist || status=1; \
+	$(SIGNOFF) run signoff/dse_lane.toml $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/dse_top.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k -j $(CHECK_JOBS) --output-sync=target sim-checks checks handoff-views HANDOFF_UP_TO_DATE=1 || status=1; \
+	$(MAKE) -j $(CHECK_JOBS) --output-sync=target bist-netlist || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------

@@ -36,21 +36,28 @@ check-connectivity:
 # -----------------------------------------------------------------
 # Flat timing
 # -----------------------------------------------------------------
-# One session for each mode and corner, all of them run; the verdict
-# lines of all sessions close the target
-FLAT_MODES   = func lanes_off shift mbist
-FLAT_CORNERS = SS FF
+# One session for each mode and corner, side by side under make -j. Each
+# session leaves its exit status beside its log, and the verdict reads
+# them all, so a session that did not run fails the check.
+FLAT_MODES    = func lanes_off shift mbist
+FLAT_CORNERS  = SS FF
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).status))
 
-flat-timing:
+.PHONY: $(FLAT_SESSIONS)
+$(FLAT_SESSIONS):
 	@mkdir -p $(CHECKS)/flat
+	@rm -f $@
+	@session=$(basename $(notdir $@)); \
+	MODE=$${session%_*} CORNER=$${session##*_} LANE_OUT=$(LANE_OUT) TOP_OUT=$(TOP_OUT) \
+	  REPORT=$(CHECKS)/flat/$$session.txt \
+	  $(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS)/flat/$$session.log 2>&1; \
+	echo $$? > $@; \
+	tail -1 $(CHECKS)/flat/$$session.log
+
+flat-timing: $(FLAT_SESSIONS)
 	@failed=0; \
-	for mode in $(FLAT_MODES); do \
-	  for corner in $(FLAT_CORNERS); do \
-	    MODE=$$mode CORNER=$$corner LANE_OUT=$(LANE_OUT) TOP_OUT=$(TOP_OUT) \
-	      REPORT=$(CHECKS)/flat/$${mode}_$${corner}.txt \
-	      $(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS)/flat/$${mode}_$${corner}.log 2>&1 || failed=1; \
-	    tail -1 $(CHECKS)/flat/$${mode}_$${corner}.log; \
-	  done; \
+	for status in $(FLAT_SESSIONS); do \
+	  test "$$(cat $$status 2>/dev/null)" = 0 || { echo "flat_timing: $$status is not 0"; failed=1; }; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "flat_timing: FAIL"; exit 1; fi; \
 	echo "flat_timing: PASS"
