@@ -11,9 +11,12 @@ place, power, time and test the block. The function at the ports and the
 registers is specified in the interface document, and the implementation
 plan in the specification.
 
-Figures from a layout name the run that gave them. The layouts are those
-of the lane's run L17 and the top's run T40, which the closing sign-off run
-C1 rebuilt and signed off (runs/closing_signoff.rst).
+Both levels are signed off. The closing run C2, one ``make signoff`` in a
+clean clone of commit 71ed7f6, gave SIGNOFF PASS at ``dse_lane`` and at
+``dse_top``, and every check of the project's own passed
+(runs/closing_signoff.rst). Its layouts are the lane's run L17 and the
+top's run T40 with the port-path ECO E2. Release 1.1 will be made from
+them. Figures from a layout name the run that gave them.
 
 1. Outline
 ==========
@@ -24,11 +27,11 @@ fills a west column and a north band above the lanes. The outline is given
 in this table.
 
 ==========================  =====================  =======================
-Figure                      Lane (L17)             Top (T40)
+Figure                      Lane (C2)              Top (C2)
 ==========================  =====================  =======================
 die                         134.0 x 305.91 um      675.0 x 429.57 um
 core                        132.35 x 304.02 um     672.84 x 427.41 um
-channels between lanes                             11.988 um
+channels between lanes                             11.968 um
 signal routing              M2 to M6               M2 to M7
 supply grid                 M1, M2, M5, M6         M1, M2, M5, M7 to M9
 supply pins                 M6 straps              M9 straps under bumps
@@ -87,7 +90,7 @@ VDD_LANE, any other power bump VDD. The array is centred on the die and
 shifted by whole strap pitches so that no pad lies over a channel between
 lanes. Under every bump column run M9 straps and under every row M8 straps,
 2 um wide, with eight pairs of one power and one VSS strap a bump pitch, so
-that each bump lands on straps of its own net. The bump counts of T11 are
+that each bump lands on straps of its own net. The bump counts of C2 are
 given in this table.
 
 ==========  =====  =========================================
@@ -149,23 +152,26 @@ peak. Because the drops of the two levels add, the limit is shared out as
 0.6% inside a lane, from its M6 supply pins to its cells, and 1.8% in the
 top, from the bump feed points to the top's cells and the lanes' pins. The
 drop ahead of the bumps (package and chip grid) is outside this budget.
-The budget and the latest results are given in this table. The lane's
-run gives one figure, that of its worse rail.
+The budget and the results of C2's sign-off reports are given in this
+table.
 
-==========  ==============  ==========  ===============
-Rail        Lane (S6)       Top (T11)   Total at peak
-==========  ==============  ==========  ===============
-budget      0.6%            1.8%        2.4%
-VDD                         1.113%      1.113%
-VDD_LANE    0.271% at most  0.870%      1.141% at most
-VSS         0.271% at most  1.008%      1.279% at most
-==========  ==============  ==========  ===============
+==========  ==========  ==========  ===============
+Rail        Lane (C2)   Top (C2)    Total at peak
+==========  ==========  ==========  ===============
+budget      0.6%        1.8%        2.4%
+VDD                     1.27%       1.27%
+VDD_LANE    0.38%       0.93%       1.31%
+VSS         0.34%       0.96%       1.30%
+==========  ==========  ==========  ===============
 
-Peak power is all four lanes inflating and scanning while the AXI4 master
-streams a window swap, 354.5 mW in T11 with each lane at 77.49 mW (S6).
-Power and drop are estimates, because the 256x256 and 2048x39 SRAM macros
-have a typical view only. ``make ir-maps`` draws the drop of each rail
-into ``doc/images`` and gives each map's worst node and its location in
+The lane's worst drops are 2.64 mV on VDD_LANE and 2.37 mV on VSS. The
+top's are 8.89 mV on VDD and 6.73 mV on VSS, both at the park ring's
+staging macro at the foot of the west column, and 6.51 mV on VDD_LANE at
+lane 3. Peak power is all four lanes inflating and scanning while the AXI4
+master streams a window swap, 379.78 mW in C2 with each lane at 84.06 mW.
+Power and drop are estimates, because the SRAM macros have a typical view
+only. ``make ir-maps`` draws the drop of each rail into ``doc/images`` and
+gives each map's worst node and its location in
 ``doc/images/ir_dse_lane.txt`` and ``doc/images/ir_dse_top.txt``.
 
 3.4 Power intent
@@ -205,9 +211,10 @@ Clock      Period                       Domain
 =========  ===========================  =========================================
 
 The timing allows 27 ps of uncertainty for setup and 8 ps for hold on every
-clock. The clock insertion delay of ``clk`` inside the block is 558 ps at
-SS, with 35.2 ps of skew (T11); inside a lane it is 289 ps at SS, 212 ps
-typical and 166 ps fast (S6 and S4). The timing views carry these delays.
+clock. The clock insertion delay of ``clk`` inside the block is 535.1 ps
+at SS, with 49.1 ps of skew (C2). Inside a lane it is 290.5 ps at SS,
+211.6 ps typical and 166.4 ps fast, with 43.5 ps of skew (C2). The timing
+views carry these delays.
 
 Each reset is asserted asynchronously and released through a synchronizer
 in its own domain. The minimum lengths and what each reset alone does are
@@ -303,6 +310,37 @@ the regulator waits on and needs no budget in the chip. The kit has one
 set of extraction rules, so the three SPEF files of a level hold the same
 parasitics. SRAM macro paths carry a 10% derate, because the macros have a
 typical view only.
+
+5.3 Timing results
+------------------
+
+C2's sign-off timed each level with extracted parasitics and 5% OCV in
+every mode at SS, TT and FF, the top with the lanes' Liberty views. The
+project's flat timing timed both levels' netlists together at SS and FF.
+The worst slacks are given in this table.
+
+======================  =============  =============  ==========================
+Timing (C2)             Setup at SS    Hold at FF     Worst paths
+======================  =============  =============  ==========================
+lane, every mode        +40.1 ps       +16.4 ps       setup register to
+                                                      register, hold input port
+top, every mode         +12.4 ps       +9.3 ps        setup macro read, hold
+                                                      ``m_axi_rdata``
+flat, func and mbist    +5.8 ps        +12.9 ps       ``m_axi_wready``,
+                                                      ``m_axi_rdata``
+flat, lanes_off         +12.4 ps       +9.3 ps        macro read,
+                                                      ``m_axi_rdata``
+flat, shift             +4,037.0 ps    +13.6 ps       ``presetn`` to
+                                                      ``apb_pready``,
+                                                      ``m_axi_wready``
+======================  =============  =============  ==========================
+
+Every path under the project's guard band of 10 ps is an input port path:
+the top's hold on ``m_axi_rdata`` and, in flat timing, setup on
+``m_axi_wready`` and ``s_axis_tdata`` and hold on ``m_axi_rdata`` in
+lanes_off (runs/closing_signoff.rst, section 1.3). These paths have the
+least margin against the port budgets of section 5.1, so a chip that
+exceeds an input budget will fail on them first.
 
 6. Test
 =======
@@ -444,25 +482,40 @@ manifest gives their SHA-256 beside that recorded by the top's sign-off
 run in ``build/signoff/dse_top``, and the hand-off stops if that record is
 missing or differs.
 
-8. Limitations and open items
-=============================
+8. Known limitations and open items
+===================================
 
-The block is not signed off. The known limitations and open items are
-these, and the README lists them with their figures:
+Both levels gave SIGNOFF PASS in C2, every check of the project's own
+passed, and nothing stands in ``signoff/pending``. The known limitations
+and open items that concern the chip team are these. The README's section
+4 lists every open item with the same figures.
 
-* Flat timing over both levels misses setup by 5.0 ps in the functional
-  and BIST modes at SS, on ``m_axi_rdata`` into the pager's read
-  registers, while the top's own sign-off, with the lanes' views, passes.
-* Global routing ends with overflow at both levels (55 tracks in the lane,
-  585 at the top), which detailed routing clears with no violation.
-  Sign-off ran the design rule deck on a sample of windows.
-* The top's setup margin on its input ports is under 10 ps.
+* Global routing ends with overflow at both levels in C2, 55 tracks over
+  55 gcells in the lane and 585 tracks over 428 gcells at the top. The
+  router counts it against the capacity left after it holds 25% of every
+  layer's tracks in reserve, and it reports that every overflowing gcell
+  edge still has free tracks. Detailed routing, DRC and LVS pass at both
+  levels. At the top, 421 of the 585 tracks lie at the north end of the
+  west column's east edge (x 97.5 to 104.3 um, y 326.6 um to the north
+  edge), where the dispatcher's cells meet the north band. The top's
+  routing room is smallest there, and a later ECO there has the fewest
+  free tracks (``doc/images/congestion_dse_top.png``).
+* Sign-off runs the design rule deck on a sample of windows. At the top
+  it ran on 585 of the die's 2,924 windows in C1c and again in C2, and in
+  the lane on 87 of 434 in C2. Each passed with no violation outside the
+  rules that stock blocks break too.
+* The project's guard band of 10 ps is missed in C2 only on input port
+  paths: the top's hold of +9.3 ps on ``m_axi_rdata[133]`` at FF, flat
+  setup of +5.8 ps on ``m_axi_wready`` at SS in func and mbist, and flat
+  hold of +9.3 ps on ``m_axi_rdata[133]`` in lanes_off (section 5.3).
+  Every timing check passes.
 * The kit's SRAM macros are abstracts, whose layout is empty in the GDS,
   with a typical timing view only, so power, drop and paths through them
-  are estimates.
-* The lane has 34,157 cells and the top's own logic about 29,300, against
-  the statement's estimates of 26,000 and 16,000 (specification, section
-  6.2).
+  are estimates. The top's worst setup path (+12.4 ps in C2) starts at
+  the park ring's staging macro.
+* The lane has 34,157 synthesized cells and the top's own logic 29,341
+  (C2), against the statement's estimates of 26,000 and 16,000
+  (specification, section 6.2).
 * Each SDC's port budgets name the register at the mean clock arrival of
   the slow corner. The timer picks it again at each corner from the
   project's constraints, so hold at the fast corner may differ slightly in
@@ -471,3 +524,4 @@ these, and the README lists them with their figures:
   through every chain is simulated on the layout's netlists.
 * The reset synchronizers and the nine TAP flops with an asynchronous reset
   are on no scan chain.
+* Six mutants of the RTL survive the benches (README, section 4.1).

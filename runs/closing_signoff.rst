@@ -47,8 +47,8 @@ survivors                   18, 95, 96, 108            5, 20
 The lane's mutant figures count the lane bench (``dse_lane_tb``), which
 sign-off runs as an extra bench; by the top-level bench alone they are
 90.0% and 85.0%. The lane bench caught mutants 8 and 13. The top's worst
-setup and hold are both on ``m_axi_rdata`` into the pager's read
-registers (runs/closure.rst, section 3.1).
+setup is a macro read path and its worst hold an input port path on
+``m_axi_rdata`` (section 1.3).
 
 1.2 The project's checks
 ------------------------
@@ -79,6 +79,87 @@ hand-off views         pass, 29 files with the manifest
 BIST on the netlists   pass: the clean run (60 of 60 macros) and 29 fault runs,
                        with the slow corner's SDF
 =====================  ==========================================================
+
+1.3 Worst paths
+---------------
+
+The worst setup and hold path of each level in each mode and corner, as
+C2's two sign-off reports give them, are listed in this table. Setup
+takes the worse of the report's setup and output setup items, as its
+figures do. Register names are given without the suffix that synthesis
+adds. At the lane, func and mbist have the same paths, and at the top
+func, lanes_off and mbist have. Hold is the same in every mode.
+
+=====  =============  ======  =====  ==========  ============================================  ===========
+Level  Modes          Corner  Check  Slack       Start point and end point                     Class
+=====  =============  ======  =====  ==========  ============================================  ===========
+lane   func, mbist    SS      setup  +40.1 ps    ``u_decoder.u_aligner.count[0]`` to           register
+                                                 ``u_decoder.u_aligner.count[4]``              to register
+lane   func, mbist    TT      setup  +142.0 ps   ``page_rd_index[6]`` to                       input port
+                                                 ``page_rd_index_q[6]``
+lane   func, mbist    FF      setup  +176.8 ps   ``page_rd_data_q[104]`` to                    output port
+                                                 ``page_rd_data[104]``
+lane   shift          SS      setup  +3,697.3    ``page_wr_data[4]`` to                        input port
+                                     ps          ``page_wr_data_q[4]``
+lane   shift          TT      setup  +3,786.8    ``page_rd_index[6]`` to                       input port
+                                     ps          ``page_rd_index_q[6]``
+lane   shift          FF      setup  +3,821.6    ``page_rd_data_q[104]`` to                    output port
+                                     ps          ``page_rd_data[104]``
+lane   every mode     SS      hold   +41.4 ps    ``u_decoder.u_parser.literal_count[3]`` to    register
+                                                 the scan input of ``literal_count[0]``        to register
+lane   every mode     TT      hold   +26.6 ps    the same path                                 register
+                                                                                               to register
+lane   every mode     FF      hold   +16.4 ps    ``cin_data[230]`` to ``cin_data_q[230]``      input port
+top    func,          SS      setup  +12.4 ps    ``rd_out[197]`` of                            macro read
+       lanes_off,                                ``u_data_path.u_dispatcher.u_park.u_macro``
+       mbist                                     to
+                                                 ``u_bist_ctrl.u_staging_engine.fail_q[0]``
+top    func,          TT      setup  +114.7 ps   ``m_axi_wready`` to the enable of             input port
+       lanes_off,                                ``u_data_path.u_pager.u_o_gate.u_gate``
+       mbist
+top    func,          FF      setup  +165.9 ps   the same path                                 input port
+       lanes_off,
+       mbist
+top    shift          SS      setup  +4,037.0    ``presetn`` to ``apb_pready``                 port to
+                                     ps                                                        port
+top    shift          TT      setup  +4,314.7    the same path                                 port to
+                                     ps                                                        port
+top    shift          FF      setup  +4,474.6    the same path                                 port to
+                                     ps                                                        port
+top    every mode     SS      hold   +33.9 ps    ``u_data_path.u_pager.evict_next_q[0]``       register
+                                                 to the scan input of ``evict_next_q[2]``      to register
+top    every mode     TT      hold   +21.3 ps    ``u_data_path.u_pager.old_offset_q[2]``       register
+                                                 to the scan input of ``old_offset_q[1]``      to register
+top    every mode     FF      hold   +9.3 ps     ``m_axi_rdata[133]`` to                       input port
+                                                 ``u_data_path.u_pager.r_data_q[133]``
+=====  =============  ======  =====  ==========  ============================================  ===========
+
+The top's worst setup runs from the park ring's staging macro (staging
+buffer 0) into the fail flag of the March engine that tests it. It is an
+estimate, because the macro's timing view is typical only. Flat timing
+in C2 (``make signoff``'s checks, SS and FF only) gave the worst paths of
+this table.
+
+=============  ======================================  =======================================
+Modes          Setup at SS                             Hold at FF
+=============  ======================================  =======================================
+func, mbist    +5.8 ps, ``m_axi_wready`` to            +12.9 ps, ``m_axi_rdata[133]`` to
+               ``u_data_path.u_pager.w_count_q[1]``    ``u_data_path.u_pager.r_data_q[133]``
+lanes_off      +12.4 ps, the top's worst setup path    +9.3 ps, ``m_axi_rdata[133]`` to
+               above                                   ``u_data_path.u_pager.r_data_q[133]``
+shift          +4,037.0 ps, ``presetn`` to             +13.6 ps, ``m_axi_wready`` to
+               ``apb_pready``                          ``u_data_path.u_pager.o_valid_q``
+=============  ======================================  =======================================
+
+Two more flat setup paths in func and mbist lie under the project's 10 ps
+guard band: ``s_axis_tdata[239]`` into the dispatcher's ``r0_data_q[239]``
+(+7.5 ps) and ``m_axi_wready`` into ``w_count_q[0]`` (+9.6 ps). In
+lanes_off the lane clocks stop, and flat timing reads ``m_axi_wready`` to
+``w_count_q[1]`` at +13.4 ps and the hold of ``m_axi_rdata[133]`` at the
+top's own +9.3 ps (runs/closure.rst, section 3.1, gives the cause). The
+guard band is therefore missed by the top's hold (+9.3 ps), flat setup in
+func and mbist (+5.8 ps) and flat hold in lanes_off (+9.3 ps), all on
+input port paths. The top's setup and every lane figure meet it.
 
 2. C1
 =====

@@ -166,6 +166,49 @@ The tree builder moves root clock gates towards their registers whatever
 region placement held them in; the control pins at the top of the input
 range stand nearest where it puts them.
 
+2.4 Overflow in the closing run
+-------------------------------
+
+The closing run C2 (commit 71ed7f6) rebuilt L17 and T40 and ended global
+routing with the same overflow. The router's last report of each level,
+after the repair of timing and power, is this line of the global route
+stage's log:
+
+.. code-block:: text
+
+   dse_lane  [INFO GRT-9010] 55 gcell edges exceed the adjusted capacity by 55 tracks; all have free tracks.
+   dse_top   [INFO GRT-9010] 576 gcell edges exceed the adjusted capacity by 585 tracks; all have free tracks.
+
+Its congestion report draws these as 55 gcells in the lane (36
+horizontal, 19 vertical), each one track over, and 428 gcells at the top,
+all horizontal and one to four tracks over. At the top, 421 of the 585 tracks
+lie in a strip from x 97.5 to 104.3 um and from y 326.6 um to the north
+edge, and 285 of them above y 400 um. The router takes 25% off every
+routing layer before it routes and counts the overflow against what is
+left. It gives usage by layer only
+against these derated resources, and only for the last full route, before
+the incremental repairs, which ended at 80 tracks in the lane and 590 at
+the top. The top's figures of that route are given in this table.
+
+=====  ===========  ===========  =========  =================
+Layer  Original     Derated      Demand     Usage of derated
+=====  ===========  ===========  =========  =================
+M2     4,370,847    3,118,086    382,381    12.26%
+M3     5,296,379    3,946,556    405,479    10.27%
+M4     3,991,472    2,962,008    535,910    18.09%
+M5     4,218,724    3,129,113    327,097    10.45%
+M6     3,409,920    2,298,284    491,433    21.38%
+M7     5,544,962    3,774,617    310,095    8.22%
+=====  ===========  ===========  =========  =================
+
+That route's overflow lay on M2 (122 tracks), M4 (217) and M6 (251), and
+its tightest area was ``(99.2, 418.4) (101.5, 420.7) um: 106% of what
+detailed routing can fill``. In the lane, 74 of the 80 tracks lay on M6,
+and the tightest area was 112% at (41.0, 93.5) um. Sign-off does not run
+global routing again. Its routing check found no open net, no rule
+violation and no short at either level, detailed routing ended with no
+violation at both, and the DRC and LVS checks passed.
+
 3. Setup
 ========
 
@@ -253,10 +296,12 @@ S6 held +6.4 ps at FF with the tree's hold margin of 10 ps and no repair
 after routing. The routed repair now runs on the lane as on the top, with
 14 ps of hold in hand (ROUTE_HOLD_MARGIN), because flat timing reads hold
 inside a lane 4 to 6 ps worse than the lane alone; L17 holds +16.4 ps at
-sign-off and T27 +12.5 ps. The lane's 5,350 hold buffers (388 um2) are
-the largest share of its growth over the scan netlist: 2,664 of them drive
-a scan input directly and 1,439 more drive another hold buffer, because
+sign-off and T27 +12.5 ps. The lane's 5,350 hold buffers (388 um2) are the
+largest share of its growth over the scan netlist: 2,664 of them drive a
+scan input directly and 1,439 more drive another hold buffer, because
 consecutive flops of a chain, stitched by place before the tree is built,
-can stand on different leaves of it. A hold margin of 16 ps at the tree
-(L14) cost 27 um2 more than one of 10 ps (L15), which the utilization
-band did not allow, so the tree's margin stayed at 10 ps.
+can stand on different leaves of it. In C2 the lane has 5,695 hold
+buffers, of which 2,763 drive a scan input directly and 1,628 another hold
+buffer. A hold margin of 16 ps at the tree (L14) cost 27 um2 more than one
+of 10 ps (L15), which the utilization band did not allow, so the tree's
+margin stayed at 10 ps.
