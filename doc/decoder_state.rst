@@ -190,7 +190,9 @@ Bits        Field
 ==========  ===================================================================
 
 Beats 1 to 5 hold the code lengths of the current dynamic block, 4 bits each,
-as in this table. Lengths not yet decoded in a header are 0.
+as in this table. Lengths not yet decoded in a header are 0. After a lane
+reset, and until the next START or RESUME, the content of beats 1 to 5 is
+free.
 
 ========  ===================================================================
 Beat      Content
@@ -200,7 +202,10 @@ Beat      Content
           symbol i at bits [128+4i+3:128+4i] (i = 0 to 29)
 ========  ===================================================================
 
-Beat 6 holds the block and header state, as in this table. Beat 7 is 0.
+Beat 6 holds the block and header state, as in this table. Beat 7 is 0. The
+previous length in bits [181:178] is specified only in a dynamic header from
+the decode of its first length on, and its content is free at any other
+time.
 
 ==========  ===================================================================
 Bits        Field

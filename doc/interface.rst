@@ -560,3 +560,14 @@ The clocks ``clk``, ``pclk`` and ``tck`` must run during ``rst_n`` and
 ``presetn``. Each reset must be asserted once after power-up. The TAP has no
 other reset, so RUN is undefined until ``trst_n`` has been asserted or the
 controller has passed through Test-Logic-Reset with ``tck`` running.
+
+At the ports of a lane partition (specification, section 3.1) the lane's
+``rst_n`` comes from the sequencer, which drives it from a register in the
+``clk`` domain, and it is released through the lane's own two-flop
+synchronizer. With ``test_mode`` at 0 the lane therefore leaves reset at
+exactly the third rising edge of ``clk`` at which its ``rst_n`` is high. An
+input transfer is taken first at that edge. ``status_idle`` is 0 from the
+first rising edge at which ``rst_n`` is low, and, when no transfer arrives at
+the third edge, it rises at the fourth. In the top the clamps open no earlier
+than that fourth edge (section 4.2), so these edges are seen only at the
+lane's ports.

@@ -127,8 +127,9 @@ override.
 Port                      Dir   Width  Function
 ========================  ====  =====  ========================================
 ``clk``                   in    1      lane clock, behind the top's root gate
-``rst_n``                 in    1      lane reset from the sequencer, released
-                                       through the lane's own synchronizer
+``rst_n``                 in    1      lane reset from the sequencer; the edge
+                                       at which the lane leaves it is given in
+                                       the interface document, section 7
 ``test_mode``             in    1      test mode
 ``scan_en``               in    1      scan shift enable
 ``scan_in``               in    4      four chains
@@ -189,7 +190,10 @@ The page link is driven by the context pager. The commands are:
   automaton restarts at state 0.
 * RULES (op 2): rule beats follow on ``page_wr``. Beat 0 clears
   ``status_rules_valid`` and beat 259 sets it. The resident flow's automaton
-  restarts at state 0 and takes the generation ``cfg_rule_gen``.
+  restarts at state 0 and takes the generation ``cfg_rule_gen``. The lane is
+  idle when RULES arrives, and no input beat is sent until beat 259 has been
+  sent, so no byte is in flight during a rule load. The scan of a byte that
+  arrives in that time, and its reports, are free.
 
 A page read returns the beat 4 cycles after the request. The pager never
 requests a read and writes a window beat of the same macro pair (beat index
@@ -209,7 +213,9 @@ a lane as busy for 6 cycles after it sends the lane a beat or a command.
 ---------------
 
 Beat 0 bits [127:0] hold the lane-level fields in this table. Bits [255:128]
-of beat 0 and beats 1 to 7 belong to the decoder (section 3.5).
+of beat 0 and beats 1 to 7 belong to the decoder (section 3.5). Their layout,
+and the times at which a field's content is free, are given in Decoder State
+and Tokens, section 4.
 
 =========  =====================================================================
 Bits       Field
@@ -294,10 +300,13 @@ Residency is held in the dispatcher's four lane registers (flow and state),
 which every packet header is compared with, so that a flow can never be
 resident in two lanes. Each flow's record holds what a flow outside a lane
 needs: its stream status in bits [1:0] (as ``status_stream``) and the final
-length of an ended stream in bits [41:2]. Bits [77:42] are 0. The record is
-read in the first cycle of a header, and every write to that flow replaces the
-captured record while the header waits. Record writes use the macro port only
-in cycles without a lookup.
+length of an ended stream in bits [41:2]. Bits [77:42] are 0. Record bits
+[38:0] are held in ``u_record_low`` and bits [77:39] in ``u_record_high``,
+the first and the second context macro in the order of the BIST fail bits
+(interface, section 5.1). The record is read in the first cycle of a
+header, and every write to that flow replaces the captured record while the
+header waits. Record writes use the macro port only in cycles without a
+lookup.
 
 A flow that leaves a lane keeps an entry on that lane until its record is
 written, the pager has taken its eviction, and the reports it left in the
@@ -459,17 +468,20 @@ about 45 cycles at depth 2, 80 at depth 3 and 112 at depth 4.
 The statement of work estimated 26,000 instances a lane and 16,000 of the
 top's own logic. At depth 4 the design needs more, and the planned size is
 corrected to the figures of this table, which the outline of section 6.3
-is derived from. Synthesized cells exclude the clock tree, hold and repair
-buffers and taps, which the placed figures of runs L17 and T27 include.
+is derived from. The placed counts are those of the signed-off layouts,
+lane run L17 and top run T40 with the port-path ECO E2, as the closing
+run C2 built them at commit 71ed7f6. They include the clock tree and the
+hold and repair buffers, which the synthesized counts (34,157 and 29,341
+in C2) exclude. They leave out macros, fill, decap and taps, and the
+top's count leaves out the four lanes.
 
 =======================  ==========  ===========  ===========================
-Level                    Estimate    Planned      Placed (runs L17, T27)
+Level                    Estimate    Planned      Placed (C2)
 =======================  ==========  ===========  ===========================
-lane                     26,000      34,200       45,039, of which 5,350
+lane                     26,000      34,200       45,025, of which 5,695
                                                   hold buffers
-top's own logic          16,000      29,800       50,430 with the four lanes
-                                                  as one instance each
-whole block              about       166,600      230,590
+top's own logic          16,000      29,800       49,202
+whole block              about       166,600      229,302
                          120,000
 =======================  ==========  ===========  ===========================
 
@@ -490,8 +502,9 @@ The lane is 134 um wide, so that four lanes, three 12 um channels and a
 west column of about 100 um fill the top's 675 um. Its height follows from
 the synthesized area at an aim of 53.75% utilization, with 18% added for
 the clock tree, hold and repair buffers, and is limited to 41,000 um2 of
-die. The top is as tall as a lane and the north band. The outline of runs
-L17 and T27 is given in this table; the utilization is cells, taps and
+die. The top is as tall as a lane and the north band. The outline of the
+signed-off layouts (C2 at commit 71ed7f6, lane run L17 and top run T40
+with E2) is given in this table. The utilization is cells, taps and
 macros over the core, without fill and decap.
 
 ============================  ===================  ======================
@@ -502,6 +515,7 @@ die area                      40,992 um2           289,960 um2
 core                          132.35 x 304.02 um   672.84 x 427.41 um
 core area                     40,238 um2           287,578 um2
 lane utilization              53.85%
+channels between lanes                             11.968 um
 aspect ratio                                       1.57:1
 ============================  ===================  ======================
 

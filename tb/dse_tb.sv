@@ -2481,6 +2481,60 @@ module dse_tb;
   endtask
 
   // ===============================================================
+  // Run: tap_fault
+  // ===============================================================
+  // One context macro's model carries a cell that rises only on the second
+  // of two back-to-back writes of 1 (Geldrop-DSE Top-Level Bench, section
+  // 3.1). March C- reads each word before it writes it, so the cell fails
+  // the next read of 1, and MBIST_STAT must name that macro alone.
+
+  localparam int CONTEXT_FAIL_BIT = 56;
+
+  task automatic run_tap_fault();
+    logic [63:0] captured;
+    logic [59:0] expected;
+    string macro;
+    real deadline;
+    bit previous;
+
+    watchdog_ns = 300000.0;
+    if (!$value$plusargs("mbist_fault_macro=%s", macro))
+      fail("run tap_fault needs +mbist_fault_macro naming a context macro's model");
+    expected = '0;
+    if (macro == "u_flow_context.u_record_low.u_macro") expected[CONTEXT_FAIL_BIT] = 1'b1;
+    else if (macro == "u_flow_context.u_record_high.u_macro") expected[CONTEXT_FAIL_BIT + 1] = 1'b1;
+    else fail($sformatf("+mbist_fault_macro=%s names no context macro's model", macro));
+
+    bring_up(0, 0);
+    rest_for_bist();
+    u_tap.reset_by_tms();
+    u_tap.instruction(4'b1000);
+    check_bist_ready("for the memory BIST with a faulty context macro");
+    write_run(1, previous, "that starts the memory BIST with a faulty context macro");
+    if (previous) fail("RUN read 1 before the memory BIST with a faulty context macro");
+
+    u_tap.instruction(4'b1001);
+    deadline = $realtime + 200000.0;
+    do begin
+      u_tap.data(62, 64'h0, captured);
+      if ($realtime > deadline) fail("memory BIST with a faulty context macro not done after 200 us");
+    end while (!captured[0]);
+    if (!captured[1] || captured[61:2] != expected)
+      fail($sformatf("memory BIST reports FAIL %0d, failing macros %015h, expected FAIL 1 and %015h for %s",
+                     captured[1], captured[61:2], expected, macro));
+    note($sformatf("memory BIST names the faulty macro alone: failing macros %015h", captured[61:2]));
+
+    // Clearing RUN ends the run, and MBIST_STAT reads all zeros
+    u_tap.instruction(4'b1000);
+    write_run(0, previous, "that ends the memory BIST with a faulty context macro");
+    if (!previous) fail("RUN read 0 after the memory BIST with a faulty context macro");
+    u_tap.instruction(4'b1001);
+    u_tap.data(62, 64'h0, captured);
+    if (captured[61:0] != 0) fail($sformatf("MBIST_STAT reads %016h after RUN was cleared", captured[61:0]));
+    finish_run();
+  endtask
+
+  // ===============================================================
   // Runs: random mixes
   // ===============================================================
 
@@ -2749,18 +2803,19 @@ module dse_tb;
     seed_random(seed);
     note($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns));
     case (test_name)
-      "workload": run_workload();
-      "swap":     run_swap();
-      "streams":  run_streams();
-      "resets":   run_resets();
-      "power":    run_power();
-      "pages":    run_pages();
-      "rules":    run_rules();
-      "regs":     run_regs();
-      "tap":      run_tap();
-      "random":   run_random();
-      "murphi":   run_murphi();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload":  run_workload();
+      "swap":      run_swap();
+      "streams":   run_streams();
+      "resets":    run_resets();
+      "power":     run_power();
+      "pages":     run_pages();
+      "rules":     run_rules();
+      "regs":      run_regs();
+      "tap":       run_tap();
+      "tap_fault": run_tap_fault();
+      "random":    run_random();
+      "murphi":    run_murphi();
+      default:     fail($sformatf("unknown test %s", test_name));
     endcase
   end
 

@@ -133,6 +133,7 @@ module dse_lane_tb;
   bit     stream_sent = 0;
   bit     stream_commanded = 0;
   int     reset_edges = 0;
+  int     release_edges = 0;
   logic [63:0] received [$];
 
   always @(posedge clk) begin
@@ -173,17 +174,32 @@ module dse_lane_tb;
   // Status checks (specification, sections 3.1 and 3.3)
   // ===============================================================
   // The lane's reset is asserted asynchronously and its registers clear at
-  // the next edges, so the check during reset starts at the third edge.
-
+  // the next edges, so the stream check during reset starts at the third
+  // edge. The lane leaves reset at the third edge with rst_n high, and an
+  // idle lane raises status_idle at the fourth (interface, section 7), so
+  // the flag is sampled 0 up to that edge and 1 at the fifth. The bench
+  // sends nothing in the 40 cycles after a reset.
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_edges++;
+      release_edges = 0;
       if (reset_edges > 2 && status_stream !== STREAM_NONE)
         fail($sformatf("status_stream is %0d during the lane reset", status_stream));
+      if (reset_edges > 1 && status_idle !== 1'b0)
+        fail($sformatf("status_idle is %b before edge %0d of the lane reset", status_idle, reset_edges));
     end else begin
       reset_edges = 0;
       if (!stream_commanded && status_stream !== STREAM_NONE)
         fail($sformatf("status_stream is %0d after the lane reset with no stream started", status_stream));
+      if (release_edges < 5) begin
+        release_edges++;
+        if (release_edges < 5 && status_idle !== 1'b0)
+          fail($sformatf("status_idle is %b before edge %0d after the lane reset; an idle lane raises it at edge 4",
+                         status_idle, release_edges));
+        if (release_edges == 5 && status_idle !== 1'b1)
+          fail($sformatf("status_idle is %b after edge 4 after the lane reset; an idle lane raises it at edge 4",
+                         status_idle));
+      end
     end
   end
 
