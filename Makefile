@@ -50,13 +50,15 @@ bench:
 # -----------------------------------------------------------------
 # Each level is built to GDS first. Every run and check goes ahead after a
 # failure, so that one call shows all that is open, and the target then
-# fails. Both runs write their figures to runs/signoff.csv; RELEASE=1 adds
-# the release bars. The project's checks and the hand-off views then run
-# side by side, and the memory BIST follows on the hand-off netlists.
+# fails. Both runs write their figures to runs/signoff.csv. RELEASE=1
+# applies the release bars instead, under which the runs compare their
+# figures with that file and may not write it. The project's checks and
+# the hand-off views then run side by side, and the memory BIST follows
+# on the hand-off netlists.
 SIGNOFF_JOBS ?= 8
 CHECK_JOBS   ?= 5
 RELEASE      ?=
-SIGNOFF_ARGS  = -j $(SIGNOFF_JOBS) --record $(if $(RELEASE),--release)
+SIGNOFF_ARGS  = -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release,--record)
 
 lane-signoff: views-lane
 	$(SIGNOFF) run signoff/dse_lane.toml -j $(SIGNOFF_JOBS)
