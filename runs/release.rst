@@ -1,18 +1,179 @@
 .. ---------------------------------------------------------------
-.. release.rst  Release 1.0 of the block
+.. release.rst  Releases of the block and the release run
 .. ---------------------------------------------------------------
 
 =============
-Release 1.0
+Releases
 =============
 
-Release 1.0 holds the RTL frozen at commit 3d38232 with the TAP change of
-commit 60bbb89, the layouts of the lane's run L17 and the top's run T40,
-and the closing run C1 (runs/closing_signoff.rst), whose figures stand in
-runs/signoff.csv and in the README's table. ``make signoff`` rebuilds both
-levels, signs them off and writes the hand-off views of this release with
-their manifest (``build/handoff/MANIFEST.rst``).
+1. Release 1.1
+==============
 
-The release is not signed off. The open items are listed in the README,
-section 4, and in signoff/pending, so ``signoff run --release`` was not run
-on either level.
+Release 1.1 holds the RTL frozen at commit 3d38232 with the TAP change of
+commit 60bbb89, the lane's layout L17 and the top's layout T40 with the
+port-path ECO E2, and the release run R1 of this record. It was made from
+commit 7875796, the commit R1 was run from, and it is recorded at the
+commit that adds this record. ``make signoff RELEASE=1`` in a clean clone of that
+commit rebuilds both levels, signs them off with the release bars and
+writes the hand-off views with their manifest (``build/handoff/MANIFEST.rst``).
+
+1.1 Release run R1
+------------------
+
+R1 is one ``make signoff RELEASE=1`` in a clean clone of commit 7875796
+with an empty build folder, started at 17:51 on 2026-12-24 and ended at
+19:44 with exit status 0, 1 hour 54 minutes in all. Both
+sign-off runs had ``--release``. A release run may not write the record
+(the first try, at commit 066792e, stopped with "CI and releases compare
+figures with the record; write it in a run of your own"), so R1 compared
+its figures with runs/signoff.csv as the closing run C2 wrote it, and
+passed that check at both levels. The verdict lines are these:
+
+.. code-block:: text
+
+   SIGNOFF PASS dse_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At a release the lane bench, which is an extra bench of the lane, does not
+count, so the lane's mutant and coverage figures below are those of the
+top-level bench alone. The figures of both levels are given in this table.
+
+=============================  ========================  ========================
+Figure                         ``dse_lane``              ``dse_top``
+=============================  ========================  ========================
+setup at SS, every mode        +40.1 ps                  +12.4 ps
+hold at FF, every mode         +16.4 ps                  +9.3 ps
+synthesized cells              34,157                    29,341
+die                            40,991.9 um2              289,959.8 um2
+power, workload at TT          84.06 mW                  379.78 mW
+static drop                    VDD_LANE 0.38%, VSS       VDD 1.27%, VDD_LANE
+                               0.34%                     0.93%, VSS 0.96%
+design rule windows            87 of 434                 585 of 2,924
+coverage, lines and branches   99.8%, 97.9%              98.9%, 96.5%
+mutants, all                   27 of 30 (90.0%)          29 of 30 (96.7%)
+mutants, control               17 of 20 (85.0%)          20 of 20 (100.0%)
+bench time (sign-off's own)    28.0 s                    23.3 s
+inflated payload               36,036 Mb/s               36,036 Mb/s
+window swap                    1,031 cycles              1,031 cycles
+=============================  ========================  ========================
+
+The lane's survivors are 8, 13 and 18, which the lane bench catches, and
+95, 96 and 108. The top's one survivor is 5. Their reasons are in
+tests/cases/mutants/README.rst.
+
+The project's checks of R1 are given in this table. They ran side by side
+after the two sign-off runs.
+
+=========================  =====================================================
+Check                      Result
+=========================  =====================================================
+four-state reset check     pass, RTL cases stream_end and mixed_blocks, and the
+                           power cycle
+power-off proof            pass, cases stream_end, fixed_literals, mixed_blocks
+power intent               pass at both levels
+connectivity               pass, 1,376 clamps, every lane on VDD_LANE
+flat timing                pass in every mode, setup +5.8 ps (func and mbist at
+                           SS), hold +9.3 ps (lanes_off at FF)
+idle power                 pass, 5.561 of 39.270 mW, 14.2%
+figures                    pass, SLVT 9.2% of 229,302 cells, lane utilization
+                           53.85%, channels 11.968 um
+IR maps and bump plan      pass, 112 bumps
+scan shift                 pass through every chain at both levels
+hand-off views             pass, 29 files
+memory BIST on netlists    pass, the clean run and 29 fault runs, SDF delays
+=========================  =====================================================
+
+The two sign-off runs took 28 and 59 minutes, from 17:58 to 19:26, after
+8 minutes of layout. The checks and the hand-off then took 16 minutes
+side by side, of which flat timing's eight sessions took 14 and idle
+power 12, and the BIST's 30 runs took 2 minutes more. The same checks,
+one after another, took 45 minutes in C2. The IR maps of the top were
+drawn again by the run before the hand-off was written, so its manifest
+names two pictures of ``doc/images`` as changed in the clone. Their
+worst nodes and figures equal those that are committed.
+
+1.2 Layouts
+-----------
+
+The flow is deterministic, and R1 rebuilt the layouts of C2. The final DEF
+and netlist of each level are equal byte for byte to C2's, and the GDS of
+each level holds the same cells and shapes as C2's, compared by the layout
+viewer's library, with only the file dates differing.
+
+1.3 Hand-off
+------------
+
+The hand-off views of R1 are listed in this table with their SHA-256, as
+``build/handoff/MANIFEST.rst`` gives it.
+
+=============================  ================================================================
+File                           SHA-256
+=============================  ================================================================
+dse_lane/dse_lane.gds          562527cca5bc3dbe5dbbf9fdfc87c464e9986f5ca4f7c9df6e05fdcb24112b0b
+dse_lane/dse_lane.v            769207de9f2411ad6d294326107cc0cd9baf345fd459c63bfb3b44cfc6de1e9e
+dse_lane/dse_lane_physical.v   2dca311d662cb31ae727bb48f2eb7d36403ef2f50ae88b62718f78c933c4c674
+dse_lane/dse_lane.lef          8cabf595cd19fd1d644b9c23ee46fd11d0a60c52fcf0c67e7a71c16331721eca
+dse_lane/dse_lane_slow.lib     63d11a10e8e150f4add239b185ba2d9656bfdcaec1627d6cf84a1e59c4b5364d
+dse_lane/dse_lane_typ.lib      c6f7df55fc403bd45541c386f9f23fa54814fcf527a29e10f9e9a78c3d6bf496
+dse_lane/dse_lane_fast.lib     2da75fdbbad4088ccfd79d8d0d88f956e5ace7a2016a13d8778069032fb8b085
+dse_lane/dse_lane_slow.spef    c404520db07f4633dcc4d2bfe667271d53dd9643a40e47a8887c6229a2687c99
+dse_lane/dse_lane_typ.spef     b01dc3ed7594cdcb38de7974f7d241460be74d82f68b15657a7837d8f48be7dc
+dse_lane/dse_lane_fast.spef    76f05674ab7db7dc9647de6f9e6f07d3a2861ffdc8f4930bad224610bfd5f5a2
+dse_lane/dse_lane_func.sdc     c3d889563722380a735daeb5d051501183c9cddda2e9ff816ebfc4805afff84c
+dse_lane/dse_lane_shift.sdc    9859e218b24bbc1852bf58c8bf5292756616b1c2f13c0cba3cd1809385398c96
+dse_lane/dse_lane_mbist.sdc    c3d889563722380a735daeb5d051501183c9cddda2e9ff816ebfc4805afff84c
+dse_lane/dse_lane.upf          6d781d1e4148f3c610ee3b5d2d8994899efba498c3ec59bbcc41be7278591a5c
+dse_top/dse_top.gds            66d92fdf25455240522d5c232a250ad0fdc8fb3dd129098378adbfd5409a8957
+dse_top/dse_top.v              32bdbd57e9fc99f6ff1bf6c746efd54656872154b92e41ed07ad2b433c9d0be5
+dse_top/dse_top_physical.v     e11d369921aa7619a34dcb0d69dbc41bdbfab6e0cc41fc948da93948677e423c
+dse_top/dse_top.lef            f2770250ebec0c7826166f432c755e65b3ad9fd1195cc20ea92d1331d7dc800c
+dse_top/dse_top_slow.lib       b6dbb044edf4d1f5e678fa7077e9a890ae5ef8431c56a237b532fbf88fcb3ae5
+dse_top/dse_top_typ.lib        5bc30003b612d4752b0aebb4602016220ee73aa7b83265dd4eeea5b3b98a33d4
+dse_top/dse_top_fast.lib       4149294b5cdbf0d0d2d328ec1e23ba28d46cddd5268d23821b9411ef4b9ef651
+dse_top/dse_top_slow.spef      1e68b9231c1f9148bac752741975276249afebbfde7e306dfe32e2802463cf21
+dse_top/dse_top_typ.spef       1f8046eb1907c2ccb5a1b4872d400a9736e68e5a8b8b91596299fd4df210da9a
+dse_top/dse_top_fast.spef      60f55a44e15d4d434201198a89e25020de06b2efb931793bf0d030dbd9989a9b
+dse_top/dse_top_func.sdc       c14411ece964857306777440dec5ad1ad6239b8d0f1185fa3e82b00faccc2201
+dse_top/dse_top_lanes_off.sdc  944f18311d663db297a3f223a181c0d3119ac7753d0011bb32c5ac0cb470c7a2
+dse_top/dse_top_shift.sdc      036257e5f10e067d56bf89fbaaadc6ad9aa0ce37453211df450a06556976c7f1
+dse_top/dse_top_mbist.sdc      c14411ece964857306777440dec5ad1ad6239b8d0f1185fa3e82b00faccc2201
+dse_top/dse_top.upf            23ec5fd7f1edd2c7fa3e64ac255cba8196dd021c9053dcf8058bb401188f487b
+=============================  ================================================================
+
+1.4 Design rule draws
+---------------------
+
+Sign-off's design rule check runs the deck on a random draw of windows of
+about 10 um, 87 of the lane's 434 and 585 of the top's 2,924. Two further
+draws were made at each level with ``signoff run --only drc --seed N``, one
+run at a time, each with its own output folder, on C2's layouts, which R1
+rebuilt unchanged (section 1.2). The draws are given in this table. The
+markers that are not judged lie in rules that stock blocks break too.
+
+=====  ======  ========  ==============  ===================  ===========
+Level  Seed    Windows   Markers judged  Markers not judged   Run time
+=====  ======  ========  ==============  ===================  ===========
+lane   C2, R1  87        0               39,620 in 14 rules   in sign-off
+lane   1       87        0               41,082 in 11 rules   7 min
+lane   2       87        0               41,744 in 12 rules   6 min
+top    C2, R1  585       0               556,270 in 16 rules  in sign-off
+top    1       585       0               577,158 in 16 rules  44 min
+top    2       585       0               578,062 in 16 rules  51 min
+=====  ======  ========  ==============  ===================  ===========
+
+The rows C2, R1 are sign-off's own draw, which gave the same counts in
+both runs.
+Every draw passed. The draws overlap. Placed on a grid of windows, from
+the extents of each drawn window's file, the lane's three draws covered
+155 distinct windows of 434 (36%), 31 of them in all three, and the top's
+about 1,060 of 2,924 (36%), about 225 in all three. The top's count is an
+estimate, because a window over a macro holds few routing shapes and its
+place is less certain. Windows outside these draws have not been checked
+with the deck.
+
+2. Release 1.0
+==============
+
+Release 1.0 was commit b090bd8, which recorded the closing run C1. C1's
+top did not pass in one call and its flat timing failed, so release 1.0
+was not signed off.

@@ -90,6 +90,8 @@ E2     dse_top    eco         +12.7      0         +13.7    n/a       0      n/r
 C1     dse_lane   sign-off    +40.1      0         +16.4    55        0      34,157    8856c6d
 C2     dse_lane   sign-off    +40.1      0         +16.4    55        0      34,157    71ed7f6
 C2     dse_top    sign-off    +12.4      0         +9.3     585       0      29,341    71ed7f6
+R1     dse_lane   release     +40.1      0         +16.4    55        0      34,157    7875796
+R1     dse_top    release     +12.4      0         +9.3     585       0      29,341    7875796
 =====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
 
 E2 is the port-path ECO on T40's routed layout (runs/closure.rst, section
@@ -97,5 +99,7 @@ E2 is the port-path ECO on T40's routed layout (runs/closure.rst, section
 overflow of its own, and T40's stands for it.
 
 Cells of L17 and T27 count every placed cell but fill, decap and taps, the
-four lanes as one cell each at the top; C1's and C2's are sign-off's counts of
-synthesized cells.
+four lanes as one cell each at the top; C1's, C2's and R1's are sign-off's
+counts of synthesized cells. R1 is the release run of release 1.1
+(release.rst), which rebuilt C2's layouts unchanged and passed with
+``--release``.
