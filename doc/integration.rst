@@ -11,12 +11,13 @@ place, power, time and test the block. The function at the ports and the
 registers is specified in the interface document, and the implementation
 plan in the specification.
 
-Both levels are signed off. The closing run C2, one ``make signoff`` in a
-clean clone of commit 71ed7f6, gave SIGNOFF PASS at ``dse_lane`` and at
-``dse_top``, and every check of the project's own passed
-(runs/closing_signoff.rst). Its layouts are the lane's run L17 and the
-top's run T40 with the port-path ECO E2. Release 1.1 will be made from
-them. Figures from a layout name the run that gave them.
+Both levels are signed off as release 1.1. The release run R1, one ``make
+signoff RELEASE=1`` in a clean clone of commit 7875796, gave SIGNOFF PASS
+at ``dse_lane`` and at ``dse_top`` under the release bars, and every check
+of the project's own passed (runs/release.rst). R1 rebuilt unchanged the
+layouts of the closing run C2 (runs/closing_signoff.rst), the lane's run
+L17 and the top's run T40 with the port-path ECO E2, and gave the same
+figures. The figures below name C2, and R1 repeated each of them.
 
 1. Outline
 ==========
@@ -485,30 +486,35 @@ missing or differs.
 8. Known limitations and open items
 ===================================
 
-Both levels gave SIGNOFF PASS in C2, every check of the project's own
-passed, and nothing stands in ``signoff/pending``. The known limitations
+Both levels gave SIGNOFF PASS in C2 and, under the release bars, in R1.
+Every check of the project's own passed, and nothing stands in
+``signoff/pending``. The known limitations
 and open items that concern the chip team are these. The README's section
 4 lists every open item with the same figures.
 
-* Global routing ends with overflow at both levels in C2, 55 tracks over
-  55 gcells in the lane and 585 tracks over 428 gcells at the top. The
+* Global routing ends with overflow at both levels in C2 and R1, 55 tracks
+  over 55 gcells in the lane and 585 tracks over 428 gcells at the top. The
   router counts it against the capacity left after it holds 25% of every
   layer's tracks in reserve, and it reports that every overflowing gcell
   edge still has free tracks. Detailed routing, DRC and LVS pass at both
-  levels. At the top, 421 of the 585 tracks lie at the north end of the
-  west column's east edge (x 97.5 to 104.3 um, y 326.6 um to the north
-  edge), where the dispatcher's cells meet the north band. The top's
-  routing room is smallest there, and a later ECO there has the fewest
-  free tracks (``doc/images/congestion_dse_top.png``).
-* Sign-off runs the design rule deck on a sample of windows. At the top
-  it ran on 585 of the die's 2,924 windows in C1c and again in C2, and in
-  the lane on 87 of 434 in C2. Each passed with no violation outside the
-  rules that stock blocks break too.
-* The project's guard band of 10 ps is missed in C2 only on input port
-  paths: the top's hold of +9.3 ps on ``m_axi_rdata[133]`` at FF, flat
+  levels. At the top, 421 of the 585 tracks lie at the north end of the west
+  column's east edge (x 97.5 to 104.3 um, y 326.6 um to the north edge),
+  where the dispatcher's cells meet the north band. The top's routing room
+  is smallest there, and a later ECO there has the fewest free tracks
+  (``doc/images/congestion_dse_top.png``).
+* Sign-off runs the design rule deck on a sample of windows of about
+  10 um. At the top it ran on 585 of the die's 2,924 windows in C1c, C2
+  and R1, and in the lane on 87 of 434 in C2 and R1. Two further draws at
+  each level (seeds 1 and 2) ran on the same layouts, so that about 36%
+  of the windows of each level have been checked (runs/release.rst,
+  section 1.4). Each draw passed with no violation outside the rules that
+  stock blocks break too. The other windows have not been checked with
+  the deck.
+* The project's guard band of 10 ps is missed in C2 and R1 only on input
+  port paths: the top's hold of +9.3 ps on ``m_axi_rdata[133]`` at FF, flat
   setup of +5.8 ps on ``m_axi_wready`` at SS in func and mbist, and flat
-  hold of +9.3 ps on ``m_axi_rdata[133]`` in lanes_off (section 5.3).
-  Every timing check passes.
+  hold of +9.3 ps on ``m_axi_rdata[133]`` in lanes_off (section 5.3). Every
+  timing check passes.
 * The kit's SRAM macros are abstracts, whose layout is empty in the GDS,
   with a typical timing view only, so power, drop and paths through them
   are estimates. The top's worst setup path (+12.4 ps in C2) starts at
@@ -524,4 +530,5 @@ and open items that concern the chip team are these. The README's section
   through every chain is simulated on the layout's netlists.
 * The reset synchronizers and the nine TAP flops with an asynchronous reset
   are on no scan chain.
-* Six mutants of the RTL survive the benches (README, section 4.1).
+* Five mutants of the RTL survive the top-level bench, and four of them
+  the lane bench too (README, section 4.1).

@@ -470,13 +470,14 @@ top's own logic. At depth 4 the design needs more, and the planned size is
 corrected to the figures of this table, which the outline of section 6.3
 is derived from. The placed counts are those of the signed-off layouts,
 lane run L17 and top run T40 with the port-path ECO E2, as the closing
-run C2 built them at commit 71ed7f6. They include the clock tree and the
+run C2 built them at commit 71ed7f6 and the release run R1 rebuilt them
+unchanged at commit 7875796. They include the clock tree and the
 hold and repair buffers, which the synthesized counts (34,157 and 29,341
-in C2) exclude. They leave out macros, fill, decap and taps, and the
+in C2 and R1) exclude. They leave out macros, fill, decap and taps, and the
 top's count leaves out the four lanes.
 
 =======================  ==========  ===========  ===========================
-Level                    Estimate    Planned      Placed (C2)
+Level                    Estimate    Planned      Placed (C2, R1)
 =======================  ==========  ===========  ===========================
 lane                     26,000      34,200       45,025, of which 5,695
                                                   hold buffers
@@ -503,8 +504,8 @@ west column of about 100 um fill the top's 675 um. Its height follows from
 the synthesized area at an aim of 53.75% utilization, with 18% added for
 the clock tree, hold and repair buffers, and is limited to 41,000 um2 of
 die. The top is as tall as a lane and the north band. The outline of the
-signed-off layouts (C2 at commit 71ed7f6, lane run L17 and top run T40
-with E2) is given in this table. The utilization is cells, taps and
+signed-off layouts (C2 at commit 71ed7f6 and R1 at commit 7875796, lane
+run L17 and top run T40 with E2) is given in this table. The utilization is cells, taps and
 macros over the core, without fill and decap.
 
 ============================  ===================  ======================
