@@ -38,6 +38,9 @@ if {[info exists ::env(TOP_CLAMPS_TCL)]} {
   source $::env(TOP_CLAMPS_TCL)
   hold_clamps 0
 }
+if {[info exists ::env(TOP_OPT_TCL)]} {
+  source $::env(TOP_OPT_TCL)
+}
 repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -setup_margin 10 -hold_margin $hold_margin
 if {[info exists ::env(TOP_CLAMPS_TCL)]} {
   release_clamps

@@ -59,7 +59,7 @@ orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
 # Hooks and scripts that each stage runs
 FLOORPLAN_SCRIPTS = flow/common/scan_swap.tcl flow/common/write_def.tcl
-PLACE_SCRIPTS     = flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/common/write_def.tcl \
+PLACE_SCRIPTS     = flow/common/scan_stitch.tcl flow/common/scan_common.tcl flow/common/place_repair.tcl flow/common/write_def.tcl \
                     flow/common/report_timing.tcl flow/common/save_image.tcl
 
 # The top's flow also needs the lane's views. Its repair may size the
@@ -67,11 +67,12 @@ PLACE_SCRIPTS     = flow/common/scan_stitch.tcl flow/common/place_repair.tcl flo
 # macros late in the cycle; the DC gates stay barred.
 TOP_DONT_USE = $(filter-out ICG*,$(FLOW_DONT_USE)) *DC_ASAP7*
 
-# The top's core is mostly free, so its repair may spend area on speed.
+# The top's placement and repair give slack beyond the target back for
+# area and power (top_opt.tcl).
 define orfs_top
 $(call orfs,dse_top) TOP_BUILD=$(abspath $(TOP)) LANE_VIEWS=$(abspath $(LANE)/views) DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  PNR_AREA_PER_PERIOD=20 PNR_CLOSE_REACHABLE=1 \
-  TOP_CLAMPS_TCL=$(abspath flow/dse_top/clamps.tcl)
+  PNR_CLOSE_REACHABLE=1 TOP_CLAMPS_TCL=$(abspath flow/dse_top/clamps.tcl) \
+  TOP_OPT_TCL=$(abspath tools/top_opt.tcl) PRE_GLOBAL_PLACE_TCL=$(abspath tools/top_opt.tcl)
 endef
 
 # -----------------------------------------------------------------
@@ -132,7 +133,8 @@ IN=$(1) SDC=constraints/dse_lane.sdc SDC_MODE=func CLOCKS=propagated PARASITICS=
   $(LAYPNR) -exit -threads $(THREADS) flow/common/report_timing.tcl
 endef
 
-CTS_SCRIPTS   = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/report_timing.tcl
+CTS_SCRIPTS   = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/report_timing.tcl \
+                flow/common/scan_common.tcl flow/common/scan_restitch.tcl
 GRT_SCRIPTS   = flow/common/report_timing.tcl
 ROUTE_SCRIPTS = flow/common/report_timing.tcl tools/route_repair.tcl
 FINAL_SCRIPTS = flow/common/report_timing.tcl flow/common/save_image.tcl
@@ -297,7 +299,7 @@ floorplan-top: synth-top
 
 place-top: floorplan-top
 	$(call content_stage,$(TOP)/place.stamp, \
-	  $(TOP)/floorplan.odb $(TOP)/floorplan.sdc flow/dse_top/config.mk flow/dse_top/place_repair.tcl flow/dse_top/clamps.tcl $(PLACE_SCRIPTS), \
+	  $(TOP)/floorplan.odb $(TOP)/floorplan.sdc flow/dse_top/config.mk flow/dse_top/place_repair.tcl flow/dse_top/clamps.tcl tools/top_opt.tcl $(PLACE_SCRIPTS), \
 	  $(TOP)/place.odb $(TOP)/place.def $(TOP)/place_timing.txt, \
 	  cp $(TOP)/floorplan.odb $(call orfs_results,dse_top)/2_floorplan.odb \
 	  && cp $(TOP)/floorplan.sdc $(call orfs_results,dse_top)/2_floorplan.sdc \
@@ -335,7 +337,7 @@ endef
 cts-top: place-top
 	$(call content_stage,$(TOP)/cts.stamp, \
 	  $(TOP)/place.odb $(TOP)/floorplan.sdc flow/dse_top/config.mk flow/dse_top/pre_cts.tcl flow/dse_top/post_cts.tcl flow/dse_top/clamps.tcl \
-	  flow/dse_top/report_timing.tcl constraints/dse_top.sdc $(LANE)/views/*, \
+	  flow/dse_top/report_timing.tcl flow/common/scan_common.tcl flow/common/scan_restitch.tcl tools/top_opt.tcl constraints/dse_top.sdc $(LANE)/views/*, \
 	  $(TOP)/cts.odb $(TOP)/cts.sdc $(TOP)/cts_timing_ss.txt, \
 	  cp $(TOP)/place.odb $(call orfs_results,dse_top)/3_place.odb \
 	  && cp $(TOP)/floorplan.sdc $(call orfs_results,dse_top)/3_place.sdc \
@@ -347,7 +349,7 @@ cts-top: place-top
 # Global route with repair, detailed route and fill cells
 route-top: cts-top
 	$(call content_stage,$(TOP)/route.stamp, \
-	  $(TOP)/cts.odb $(TOP)/cts.sdc flow/dse_top/config.mk tools/route_repair.tcl flow/dse_top/clamps.tcl \
+	  $(TOP)/cts.odb $(TOP)/cts.sdc flow/dse_top/config.mk tools/route_repair.tcl tools/top_opt.tcl flow/dse_top/clamps.tcl \
 	  flow/dse_top/grt_hold.tcl flow/dse_top/grt_release.tcl flow/dse_top/report_timing.tcl, \
 	  $(TOP)/route.odb $(TOP)/route.sdc $(TOP)/route_timing_ss.txt, \
 	  cp $(TOP)/cts.odb $(call orfs_results,dse_top)/4_cts.odb \

@@ -1,0 +1,8 @@
+# -----------------------------------------------------------------
+# top_opt.tcl  Repair settings of the top's layout steps
+# -----------------------------------------------------------------
+# Sourced at the start of each step that places or repairs the top. Slack
+# beyond the target is given back for area and power, so that timing-driven
+# placement and setup repair keep only the buffers and sizes that the
+# clock needs.
+set_opt_config -spend_slack 1
