@@ -119,6 +119,24 @@ set_input_delay  {*}$outside -min 0   [get_ports m_axi_* -filter {direction == i
 set_output_delay {*}$outside -max 490 [get_ports m_axi_* -filter {direction == output}]
 set_output_delay {*}$outside -min 0   [get_ports m_axi_* -filter {direction == output}]
 
+# The layout flow places with ideal clocks, under which the root gates
+# enabled from s_axis_tvalid and m_axi_wready see the whole input budget.
+# The tree clocks them about 250 ps ahead of the registers that the budget
+# counts from (runs T45 and T47), so their enable logic is placed as if it
+# already did. The flow's steps after the tree read the constraints again
+# and take the latency off, since the SDC that each step writes carries it.
+# Sign-off's modes never read it.
+if {$mode eq "flow"} {
+  set early_gates [get_pins {u_data_path.u_dispatcher.u_skid_gate.u_gate/CLK
+    u_data_path.u_dispatcher.u_r0_gate.u_gate/CLK u_data_path.u_pager.u_k_gate.u_gate/CLK
+    u_data_path.u_pager.u_o_gate.u_gate/CLK}]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_clock_latency $early_gates
+  } else {
+    set_clock_latency -250 $early_gates
+  }
+}
+
 # Test. Chains 0 to 15 run through the lanes and 16 to 19 through the top's
 # core registers, all on clk. The tester's share is a fifth of the period,
 # so that in functional timing the scan pins leave the lanes' registers

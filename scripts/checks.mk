@@ -18,9 +18,9 @@ TOP_OUT    = $(SIGNOFF_OUT)/dse_top
 CHECK_OPENROAD = $(OPENROAD) -exit -no_init -threads $(CHECK_THREADS)
 CHECK_STA      = $(STA) -no_init -exit -threads $(CHECK_THREADS)
 
-.PHONY: checks check-upf check-connectivity flat-timing idle-power check-figures ir-maps
+.PHONY: checks check-upf check-connectivity flat-timing idle-power check-figures ir-maps cell-classes
 
-checks: check-upf check-connectivity flat-timing idle-power check-figures ir-maps
+checks: check-upf check-connectivity flat-timing idle-power check-figures ir-maps cell-classes
 
 # -----------------------------------------------------------------
 # Power intent and supply connections
@@ -109,3 +109,21 @@ ir-maps:
 	$(PYTHON) scripts/ir_maps.py --ir $(LANE_OUT)/ir --level dse_lane --nets VDD_LANE:power VSS:ground
 	$(PYTHON) scripts/ir_maps.py --ir $(TOP_OUT)/ir --level dse_top --nets VDD:power VDD_LANE:power VSS:ground \
 	  --outline $(BUMP_SITES)
+
+# -----------------------------------------------------------------
+# Cells by class
+# -----------------------------------------------------------------
+# Placed cells of each final layout by class, with area and leakage at
+# TT, and the hold buffers on the scan paths against the scan flops
+cell-classes:
+	@mkdir -p $(CHECKS)/cells
+	@status=0; \
+	DEF=$(LANE_FINAL) SYNTH=build/dse_lane/synth/dse_lane.v OUT=$(CHECKS)/cells/dse_lane.csv \
+	  $(CHECK_OPENROAD) scripts/cell_classes.tcl > $(CHECKS)/cells/dse_lane.log 2>&1 || status=1; \
+	DEF=$(TOP_FINAL) SYNTH=build/dse_top/synth/dse_top.v EXTRA_LEFS=$(LANE_LEF) OUT=$(CHECKS)/cells/dse_top.csv \
+	  $(CHECK_OPENROAD) scripts/cell_classes.tcl > $(CHECKS)/cells/dse_top.log 2>&1 || status=1; \
+	for level in dse_lane dse_top; do \
+	  sed -n '/class  *count/,/^Placed cells/p' $(CHECKS)/cells/$$level.log; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/cells/$$level.log || { echo "FAIL cell-classes: no verdict for $$level"; status=1; }; \
+	done; \
+	exit $$status

@@ -59,7 +59,10 @@ export MACRO_ROWS_HALO_Y   = 1.08
 # -----------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------
-export PLACE_DENSITY                 = 0.55
+# On the outline of L20, ten rows shorter than L17's, a density of 0.55
+# packed cells up to the window faces and global routing overflowed 108
+# tracks there; 0.52 left 35.
+export PLACE_DENSITY                 = 0.52
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl

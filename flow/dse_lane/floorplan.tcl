@@ -42,10 +42,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Taps, the clock tree and repair, most of it hold buffers on the scan
-# chains, added 18% to the scan netlist's area in the routed lane of run
-# L16
-set placed_cells [expr {1.18 * ($cell_area + $scan_extra)}]
+# Taps, the clock tree and repair added 14.7% to the scan netlist's area
+# in the routed lane of run L19, whose chains were stitched by clock leaf
+set placed_cells [expr {1.147 * ($cell_area + $scan_extra)}]
 
 # -----------------------------------------------------------------
 # Outline

@@ -42,12 +42,14 @@ export FLOW_SDC            = $(SDC_FILE)
 # The lanes stand in a row along the south edge with channels of at most
 # 12 um; the die is as tall as a lane and the north band (floorplan.tcl).
 # 675 um leaves a 100 um west column beside four 134 um lanes, so that the
-# dispatcher between the context macros has room for its wires; a north
-# band of 121.4 um over 305.91 um lanes brings the outline to 1.57:1 and
-# 289,960 um2, within the specification's 290,000, and lifts the pager's
-# staging macro clear of the link bands.
+# dispatcher between the context macros has room for its wires. The north
+# band takes the 2.7 um that the lanes of L22 gave up against those of
+# release 1.1, because global routing overflowed there on the broadcast
+# write and stream buses to the links (T44, T46). With the 303.21 um
+# lanes, 124.1 um keeps the outline of release 1.1: 1.57:1 and 289,960
+# um2, within the specification's 290,000.
 export TOP_WIDTH           = 675.0
-export TOP_NORTH_BAND      = 121.4
+export TOP_NORTH_BAND      = 124.1
 export TOP_LANE_CHANNEL    = 12.0
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/dse_top/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
@@ -77,8 +79,11 @@ export POST_TAPCELL_TCL    = $(FLOW_DIR)/dse_top/channels.tcl
 # -----------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------
-# The top's own chains start at scan_in[16]; 0 to 15 run through the lanes.
-export PLACE_DENSITY                 = 0.55
+# At a density of 0.55 the dispatcher's side flags packed the north end of
+# the west column, where global routing overflowed by 545 tracks (T48);
+# 0.50 spreads them. The top's own chains start at scan_in[16]; 0 to 15
+# run through the lanes.
+export PLACE_DENSITY                 = 0.50
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl

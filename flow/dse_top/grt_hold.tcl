@@ -5,3 +5,8 @@
 # repair and the end of the step, where grt_release.tcl frees the clamps.
 source [file join [file dirname [info script]] clamps.tcl]
 hold_clamps
+
+# Repair settings of the top's flow
+if {[info exists ::env(TOP_OPT_TCL)]} {
+  source $::env(TOP_OPT_TCL)
+}

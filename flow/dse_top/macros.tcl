@@ -174,6 +174,13 @@ set region [odb::dbRegion_create $block stream_column]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
   [expr {round($column_right * $dbu)}] [expr {round($core_top * $dbu)}]
+
+# Above the link bands the column widens by 30 um. Held at the lanes' edge
+# there, the dispatcher's cells piled up against it, and global routing
+# overflowed by 465 tracks in the gcells along it (T49).
+set band_top [expr {[lindex $lane_boxes 0 3] + $::env(MACRO_ROWS_HALO_Y) + $link_rows * $row_height}]
+odb::dbBox_create $region [expr {round($column_right * $dbu)}] [expr {round($band_top * $dbu)}] \
+  [expr {round(($column_right + 30.0) * $dbu)}] [expr {round($core_top * $dbu)}]
 set group [odb::dbGroup_create $region stream]
 
 # The root clock gates of the skid and first stage take their enables

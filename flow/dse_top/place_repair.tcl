@@ -7,5 +7,10 @@
 source [file join [file dirname [info script]] clamps.tcl]
 
 hold_clamps
+
+# Repair settings of the top's flow
+if {[info exists ::env(TOP_OPT_TCL)]} {
+  source $::env(TOP_OPT_TCL)
+}
 source [file join [file dirname [info script]] .. common place_repair.tcl]
 release_clamps

@@ -11,6 +11,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Chains restitched by clock leaf, so that hold repair buffers only the
+# shift paths that still need it
+source [file join [file dirname [info script]] .. common scan_restitch.tcl]
+estimate_parasitics -placement
+
 # Clamps held through the repair, which rebuilds and swaps logic
 source [file join [file dirname [info script]] clamps.tcl]
 hold_clamps
