@@ -34,6 +34,10 @@ set hold_margin 8
 if {[info exists ::env(ROUTE_HOLD_MARGIN)]} {
   set hold_margin $::env(ROUTE_HOLD_MARGIN)
 }
+set setup_margin 10
+if {[info exists ::env(ROUTE_SETUP_MARGIN)]} {
+  set setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
 if {[info exists ::env(TOP_CLAMPS_TCL)]} {
   source $::env(TOP_CLAMPS_TCL)
   hold_clamps 0
@@ -41,7 +45,7 @@ if {[info exists ::env(TOP_CLAMPS_TCL)]} {
 if {[info exists ::env(TOP_OPT_TCL)]} {
   source $::env(TOP_OPT_TCL)
 }
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -setup_margin 10 -hold_margin $hold_margin
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] -setup_margin $setup_margin -hold_margin $hold_margin
 if {[info exists ::env(TOP_CLAMPS_TCL)]} {
   release_clamps
 }
