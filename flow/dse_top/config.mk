@@ -114,6 +114,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/dse_top/grt_hold.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dse_top/grt_release.tcl
 
+# The routed repair aims at 15 ps of setup: on T50, sign-off read the
+# input port paths into the dispatcher's first stage 5 ps worse than the
+# repair's own extraction (9.4 against 14.4 ps).
+export ROUTE_SETUP_MARGIN    = 15
+
 # -----------------------------------------------------------------
 # Finish
 # -----------------------------------------------------------------
