@@ -114,10 +114,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/dse_top/grt_hold.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dse_top/grt_release.tcl
 
-# The routed repair aims at 15 ps of setup: on T50, sign-off read the
-# input port paths into the dispatcher's first stage 5 ps worse than the
-# repair's own extraction (9.4 against 14.4 ps).
-export ROUTE_SETUP_MARGIN    = 15
+# The routed repair aims at 20 ps of setup: sign-off read the paths into
+# the dispatcher's first stage 3 to 5 ps worse than the repair's own
+# extraction (9.4 against 14.4 ps on T50, 7.4 against 10.2 on T54).
+export ROUTE_SETUP_MARGIN    = 20
 
 # -----------------------------------------------------------------
 # Finish

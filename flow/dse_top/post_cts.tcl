@@ -16,6 +16,12 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] .. common scan_restitch.tcl]
 estimate_parasitics -placement
 
+# Repair settings of the top's flow, once the tree is built
+if {[info exists ::env(TOP_OPT_TCL)]} {
+  set ::top_tree_step 0
+  source $::env(TOP_OPT_TCL)
+}
+
 # Clamps held through the repair, which rebuilds and swaps logic
 source [file join [file dirname [info script]] clamps.tcl]
 hold_clamps
