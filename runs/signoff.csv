@@ -8,19 +8,19 @@ dse_lane,bench_payload_mbps,36036
 dse_lane,bench_peak_end_ns,22465
 dse_lane,bench_peak_start_ns,18763
 dse_lane,bench_swap_cycles,1031
-dse_lane,cell_area_um2,6758.52
-dse_lane,core_area_um2,40238.3
-dse_lane,die_area_um2,40991.9
+dse_lane,cell_area_um2,6507.94
+dse_lane,core_area_um2,39880.9
+dse_lane,die_area_um2,40630.1
 dse_lane,excepted_endpoints,5754
 dse_lane,exceptions,6
-dse_lane,hold_slack_ns,0.016381
+dse_lane,hold_slack_ns,0.016252
 dse_lane,max_delays_ns,10.888
 dse_lane,period_ns,0.888
-dse_lane,power_mw,84.0622
-dse_lane,setup_slack_ns,0.040079
+dse_lane,power_mw,83.9867
+dse_lane,setup_slack_ns,0.045324
 dse_lane,synth_cells,34157
 dse_lane,timed_endpoints,56198
-dse_lane,wire_length_um,578318
+dse_lane,wire_length_um,586595
 dse_top,bench_cycles,84085
 dse_top,bench_idle_end_ns,16183
 dse_top,bench_idle_start_ns,14083
@@ -30,16 +30,16 @@ dse_top,bench_payload_mbps,36036
 dse_top,bench_peak_end_ns,22465
 dse_top,bench_peak_start_ns,18763
 dse_top,bench_swap_cycles,1031
-dse_top,cell_area_um2,7332.25
+dse_top,cell_area_um2,7066.36
 dse_top,core_area_um2,287579
 dse_top,die_area_um2,289960
 dse_top,excepted_endpoints,5330
 dse_top,exceptions,24
-dse_top,hold_slack_ns,0.00934
+dse_top,hold_slack_ns,0.014211
 dse_top,max_delays_ns,50.888
 dse_top,period_ns,0.888
-dse_top,power_mw,379.78
-dse_top,setup_slack_ns,0.012401
-dse_top,synth_cells,29341
+dse_top,power_mw,379.386
+dse_top,setup_slack_ns,0.008251
+dse_top,synth_cells,29325
 dse_top,timed_endpoints,91004
-dse_top,wire_length_um,1.38128e+06
+dse_top,wire_length_um,1.45766e+06
