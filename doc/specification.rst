@@ -468,23 +468,21 @@ about 45 cycles at depth 2, 80 at depth 3 and 112 at depth 4.
 The statement of work estimated 26,000 instances a lane and 16,000 of the
 top's own logic. At depth 4 the design needs more, and the planned size is
 corrected to the figures of this table, which the outline of section 6.3
-is derived from. The placed counts are those of the signed-off layouts,
-lane run L17 and top run T40 with the port-path ECO E2, as the closing
-run C2 built them at commit 71ed7f6 and the release run R1 rebuilt them
-unchanged at commit 7875796. They include the clock tree and the
-hold and repair buffers, which the synthesized counts (34,157 and 29,341
-in C2 and R1) exclude. They leave out macros, fill, decap and taps, and the
-top's count leaves out the four lanes.
+is derived from. The placed counts include the clock tree and the hold
+and repair buffers, which the synthesized counts exclude, and leave out
+macros, fill, decap and taps; the top's count leaves out the four lanes.
+Release 1.1 is lane run L17 and top run T40 with the port-path ECO E2 (R1
+at commit 7875796). The layouts of release 1.2 are lane run L22 and top
+run T55 (runs/recovery.rst), whose chains are restitched by clock leaf.
 
-=======================  ==========  ===========  ===========================
-Level                    Estimate    Planned      Placed (C2, R1)
-=======================  ==========  ===========  ===========================
-lane                     26,000      34,200       45,025, of which 5,695
-                                                  hold buffers
-top's own logic          16,000      29,800       49,202
-whole block              about       166,600      229,302
+=======================  ==========  ===========  ==============  ==============
+Level                    Estimate    Planned      Placed, 1.1     Placed, 1.2
+=======================  ==========  ===========  ==============  ==============
+lane                     26,000      34,200       45,025          41,873
+top's own logic          16,000      29,800       49,202          47,025
+whole block              about       166,600      229,302         214,517
                          120,000
-=======================  ==========  ===========  ===========================
+=======================  ==========  ===========  ==============  ==============
 
 The lane's excess is mostly the decoder (about 22,000 cells, 3,900
 registers), whose 1,264 code-length flops let the state beats be saved in
@@ -493,38 +491,49 @@ excess is in the data path's 256-bit pipeline stages, the park ring's side
 flags and the link registers of ``dse_lane_link`` (about 900 flops a lane).
 Storing the code lengths in the distance table's spare words, with a save
 of several cycles a beat, would remove about 5,000 cells a lane; it has not
-been done. Most of the lane's hold buffers sit on the scan chains, whose
-consecutive flops can stand on different leaves of the clock tree.
+been done. In release 1.1 most of the lane's 5,695 hold buffers sat on the
+scan chains, whose consecutive flops stood on different clock leaves;
+with the chains restitched by leaf, the lane has 338 hold buffers on scan
+paths and the top 234, under one for every ten scan flops. The top's
+largest class of growth over synthesis is repair buffers on long wires
+(12,501 in T55), most on the broadcast of stream and write data to the
+four link bands.
 
 6.3 Outline
 -----------
 
 The lane is 134 um wide, so that four lanes, three 12 um channels and a
 west column of about 100 um fill the top's 675 um. Its height follows from
-the synthesized area at an aim of 53.75% utilization, with 18% added for
-the clock tree, hold and repair buffers, and is limited to 41,000 um2 of
-die. The top is as tall as a lane and the north band. The outline of the
-signed-off layouts (C2 at commit 71ed7f6 and R1 at commit 7875796, lane
-run L17 and top run T40 with E2) is given in this table. The utilization is cells, taps and
+the synthesized area at an aim of 53.75% utilization, with an allowance
+for the clock tree, hold and repair buffers, and is limited to 41,000 um2
+of die. Release 1.1 allowed 18%; with the chains restitched by leaf the
+routed lane of run L19 came to 14.7% over the scan netlist's area, which
+is the allowance of release 1.2 and gives 1,116 rows. The top is as tall
+as a lane and the north band; in release 1.2 the north band takes the
+2.7 um that the lanes gave up, so that the top's outline is unchanged.
+The outlines are given in this table. The utilization is cells, taps and
 macros over the core, without fill and decap.
 
-============================  ===================  ======================
-Figure                        Lane                 Top
-============================  ===================  ======================
-die                           134.0 x 305.91 um    675.0 x 429.57 um
-die area                      40,992 um2           289,960 um2
-core                          132.35 x 304.02 um   672.84 x 427.41 um
-core area                     40,238 um2           287,578 um2
-lane utilization              53.85%
-channels between lanes                             11.968 um
-aspect ratio                                       1.57:1
-============================  ===================  ======================
+============================  ===================  ===================  ======================
+Figure                        Lane, 1.1 (L17)      Lane, 1.2 (L22)      Top, 1.1 and 1.2
+============================  ===================  ===================  ======================
+die                           134.0 x 305.91 um    134.0 x 303.21 um    675.0 x 429.57 um
+die area                      40,992 um2           40,630 um2           289,960 um2
+core                          132.35 x 304.02 um   132.35 x 301.32 um   672.84 x 427.41 um
+core area                     40,238 um2           39,881 um2           287,578 um2
+lane utilization              53.85%               53.70%
+north band                                                              121.4 um, 124.1 um
+channels between lanes                                                  11.968 um
+aspect ratio                                                            1.57:1
+============================  ===================  ===================  ======================
 
 The lane's core is inset by four rows on its north edge, which holds the
-pins, and by three rows elsewhere. The north band of 121.4 um holds the
-link bands, the pager's staging buffer under the AXI4 pins, and the report
-stream's logic; the dispatcher's park ring stands at the foot of the west
-column beside the input stream pins.
+pins, and by three rows elsewhere. The north band holds the link bands, the
+pager's staging buffer under the AXI4 pins, and the report stream's logic;
+the dispatcher's park ring stands at the foot of the west column beside the
+input stream pins. In release 1.2 the west column widens by 30 um above
+the link bands, where the dispatcher's cells had piled up against the
+column's edge.
 
 6.4 RTL freeze
 --------------

@@ -103,3 +103,36 @@ four lanes as one cell each at the top; C1's, C2's and R1's are sign-off's
 counts of synthesized cells. R1 is the release run of release 1.1
 (release.rst), which rebuilt C2's layouts unchanged and passed with
 ``--release``.
+
+The runs of the area and power recovery for release 1.2 are listed in this
+table (runs/recovery.rst). WNS and hold are the flow's figures after the
+routed repair (the top's after the port-path ECO) at SS and FF, overflow
+the global router's last figure in tracks, and cells every placed cell but
+fill, decap, taps and macros, the lanes left out at the top. Runs marked
+"not kept" were made on files that no commit holds. C3 is the record run
+of L22 and T55, whose figures are sign-off's own.
+
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+Run    Level      Stage       WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Cells     Commit
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+L18    dse_lane   route       +12.5      0         +16.5    60        0      41,884    not kept
+L19    dse_lane   route       +23.7      0         +16.5    44        0      41,500    not kept
+L20    dse_lane   route       +24.0      0         +16.6    108       0      42,067    not kept
+L21    dse_lane   route       +19.6      0         +16.5    35        0      41,813    not kept
+L22    dse_lane   route       +37.6      0         +16.6    54        0      41,873    5e23ac9
+T41    dse_top    eco         +4.7       0         +10.3    767       n/r    48,471    not kept
+T42    dse_top    eco         -82.6      n/r       +10.9    2,839     n/r    52,167    not kept
+T44    dse_top    eco         +19.3      0         +11.0    1,927     n/r    48,151    not kept
+T45    dse_top    eco         -4.7       n/r       +13.0    470       n/r    47,900    not kept
+T46    dse_top    eco         +15.4      0         +11.0    1,571     n/r    47,470    not kept
+T47    dse_top    eco         -8.0       n/r       +10.8    760       n/r    n/r       not kept
+T48    dse_top    eco         +12.0      0         +12.9    794       n/r    n/r       not kept
+T49    dse_top    eco         +10.6      0         +11.8    589       n/r    n/r       not kept
+T50    dse_top    eco         +14.4      0         +11.4    285       n/r    48,580    5e23ac9
+T52    dse_top    eco         +21.4      0         +11.4    285       0      48,651    3d69b3c
+T54    dse_top    eco         +10.2      0         +14.4    257       0      n/r       not kept
+T55    dse_top    eco         +11.2      0         +14.5    257       0      47,025    e3709ba
+T56    dse_top    eco         -45.2      n/r       +13.0    n/r       n/r    n/r       not kept
+C3     dse_lane   sign-off    +45.3      0         +16.3    54        0      41,873    e3709ba
+C3     dse_top    sign-off    +8.3       0         +14.2    257       0      47,025    e3709ba
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
