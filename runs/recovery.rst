@@ -346,9 +346,28 @@ in the middle of the lane.
 ====================
 
 Sign-off's design rule check runs the deck on a random draw of windows of
-about 10 um: 87 of the lane's 434 and 585 of the top's 2,924 in C3, with
-no judged marker. Two further draws at each level, with ``signoff run
---only drc --seed N`` on C3's layouts, one run at a time and each with its
-own output folder, had not been run when this record was first committed.
-Until they are, the windows outside C3's own draw are unchecked on the
-layouts of release 1.2.
+about 10 um: 87 of the lane's 434 and 585 of the top's 2,924. Two further
+draws at each level were made with ``signoff run --only drc --seed N`` on
+C3's layouts, one run at a time and each with its own output folder, with
+seeds 3 and 4, so that they draw other windows than release 1.1's seeds 1
+and 2. The draws are given in this table.
+
+=====  ======  ========  ==============  ===================  ===========
+Level  Seed    Windows   Markers judged  Markers not judged   Run time
+=====  ======  ========  ==============  ===================  ===========
+lane   C3      87        0               37,887 in 11 rules   in sign-off
+lane   3       87        0               39,076 in 10 rules   6 min
+lane   4       87        0               37,467 in 14 rules   6 min
+top    C3      585       0               531,931 in 17 rules  in sign-off
+top    3       585       0               551,704 in 17 rules  56 min
+=====  ======  ========  ==============  ===================  ===========
+
+The top's draw with seed 4 was still running when this table was
+committed. Every draw in the table passed. The markers that are not judged lie in rules that stock
+blocks break too. The draws overlap. Each drawn window was placed by the
+centre of its via shapes, rounded to 5 um, and the distinct places were
+counted: the lane's three draws covered 168 of its 434 windows (39%), 22
+of them in all three, and the top's C3 and seed 3 draws 860 of 2,924
+(29%), 310 of them in both. The windows are not drawn evenly. Windows
+outside these draws have not been checked with the deck on the layouts of
+release 1.2.
