@@ -349,8 +349,7 @@ Sign-off's design rule check runs the deck on a random draw of windows of
 about 10 um: 87 of the lane's 434 and 585 of the top's 2,924. Two further
 draws at each level were made with ``signoff run --only drc --seed N`` on
 C3's layouts, one run at a time and each with its own output folder, with
-seeds 3 and 4, so that they draw other windows than release 1.1's seeds 1
-and 2. The draws are given in this table.
+seeds 3 and 4 rather than release 1.1's seeds 1 and 2. The draws are given in this table.
 
 =====  ======  ========  ==============  ===================  ===========
 Level  Seed    Windows   Markers judged  Markers not judged   Run time
@@ -360,14 +359,14 @@ lane   3       87        0               39,076 in 10 rules   6 min
 lane   4       87        0               37,467 in 14 rules   6 min
 top    C3      585       0               531,931 in 17 rules  in sign-off
 top    3       585       0               551,704 in 17 rules  56 min
+top    4       585       0               551,308 in 17 rules  54 min
 =====  ======  ========  ==============  ===================  ===========
 
-The top's draw with seed 4 was still running when this table was
-committed. Every draw in the table passed. The markers that are not judged lie in rules that stock
+Every draw passed. The markers that are not judged lie in rules that stock
 blocks break too. The draws overlap. Each drawn window was placed by the
 centre of its via shapes, rounded to 5 um, and the distinct places were
 counted: the lane's three draws covered 168 of its 434 windows (39%), 22
-of them in all three, and the top's C3 and seed 3 draws 860 of 2,924
-(29%), 310 of them in both. The windows are not drawn evenly. Windows
+of them in all three, and the top's three draws 1,087 of 2,924 (37%),
+246 of them in all three, more overlap than an even draw would give. Windows
 outside these draws have not been checked with the deck on the layouts of
 release 1.2.
