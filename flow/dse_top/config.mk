@@ -114,10 +114,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/dse_top/grt_hold.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/dse_top/grt_release.tcl
 
-# The routed repair aims at 20 ps of setup: sign-off read the paths into
-# the dispatcher's first stage 3 to 5 ps worse than the repair's own
-# extraction (9.4 against 14.4 ps on T50, 7.4 against 10.2 on T54).
-export ROUTE_SETUP_MARGIN    = 20
+# The routed repair aims at 35 ps of setup. Sign-off reads long wires
+# driven by small buffers up to 27 ps slower than the repair's extraction,
+# which counts couplings as ground: on T59 the flow gave the memory BIST's
+# compare path from the park macro 34.5 ps and sign-off 7.1 ps, with 7%
+# more capacitance on its 135 um wire.
+export ROUTE_SETUP_MARGIN    = 35
 
 # -----------------------------------------------------------------
 # Finish

@@ -16,6 +16,11 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] .. common scan_restitch.tcl]
 estimate_parasitics -placement
 
+# Useful skew at the root gates and the low record macro, ahead of the
+# repairs
+source [file join [file dirname [info script]] useful_skew.tcl]
+estimate_parasitics -placement
+
 # Repair settings of the top's flow, once the tree is built
 if {[info exists ::env(TOP_OPT_TCL)]} {
   set ::top_tree_step 0
