@@ -336,7 +336,7 @@ endef
 # corners against the built tree
 cts-top: place-top
 	$(call content_stage,$(TOP)/cts.stamp, \
-	  $(TOP)/place.odb $(TOP)/floorplan.sdc flow/dse_top/config.mk flow/dse_top/pre_cts.tcl flow/dse_top/post_cts.tcl flow/dse_top/clamps.tcl \
+	  $(TOP)/place.odb $(TOP)/floorplan.sdc flow/dse_top/config.mk flow/dse_top/pre_cts.tcl flow/dse_top/post_cts.tcl flow/dse_top/useful_skew.tcl flow/dse_top/clamps.tcl \
 	  flow/dse_top/report_timing.tcl flow/common/scan_common.tcl flow/common/scan_restitch.tcl tools/top_opt.tcl constraints/dse_top.sdc $(LANE)/views/*, \
 	  $(TOP)/cts.odb $(TOP)/cts.sdc $(TOP)/cts_timing_ss.txt, \
 	  cp $(TOP)/place.odb $(call orfs_results,dse_top)/3_place.odb \
