@@ -18,8 +18,8 @@ of the project's own passed (runs/release.rst). R1 rebuilt unchanged the
 layouts of the closing run C2 (runs/closing_signoff.rst), the lane's run
 L17 and the top's run T40 with the port-path ECO E2, and gave the same
 figures. The figures below name C2, and R1 repeated each of them.
-Release 1.2, laid out again to recover area and power, is not signed off;
-section 9 gives what differs in it.
+Release 1.2, laid out again to recover area and power, has passed its
+record run but not yet a release run; section 9 gives what differs in it.
 
 1. Outline
 ==========
@@ -539,22 +539,20 @@ and open items that concern the chip team are these. The README's section
 ==============
 
 Release 1.2 is the same RTL laid out again to recover area and power
-(runs/recovery.rst). It is not signed off: the top's setup at sign-off is
-+8.3 ps in the record run C3, under the project's guard band of 10 ps,
-which release 1.1 kept (``signoff/pending``). Release 1.1 remains the block to integrate.
-What changes for the chip team between the two is given here.
+(runs/recovery.rst), and it replaces release 1.1 as the block to
+integrate once its release run has passed (README, section 5). What
+changes for the chip team between the two is given here.
 
 The top's outline, its pin edges and layers, its supply pins and its bump
 plan are those of release 1.1 (sections 1 to 3). The exact places of the
 top's signal pins moved within their ranges: 1,116 of 1,172, each on the
 same edge and layer as before, so the LEF of release 1.2's hand-off must
-be read. The
-lanes are 2.7 um shorter and the north band 2.7 um taller, which only the
-top's own layout sees. The outline figures of release 1.2 are given in
-this table.
+be read. The lanes are 2.7 um shorter and the north band 2.7 um taller,
+which only the top's own layout sees. The outline figures of release 1.2
+are given in this table.
 
 ==========================  =====================  =======================
-Figure                      Lane (L22)             Top (T55)
+Figure                      Lane (L22)             Top (T66)
 ==========================  =====================  =======================
 die                         134.0 x 303.21 um      675.0 x 429.57 um
 core                        132.35 x 301.32 um     672.84 x 427.41 um
@@ -564,21 +562,23 @@ south edge                                         release 1.1)
 
 The scan chains keep their ports, counts and lengths; their order within
 each chain is new, since they are stitched by clock leaf once the tree is
-built. The timing of release 1.2's record run C3 is given in this table.
+built. The timing of release 1.2's record run C4 is given in this table.
 
 ======================  =============  =============
-Timing (C3)             Setup at SS    Hold at FF
+Timing (C4)             Setup at SS    Hold at FF
 ======================  =============  =============
 lane, every mode        +45.3 ps       +16.3 ps
-top, every mode         +8.3 ps        +14.2 ps
-flat, func and mbist    +8.3 ps        +14.2 ps
-flat, lanes_off         +8.3 ps        +14.2 ps
+top, every mode         +20.5 ps       +10.4 ps
+flat, func and mbist    +27.7 ps       +10.4 ps
+flat, lanes_off         +20.5 ps       +10.4 ps
 ======================  =============  =============
 
-The top's worst setup path in C3 runs from the flow context's record macro
-``u_record_low`` into the enable of the dispatcher's first root clock gate,
-and its worst hold path lies between two of the pager's registers. The
-clock insertion delay of ``clk`` in the top is 524.9 ps at SS with 63.7 ps
-of skew, and in a lane 290.0 ps with 44.5 ps of skew (C3). Static drop is
-VDD 1.28%, VDD_LANE 0.94% and VSS 0.97% at the top and VDD_LANE 0.37% and
+The top's worst setup path in C4 runs from ``s_axis_tdata[252]`` into the
+dispatcher's first stage, and its worst hold path lies between two of the
+pager's registers. The top's tree clocks the low record macro about 48 ps
+early and two of the dispatcher's root gates one buffer later than the
+tree builder placed them (specification, section 5.1). The clock
+insertion delay of ``clk`` in the top is 526.4 ps at SS with 76.4 ps of
+skew, and in a lane 290.0 ps with 44.5 ps of skew (C4). Static drop is
+VDD 1.28%, VDD_LANE 0.94% and VSS 1.00% at the top and VDD_LANE 0.37% and
 VSS 0.48% in a lane, within the shares of the specification, section 1.

@@ -411,6 +411,17 @@ insertion delay, and the top's tree balances its link registers to it. APB
 transfers cross into the core by a request and acknowledge handshake. BIST
 start and status cross between ``tck`` and ``clk`` through ``dse_sync``.
 
+The top's tree clocks each root gate about 250 ps before the registers of
+its branch, so a gate's enable has the period less that skew. Three
+changes after the tree give that time back. The low record macro, whose
+read data feeds the dispatcher's r0 and r2 enables, is clocked about 48 ps
+early, since its input paths have the slack. The buffer that the tree
+puts below the r1 and r2 gates goes ahead of them, which clocks those
+gates one buffer later. The cells between ``s_axis_tvalid`` and the r0 and
+skid enables stand beside those gates. The gates of the stream's and the
+memory's port registers keep their place in the tree, because port skew
+bounds those registers' latency (runs/recovery.rst, section 6).
+
 5.2 Resets
 ----------
 
@@ -473,14 +484,14 @@ and repair buffers, which the synthesized counts exclude, and leave out
 macros, fill, decap and taps; the top's count leaves out the four lanes.
 Release 1.1 is lane run L17 and top run T40 with the port-path ECO E2 (R1
 at commit 7875796). The layouts of release 1.2 are lane run L22 and top
-run T55 (runs/recovery.rst), whose chains are restitched by clock leaf.
+run T66 (runs/recovery.rst), whose chains are restitched by clock leaf.
 
 =======================  ==========  ===========  ==============  ==============
 Level                    Estimate    Planned      Placed, 1.1     Placed, 1.2
 =======================  ==========  ===========  ==============  ==============
 lane                     26,000      34,200       45,025          41,873
-top's own logic          16,000      29,800       49,202          47,025
-whole block              about       166,600      229,302         214,517
+top's own logic          16,000      29,800       49,202          47,198
+whole block              about       166,600      229,302         214,690
                          120,000
 =======================  ==========  ===========  ==============  ==============
 
@@ -494,9 +505,9 @@ of several cycles a beat, would remove about 5,000 cells a lane; it has not
 been done. In release 1.1 most of the lane's 5,695 hold buffers sat on the
 scan chains, whose consecutive flops stood on different clock leaves;
 with the chains restitched by leaf, the lane has 338 hold buffers on scan
-paths and the top 234, under one for every ten scan flops. The top's
+paths and the top 259, under one for every ten scan flops. The top's
 largest class of growth over synthesis is repair buffers on long wires
-(12,501 in T55), most on the broadcast of stream and write data to the
+(12,355 in T66), most on the broadcast of stream and write data to the
 four link bands.
 
 6.3 Outline

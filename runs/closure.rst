@@ -50,8 +50,7 @@ The top is as tall as the lane and a 121.4 um north band: 675 x 429.57 um,
 --------
 
 L7's global route ended with 191 gcell edges one track over the derated
-capacity (``GRT-9010 191 gcell edges exceed the adjusted capacity by 191
-tracks; all have free tracks``), horizontally, at x 49 to 51 um along the
+capacity, each with a free track, horizontally, at x 49 to 51 um along the
 face of window macro 1 (``doc/images/congestion_dse_lane_L7.png``).
 Tracing the nets showed channel B almost empty: the odd macros 1 and 3
 face different channels but share the high half of the write and page
@@ -113,7 +112,7 @@ T27    T26, committed (93be8f1)                              936        +11.3 ps
 =====  ====================================================  =========  =========
 
 Setup is the flow's own at SS after the routed repair. "Failed" is a
-global route that stopped with congestion (``GRT-0116``). The overflow
+global route that stopped with congestion. The overflow
 moved by several hundred tracks between runs that differed only in a few
 cells' places, so a single run decided nothing alone; the park ring's
 move took it from 2,300 to 3,100 down to 500 to 1,700 in every run that
@@ -171,13 +170,9 @@ range stand nearest where it puts them.
 
 The closing run C2 (commit 71ed7f6) rebuilt L17 and T40 and ended global
 routing with the same overflow. The router's last report of each level,
-after the repair of timing and power, is this line of the global route
-stage's log:
-
-.. code-block:: text
-
-   dse_lane  [INFO GRT-9010] 55 gcell edges exceed the adjusted capacity by 55 tracks; all have free tracks.
-   dse_top   [INFO GRT-9010] 576 gcell edges exceed the adjusted capacity by 585 tracks; all have free tracks.
+after the repair of timing and power, gives 55 gcell edges over the
+derated capacity by 55 tracks in the lane and 576 edges over by 585 tracks
+at the top, each edge with a free track.
 
 Its congestion report draws these as 55 gcells in the lane (36
 horizontal, 19 vertical), each one track over, and 428 gcells at the top,

@@ -7,12 +7,9 @@ Releases
 =============
 
 Release 1.2, the area and power recovery of release 1.1 (layouts L22
-and T55 at commit e3709ba), is not signed off, and no release run was
-made for it. Its record run C3 gave SIGNOFF PASS at both levels and
-passed every project check, but the top's setup of +8.3 ps misses the
-project's 10 ps guard band, which release 1.1 kept, and stands in
-``signoff/pending`` (runs/recovery.rst). Release 1.1 remains the
-signed-off release.
+and T66 at commit 8adbc81), passed its record run C4 at both levels with
+every project check (runs/recovery.rst, section 7). Its release run has
+not been recorded yet, and release 1.1 remains the signed-off release.
 
 1. Release 1.1
 ==============

@@ -110,7 +110,9 @@ routed repair (the top's after the port-path ECO) at SS and FF, overflow
 the global router's last figure in tracks, and cells every placed cell but
 fill, decap, taps and macros, the lanes left out at the top. Runs marked
 "not kept" were made on files that no commit holds. C3 is the record run
-of L22 and T55, whose figures are sign-off's own.
+of L22 and T55, and C4 that of L22 and T66, whose figures are sign-off's
+own, with the overflow of the congestion map. T57 to T66 close the top's
+setup guard band (runs/recovery.rst, section 6).
 
 =====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
 Run    Level      Stage       WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Cells     Commit
@@ -135,4 +137,16 @@ T55    dse_top    eco         +11.2      0         +14.5    257       0      47,
 T56    dse_top    eco         -45.2      n/r       +13.0    n/r       n/r    n/r       not kept
 C3     dse_lane   sign-off    +45.3      0         +16.3    54        0      41,873    e3709ba
 C3     dse_top    sign-off    +8.3       0         +14.2    257       0      47,025    e3709ba
+T57    dse_top    eco         -1.1       -1.1      +13.4    n/r       n/r    n/r       not kept
+T58    dse_top    eco         -9.5       -9.5      +13.8    n/r       n/r    n/r       not kept
+T59    dse_top    eco         +19.6      0         +13.3    n/r       n/r    n/r       not kept
+T60    dse_top    eco         +34.7      0         +13.5    n/r       n/r    n/r       not kept
+T61    dse_top    eco         +16.1      0         +14.6    640       n/r    n/r       not kept
+T62    dse_top    route       +16.7      0         +13.9    1,113     n/r    n/r       not kept
+T63    dse_top    eco         -1.1       -1.1      +13.4    253       n/r    n/r       not kept
+T64    dse_top    eco         +14.5      0         +14.8    365       n/r    n/r       not kept
+T65    dse_top    eco         +12.8      0         +12.9    255       n/r    n/r       not kept
+T66    dse_top    eco         +23.9      0         +10.4    265       0      47,198    8adbc81
+C4     dse_lane   sign-off    +45.3      0         +16.3    54        0      41,873    8adbc81
+C4     dse_top    sign-off    +20.5      0         +10.4    270       0      47,198    8adbc81
 =====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
