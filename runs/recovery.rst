@@ -511,13 +511,13 @@ lane   3       87        0               39,076 in 10 rules   6 min
 lane   4       87        0               37,467 in 14 rules   6 min
 top    C4      585       0               530,898 in 16 rules  in sign-off
 top    3       585       0               538,738 in 16 rules  92 min
+top    4       585       0               552,668 in 17 rules  87 min
 =====  ======  ========  ==============  ===================  ===========
 
 Every draw passed. The markers that are not judged lie in rules that stock
 blocks break too. The draws overlap. Each drawn window was placed by the
 centre of its via shapes, rounded to 5 um, and the distinct places were
 counted: the lane's three draws covered 168 of its 434 windows (39%), 22
-of them in all three. The top's draw in C4 and seed 3 covered 859 of its
-2,924 windows (29%), 311 of them in both; the draw with seed 4 has not
-been recorded yet. Windows outside these draws have not been
-checked with the deck on the layouts of release 1.2.
+of them in all three. The top's three draws on T66 covered 1,086 of its
+2,924 windows (37%), 248 of them in all three. Windows outside these
+draws have not been checked with the deck on the layouts of release 1.2.
