@@ -55,7 +55,11 @@ bench:
 # figures with that file and may not write it. The project's checks and
 # the hand-off views then run side by side, and the memory BIST follows
 # on the hand-off netlists.
-SIGNOFF_JOBS ?= 8
+#
+# Six jobs, since the top's sign-off ran out of the machine's 48 GB twice
+# at eight (the first release tries of 1.2): its own process held 17 GB
+# beside two Yosys processes of 12 GB each.
+SIGNOFF_JOBS ?= 6
 CHECK_JOBS   ?= 5
 RELEASE      ?=
 SIGNOFF_ARGS  = -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release,--record)
