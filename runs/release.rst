@@ -9,7 +9,24 @@ Releases
 Release 1.2, the area and power recovery of release 1.1 (layouts L22
 and T66 at commit 8adbc81), passed its record run C4 at both levels with
 every project check (runs/recovery.rst, section 7). Its release run has
-not been recorded yet, and release 1.1 remains the signed-off release.
+not been completed, and release 1.1 remains the signed-off release.
+
+Two tries of ``make signoff RELEASE=1`` were made, each in a clean clone
+with an empty build folder. The first, of commit 54ecf56, started at 07:56
+on 2026-12-25 with a CI run and a design rule draw beside it. The second,
+of commit 0385cfb, started at 08:42 with nothing beside it. Both rebuilt
+the layouts and gave this verdict for the lane under ``--release``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dse_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In both, the kernel ended the top's sign-off run for want of memory while
+its checks ran at eight jobs: the run's own process held 15.8 and 17.1 GB,
+and in the second try two Yosys processes held 12 GB each beside it. The
+project's checks that followed then failed where they read the top's
+sign-off report. ``make signoff`` now runs sign-off at six jobs. The
+record run C4 had passed at eight, beside a design rule draw.
 
 1. Release 1.1
 ==============
