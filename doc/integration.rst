@@ -11,15 +11,16 @@ place, power, time and test the block. The function at the ports and the
 registers is specified in the interface document, and the implementation
 plan in the specification.
 
-Both levels are signed off as release 1.1. The release run R1, one ``make
-signoff RELEASE=1`` in a clean clone of commit 7875796, gave SIGNOFF PASS
+Release 1.2 is the block to integrate. Its release run R2, one ``make
+signoff RELEASE=1`` in a clean clone of commit f6512d2, gave SIGNOFF PASS
 at ``dse_lane`` and at ``dse_top`` under the release bars, and every check
-of the project's own passed (runs/release.rst). R1 rebuilt unchanged the
-layouts of the closing run C2 (runs/closing_signoff.rst), the lane's run
-L17 and the top's run T40 with the port-path ECO E2, and gave the same
-figures. The figures below name C2, and R1 repeated each of them.
-Release 1.2, laid out again to recover area and power, has passed its
-record run but not yet a release run; section 9 gives what differs in it.
+of the project's own passed (runs/release.rst). Release 1.2 is the RTL of
+release 1.1 laid out again to recover area and power, and section 9 gives
+what differs in it for the chip team. Sections 1 to 8 give release 1.1,
+the previous release, whose release run R1 (commit 7875796) rebuilt
+unchanged the layouts of the closing run C2 (runs/closing_signoff.rst),
+the lane's run L17 and the top's run T40 with the port-path ECO E2. The
+figures there name C2, and R1 repeated each of them.
 
 1. Outline
 ==========
@@ -539,9 +540,11 @@ and open items that concern the chip team are these. The README's section
 ==============
 
 Release 1.2 is the same RTL laid out again to recover area and power
-(runs/recovery.rst), and it replaces release 1.1 as the block to
-integrate once its release run has passed (README, section 5). What
-changes for the chip team between the two is given here.
+(runs/recovery.rst). It replaces release 1.1 as the block to integrate,
+signed off by the release run R2 of commit f6512d2 (README, section 5).
+R2 rebuilt byte for byte the layouts of the record run C4, the lane's run
+L22 and the top's run T66, and gave the same figures. What changes for the
+chip team between the two releases is given here.
 
 The top's outline, its pin edges and layers, its supply pins and its bump
 plan are those of release 1.1 (sections 1 to 3). The exact places of the
@@ -562,10 +565,10 @@ south edge                                         release 1.1)
 
 The scan chains keep their ports, counts and lengths; their order within
 each chain is new, since they are stitched by clock leaf once the tree is
-built. The timing of release 1.2's record run C4 is given in this table.
+built. The timing of release 1.2's release run R2 is given in this table.
 
 ======================  =============  =============
-Timing (C4)             Setup at SS    Hold at FF
+Timing (R2)             Setup at SS    Hold at FF
 ======================  =============  =============
 lane, every mode        +45.3 ps       +16.3 ps
 top, every mode         +20.5 ps       +10.4 ps
@@ -573,12 +576,12 @@ flat, func and mbist    +27.7 ps       +10.4 ps
 flat, lanes_off         +20.5 ps       +10.4 ps
 ======================  =============  =============
 
-The top's worst setup path in C4 runs from ``s_axis_tdata[252]`` into the
+The top's worst setup path in R2 runs from ``s_axis_tdata[252]`` into the
 dispatcher's first stage, and its worst hold path lies between two of the
 pager's registers. The top's tree clocks the low record macro about 48 ps
 early and two of the dispatcher's root gates one buffer later than the
 tree builder placed them (specification, section 5.1). The clock
 insertion delay of ``clk`` in the top is 526.4 ps at SS with 76.4 ps of
-skew, and in a lane 290.0 ps with 44.5 ps of skew (C4). Static drop is
+skew, and in a lane 290.0 ps with 44.5 ps of skew (R2). Static drop is
 VDD 1.28%, VDD_LANE 0.94% and VSS 1.00% at the top and VDD_LANE 0.37% and
 VSS 0.48% in a lane, within the shares of the specification, section 1.

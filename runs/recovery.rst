@@ -9,6 +9,8 @@ Area and power recovery (release 1.2)
 Release 1.2 keeps the RTL, the testbench and the test cases of release 1.1
 and changes only the layout flow and the top's flow constraints. Its
 layouts are lane run L22 and top run T66, and its record run is C4. The
+release run R2 of commit f6512d2 rebuilt both layouts byte for byte and
+signed them off under the release bars (runs/release.rst, section 1). The
 first record run, C3 on T55, missed the project's guard band on the top's
 setup (section 6). The cell classes below are
 counted by ``make cell-classes`` (``scripts/cell_classes.tcl``) on the

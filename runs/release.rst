@@ -1,34 +1,183 @@
 .. ---------------------------------------------------------------
-.. release.rst  Releases of the block and the release run
+.. release.rst  Releases of the block and the release runs
 .. ---------------------------------------------------------------
 
 =============
 Releases
 =============
 
-Release 1.2, the area and power recovery of release 1.1 (layouts L22
-and T66 at commit 8adbc81), passed its record run C4 at both levels with
-every project check (runs/recovery.rst, section 7). Its release run has
-not been completed, and release 1.1 remains the signed-off release.
+Release 1.2 is the signed-off release. It is the area and power recovery
+of release 1.1 on the same RTL, testbench and test cases, with the lane's
+layout L22 and the top's layout T66 (runs/recovery.rst), and it was
+signed off by the release run R2 of commit f6512d2. Release 1.1 (commit
+7875796, release run R1) is the previous release.
 
-Two tries of ``make signoff RELEASE=1`` were made, each in a clean clone
-with an empty build folder. The first, of commit 54ecf56, started at 07:56
-on 2026-12-25 with a CI run and a design rule draw beside it. The second,
-of commit 0385cfb, started at 08:42 with nothing beside it. Both rebuilt
-the layouts and gave this verdict for the lane under ``--release``:
+1. Release 1.2
+==============
+
+A release run may not write the record, so R2 compared its figures with
+runs/signoff.csv as the record run C4 wrote it (commit 54ecf56). Commit
+f6512d2 differs from C4's commit 8adbc81 in documents, the record and the
+number of sign-off jobs only, so the layouts' stage inputs are the same.
+
+1.1 Release run R2
+------------------
+
+R2 is one ``make signoff RELEASE=1`` in a clean clone of commit f6512d2
+with an empty build folder and nothing else running on the machine,
+started at 11:05 on 2026-12-25 and ended at 13:27 with exit status 0, 2
+hours 22 minutes in all. Both sign-off runs had ``--release`` and six
+jobs. The verdict lines are these:
 
 .. code-block:: text
 
    SIGNOFF PASS dse_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-In both, the kernel ended the top's sign-off run for want of memory while
-its checks ran at eight jobs: the run's own process held 15.8 and 17.1 GB,
-and in the second try two Yosys processes held 12 GB each beside it. The
-project's checks that followed then failed where they read the top's
-sign-off report. ``make signoff`` now runs sign-off at six jobs. The
-record run C4 had passed at eight, beside a design rule draw.
+These lines of the top's run are excerpts of its report. The seconds
+count from the start of the run.
 
-1. Release 1.1
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 104 s
+   PASS  slack        96 of 96 items passed, 676 s
+   PASS  bench        17 of 17 items passed, 764 s
+   PASS  lvs          7 of 7 items passed, 912 s
+   PASS  ir           3 of 3 items passed, 1497 s
+   PASS  gatesim      24 of 24 items passed, 1536 s
+   PASS  clocks       44 of 44 items passed, 2161 s
+   PASS  mutants      2 of 2 items passed, 2933 s
+   PASS  drc          3 of 3 items passed, 4990 s
+   PASS  record       24 of 24 items passed, 0 s
+
+Two earlier tries had ended for want of memory. Each ran in a clean clone
+with an empty build folder, the first of commit 54ecf56 from 07:56 with a
+CI run and a design rule draw beside it, the second of commit 0385cfb from
+08:42 with nothing beside it. Both passed the lane under ``--release``
+with the verdict above. In both, the kernel ended the top's sign-off run
+while its checks ran at eight jobs: the run's own process held 15.8 and
+17.1 GB, and in the second try two Yosys processes held 12 GB each beside
+it. ``make signoff`` now runs sign-off at six jobs (``SIGNOFF_JOBS``). In
+R2 the machine's available memory fell to 13,961 MiB at the lowest,
+sampled every 30 s.
+
+At a release the lane bench does not count, so the lane's mutant and
+coverage figures below are those of the top-level bench alone. The
+figures of both levels are given in this table.
+
+=============================  ========================  ========================
+Figure                         ``dse_lane``              ``dse_top``
+=============================  ========================  ========================
+setup at SS, every mode        +45.3 ps                  +20.5 ps
+hold at FF, every mode         +16.3 ps                  +10.4 ps
+synthesized cells              34,157                    29,325
+placed cells                   41,873                    47,198
+die                            40,630.1 um2              289,959.8 um2
+power, workload at TT          83.99 mW                  379.44 mW
+static drop                    VDD_LANE 0.37%, VSS       VDD 1.28%, VDD_LANE
+                               0.48%                     0.94%, VSS 1.00%
+design rule windows            87 of 434                 585 of 2,924
+design rule markers judged     0                         0
+coverage, lines and branches   99.8%, 97.9%              98.9%, 96.5%
+mutants, all                   27 of 30 (90.0%)          29 of 30 (96.7%)
+mutants, control               17 of 20 (85.0%)          20 of 20 (100.0%)
+bench time (sign-off's own)    20.8 s                    23.5 s
+inflated payload               36,036 Mb/s               36,036 Mb/s
+window swap                    1,031 cycles              1,031 cycles
+=============================  ========================  ========================
+
+The lane's survivors are 8, 13 and 18, which the lane bench catches, and
+95, 96 and 108. The top's one survivor is 5. Their reasons are in
+tests/cases/mutants/README.rst.
+
+The project's checks of R2 are given in this table. They ran side by side
+after the two sign-off runs.
+
+=========================  =====================================================
+Check                      Result
+=========================  =====================================================
+four-state reset check     pass, RTL cases stream_end and mixed_blocks, and the
+                           power cycle
+power-off proof            pass, cases stream_end, fixed_literals, mixed_blocks
+power intent               pass at both levels
+connectivity               pass, 1,376 clamps, every lane on VDD_LANE
+flat timing                pass in every mode, setup +20.5 ps (lanes_off at
+                           SS), hold +10.4 ps (every mode at FF)
+idle power                 pass, 5.514 of 38.910 mW, 14.2%
+figures                    pass, SLVT 13.0% of 214,690 cells, lane utilization
+                           53.70%, channels 11.968 um
+scan-path hold buffers     pass, 338 for 8,407 scan flops in the lane, 259 for
+                           10,080 at the top
+IR maps and bump plan      pass, 112 bumps
+scan shift                 pass through every chain at both levels
+hand-off views             pass, 29 files
+memory BIST on netlists    pass, the clean run and 29 fault runs, SDF delays
+=========================  =====================================================
+
+The layouts of both levels took 6 minutes, from 11:05 to 11:11. The two
+sign-off runs took 31 and 83 minutes, from 11:11 to 13:06, and the top's
+design rule check ran for 83 minutes of its run beside its other checks.
+The checks and the hand-off then took 19 minutes side by side, and the
+BIST's 30 runs 3 minutes more.
+
+1.2 Layouts
+-----------
+
+The flow is deterministic, and R2 rebuilt the layouts of C4. The final
+database, DEF and netlist of each level are equal byte for byte to C4's.
+The GDS of each level holds the same cells and shapes as C4's, compared
+by the layout viewer's library, with only the file dates differing.
+
+1.3 Hand-off
+------------
+
+The hand-off views of R2 are listed in this table with their SHA-256, as
+``build/handoff/MANIFEST.rst`` gives it.
+
+=============================  ================================================================
+File                           SHA-256
+=============================  ================================================================
+dse_lane/dse_lane.gds          50dbdd43381b5291dae05676b559133a0352961516b46ceb90fdbe2ac5713186
+dse_lane/dse_lane.v            4eed977219c12d14ef35e928c7cfa4412b1a6644b6851205181b0a9f15c28d1b
+dse_lane/dse_lane_physical.v   7e398c5d53e5505981a8cdcff0cfc83d23c1465814b13b77baf1bfc3a69ec97f
+dse_lane/dse_lane.lef          3376c564a2af8494b0e9ca8709f5aec987ed7e04911e3b3836dfe51920781370
+dse_lane/dse_lane_slow.lib     0abeedc02100f80b8ca0b675640ad45c8ece621321d5f3cdb08465d17948f051
+dse_lane/dse_lane_typ.lib      73289ced4e9fb891921cf03466cff9b0987ba5bb7fc529b938a6dae0ce1bd731
+dse_lane/dse_lane_fast.lib     023083a8c632126c05788e2ad8cc0b6fb0dee63c1dd53230d5b0b12d2dea1c01
+dse_lane/dse_lane_slow.spef    1e1adaf37c977360911b9332c50f71aeb073eedacddc737f680a8828c1f12a01
+dse_lane/dse_lane_typ.spef     d8b167052c417043378c85819ffeb550840a0289d2837e5acc59a40bf9465883
+dse_lane/dse_lane_fast.spef    28592c138e4518b94454a578c4e9d4e94431c27c5baf85258e7e4295af02eaeb
+dse_lane/dse_lane_func.sdc     c5e515227fbc4c27fa7dad9a9b8b97c6e40d94f45d559090fc82eb8973eefd51
+dse_lane/dse_lane_shift.sdc    8e580e0ba0ad844ccdb44bc322b6a7d50a53ace1f57e0d50bf5f9f935149887f
+dse_lane/dse_lane_mbist.sdc    c5e515227fbc4c27fa7dad9a9b8b97c6e40d94f45d559090fc82eb8973eefd51
+dse_lane/dse_lane.upf          6d781d1e4148f3c610ee3b5d2d8994899efba498c3ec59bbcc41be7278591a5c
+dse_top/dse_top.gds            fa04ce3163e4a50450292812879148952707e7e8fdd88534663ea164b3e4c477
+dse_top/dse_top.v              1828e99eddad9ded2c3e4cb6bd1005b5f2a8de8dcc8254d57322d6905e8b73d8
+dse_top/dse_top_physical.v     7c96eff7b7fc5b9d30d5c299556cd5ccaf48f31dcb435d0926f52e45412e0a31
+dse_top/dse_top.lef            763a905462fac10025999b6bae888db156c6c676aeabe6fa7f228ab8100368cf
+dse_top/dse_top_slow.lib       85c717c1f0250ca380c64228d0b97a91735eb856ea287d5951a5e94811fa9ea4
+dse_top/dse_top_typ.lib        1214714f4b5c4360d276317b1e5d7ad4f3ce3ca0f429a3f222163ecda2d26576
+dse_top/dse_top_fast.lib       37be7e78b30c6504ea0648543f5c69c3a8aae5ea0466dd4d37f3d2bd1e68cf7d
+dse_top/dse_top_slow.spef      54ed9ae2283a4239815ef8051ea99d83ec9eb71288e17b099f1518f417841c5d
+dse_top/dse_top_typ.spef       229607426799cadc25841cb8e7055c8c23ecb877996a5fe99c8c13eaf3844c54
+dse_top/dse_top_fast.spef      a69c31d46de6b24f8e622ca5a6a71134c5e6df5c530e39a8420d711ed91910e6
+dse_top/dse_top_func.sdc       0f56efbc45b9f9a50b6f40073d41822f70000c6c619536b5563b46a6ba7c9c4c
+dse_top/dse_top_lanes_off.sdc  801c4b2b4ea37f1785c73adac37267892173129856b3b9ccec610acf913919cc
+dse_top/dse_top_shift.sdc      e4c1e159b0fe81a0ef48e5bdbeb47dc65d70787e3ca0944d7b82360794a8247f
+dse_top/dse_top_mbist.sdc      0f56efbc45b9f9a50b6f40073d41822f70000c6c619536b5563b46a6ba7c9c4c
+dse_top/dse_top.upf            23ec5fd7f1edd2c7fa3e64ac255cba8196dd021c9053dcf8058bb401188f487b
+=============================  ================================================================
+
+1.4 Design rule draws
+---------------------
+
+Sign-off's own draw in R2 equalled C4's, with no judged marker, 37,887
+markers not judged in the lane and 530,898 at the top. The further draws
+with seeds 3 and 4 on the same layouts passed at both levels, and with
+sign-off's own draw cover 39% of the lane's windows and 37% of the top's
+(runs/recovery.rst, section 9).
+
+2. Release 1.1
 ==============
 
 Release 1.1 holds the RTL frozen at commit 3d38232 with the TAP change of
@@ -39,7 +188,7 @@ commit that adds this record. ``make signoff RELEASE=1`` in a clean clone of tha
 commit rebuilds both levels, signs them off with the release bars and
 writes the hand-off views with their manifest (``build/handoff/MANIFEST.rst``).
 
-1.1 Release run R1
+2.1 Release run R1
 ------------------
 
 R1 is one ``make signoff RELEASE=1`` in a clean clone of commit 7875796
@@ -114,7 +263,7 @@ drawn again by the run before the hand-off was written, so its manifest
 names two pictures of ``doc/images`` as changed in the clone. Their
 worst nodes and figures equal those that are committed.
 
-1.2 Layouts
+2.2 Layouts
 -----------
 
 The flow is deterministic, and R1 rebuilt the layouts of C2. The final DEF
@@ -122,7 +271,7 @@ and netlist of each level are equal byte for byte to C2's, and the GDS of
 each level holds the same cells and shapes as C2's, compared by the layout
 viewer's library, with only the file dates differing.
 
-1.3 Hand-off
+2.3 Hand-off
 ------------
 
 The hand-off views of R1 are listed in this table with their SHA-256, as
@@ -162,14 +311,14 @@ dse_top/dse_top_mbist.sdc      c14411ece964857306777440dec5ad1ad6239b8d0f1185fa3
 dse_top/dse_top.upf            23ec5fd7f1edd2c7fa3e64ac255cba8196dd021c9053dcf8058bb401188f487b
 =============================  ================================================================
 
-1.4 Design rule draws
+2.4 Design rule draws
 ---------------------
 
 Sign-off's design rule check runs the deck on a random draw of windows of
 about 10 um, 87 of the lane's 434 and 585 of the top's 2,924. Two further
 draws were made at each level with ``signoff run --only drc --seed N``, one
 run at a time, each with its own output folder, on C2's layouts, which R1
-rebuilt unchanged (section 1.2). The draws are given in this table. The
+rebuilt unchanged (section 2.2). The draws are given in this table. The
 markers that are not judged lie in rules that stock blocks break too.
 
 =====  ======  ========  ==============  ===================  ===========
@@ -193,7 +342,7 @@ estimate, because a window over a macro holds few routing shapes and its
 place is less certain. Windows outside these draws have not been checked
 with the deck.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 was commit b090bd8, which recorded the closing run C1. C1's

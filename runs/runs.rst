@@ -112,7 +112,9 @@ fill, decap, taps and macros, the lanes left out at the top. Runs marked
 "not kept" were made on files that no commit holds. C3 is the record run
 of L22 and T55, and C4 that of L22 and T66, whose figures are sign-off's
 own, with the overflow of the congestion map. T57 to T66 close the top's
-setup guard band (runs/recovery.rst, section 6).
+setup guard band (runs/recovery.rst, section 6). R2 is the release run of
+release 1.2 (release.rst), which rebuilt C4's layouts unchanged and passed
+with ``--release``.
 
 =====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
 Run    Level      Stage       WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Cells     Commit
@@ -149,4 +151,6 @@ T65    dse_top    eco         +12.8      0         +12.9    255       n/r    n/r
 T66    dse_top    eco         +23.9      0         +10.4    265       0      47,198    8adbc81
 C4     dse_lane   sign-off    +45.3      0         +16.3    54        0      41,873    8adbc81
 C4     dse_top    sign-off    +20.5      0         +10.4    270       0      47,198    8adbc81
+R2     dse_lane   release     +45.3      0         +16.3    54        0      41,873    f6512d2
+R2     dse_top    release     +20.5      0         +10.4    270       0      47,198    f6512d2
 =====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
