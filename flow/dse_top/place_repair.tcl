@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------
 # place_repair.tcl  Setup repair on the placement, clamps held
 # -----------------------------------------------------------------
-# The repair rebuilds cones of logic (RSZ-9903), and without the hold it
+# The repair rebuilds cones of logic, and without the hold it
 # merged clamp gates into remap cells. The design repair before this step
 # has already buffered the clamps' nets.
 source [file join [file dirname [info script]] clamps.tcl]

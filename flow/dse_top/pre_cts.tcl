@@ -8,7 +8,7 @@ set_wire_rc -clock -layer M5
 
 # The placement's latency on the root gates (dse_top.sdc) comes off before
 # the tree. Left standing, it kept 1,064 registers behind those gates out of
-# the tree's timing (CTS-0940), and the tree was built of SLVT buffers
+# the tree's timing, and the tree was built of SLVT buffers
 # (T50 to T53), which clocked the top's registers about 124 ps early.
 unset_clock_latency [get_pins {u_data_path.u_dispatcher.u_skid_gate.u_gate/CLK
   u_data_path.u_dispatcher.u_r0_gate.u_gate/CLK u_data_path.u_pager.u_k_gate.u_gate/CLK
