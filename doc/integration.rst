@@ -16,11 +16,10 @@ signoff RELEASE=1`` in a clean clone of commit f6512d2, gave SIGNOFF PASS
 at ``dse_lane`` and at ``dse_top`` under the release bars, and every check
 of the project's own passed (runs/release.rst). Release 1.2 is the RTL of
 release 1.1 laid out again to recover area and power, and section 9 gives
-what differs in it for the chip team. Sections 1 to 8 give release 1.1,
-the previous release, whose release run R1 (commit 7875796) rebuilt
-unchanged the layouts of the closing run C2 (runs/closing_signoff.rst),
-the lane's run L17 and the top's run T40 with the port-path ECO E2. The
-figures there name C2, and R1 repeated each of them.
+what differs from release 1.1, the previous release (commit 7875796,
+release run R1). R2 rebuilt byte for byte the layouts of the record run
+C4 (runs/recovery.rst, section 7), the lane's run L22 and the top's run
+T66, and gave the same figures. The figures below name R2.
 
 1. Outline
 ==========
@@ -31,10 +30,10 @@ fills a west column and a north band above the lanes. The outline is given
 in this table.
 
 ==========================  =====================  =======================
-Figure                      Lane (C2)              Top (C2)
+Figure                      Lane (R2)              Top (R2)
 ==========================  =====================  =======================
-die                         134.0 x 305.91 um      675.0 x 429.57 um
-core                        132.35 x 304.02 um     672.84 x 427.41 um
+die                         134.0 x 303.21 um      675.0 x 429.57 um
+core                        132.35 x 301.32 um     672.84 x 427.41 um
 channels between lanes                             11.968 um
 signal routing              M2 to M6               M2 to M7
 supply grid                 M1, M2, M5, M6         M1, M2, M5, M7 to M9
@@ -94,7 +93,7 @@ VDD_LANE, any other power bump VDD. The array is centred on the die and
 shifted by whole strap pitches so that no pad lies over a channel between
 lanes. Under every bump column run M9 straps and under every row M8 straps,
 2 um wide, with eight pairs of one power and one VSS strap a bump pitch, so
-that each bump lands on straps of its own net. The bump counts of C2 are
+that each bump lands on straps of its own net. The bump counts of R2 are
 given in this table.
 
 ==========  =====  =========================================
@@ -156,23 +155,24 @@ peak. Because the drops of the two levels add, the limit is shared out as
 0.6% inside a lane, from its M6 supply pins to its cells, and 1.8% in the
 top, from the bump feed points to the top's cells and the lanes' pins. The
 drop ahead of the bumps (package and chip grid) is outside this budget.
-The budget and the results of C2's sign-off reports are given in this
+The budget and the results of R2's sign-off reports are given in this
 table.
 
 ==========  ==========  ==========  ===============
-Rail        Lane (C2)   Top (C2)    Total at peak
+Rail        Lane (R2)   Top (R2)    Total at peak
 ==========  ==========  ==========  ===============
 budget      0.6%        1.8%        2.4%
-VDD                     1.27%       1.27%
-VDD_LANE    0.38%       0.93%       1.31%
-VSS         0.34%       0.96%       1.30%
+VDD                     1.28%       1.28%
+VDD_LANE    0.37%       0.94%       1.31%
+VSS         0.48%       1.00%       1.48%
 ==========  ==========  ==========  ===============
 
-The lane's worst drops are 2.64 mV on VDD_LANE and 2.37 mV on VSS. The
-top's are 8.89 mV on VDD and 6.73 mV on VSS, both at the park ring's
-staging macro at the foot of the west column, and 6.51 mV on VDD_LANE at
-lane 3. Peak power is all four lanes inflating and scanning while the AXI4
-master streams a window swap, 379.78 mW in C2 with each lane at 84.06 mW.
+The lane's worst drops are 2.59 mV on VDD_LANE and 3.39 mV on VSS, both
+beside a clock buffer at (75.5, 208.4) um in the lane. The top's are 8.95 mV on VDD at
+the park ring's staging macro at the foot of the west column, 6.98 mV on
+VSS at a clock buffer of the north band and 6.57 mV on VDD_LANE at lane 3.
+Peak power is all four lanes inflating and scanning while the AXI4 master
+streams a window swap, 379.44 mW in R2 with each lane at 83.99 mW.
 Power and drop are estimates, because the SRAM macros have a typical view
 only. ``make ir-maps`` draws the drop of each rail into ``doc/images`` and
 gives each map's worst node and its location in
@@ -215,10 +215,11 @@ Clock      Period                       Domain
 =========  ===========================  =========================================
 
 The timing allows 27 ps of uncertainty for setup and 8 ps for hold on every
-clock. The clock insertion delay of ``clk`` inside the block is 535.1 ps
-at SS, with 49.1 ps of skew (C2). Inside a lane it is 290.5 ps at SS,
-211.6 ps typical and 166.4 ps fast, with 43.5 ps of skew (C2). The timing
-views carry these delays.
+clock. The clock insertion delay of ``clk`` inside the block is 526.4 ps
+at SS, with 76.4 ps of skew (R2). Inside a lane it is 290.0 ps at SS, with
+44.5 ps of skew, and the lane's registers are clocked 282.0 to 330.2 ps
+after the lane's clock pin at SS, 203.0 to 241.6 ps at TT and 155.7 to
+191.1 ps at FF. The timing views carry these delays.
 
 Each reset is asserted asynchronously and released through a synchronizer
 in its own domain. The minimum lengths and what each reset alone does are
@@ -318,33 +319,30 @@ typical view only.
 5.3 Timing results
 ------------------
 
-C2's sign-off timed each level with extracted parasitics and 5% OCV in
+R2's sign-off timed each level with extracted parasitics and 5% OCV in
 every mode at SS, TT and FF, the top with the lanes' Liberty views. The
 project's flat timing timed both levels' netlists together at SS and FF.
 The worst slacks are given in this table.
 
 ======================  =============  =============  ==========================
-Timing (C2)             Setup at SS    Hold at FF     Worst paths
+Timing (R2)             Setup at SS    Hold at FF     Worst paths
 ======================  =============  =============  ==========================
-lane, every mode        +40.1 ps       +16.4 ps       setup register to
-                                                      register, hold input port
-top, every mode         +12.4 ps       +9.3 ps        setup macro read, hold
-                                                      ``m_axi_rdata``
-flat, func and mbist    +5.8 ps        +12.9 ps       ``m_axi_wready``,
-                                                      ``m_axi_rdata``
-flat, lanes_off         +12.4 ps       +9.3 ps        macro read,
-                                                      ``m_axi_rdata``
-flat, shift             +4,037.0 ps    +13.6 ps       ``presetn`` to
-                                                      ``apb_pready``,
-                                                      ``m_axi_wready``
+lane, every mode        +45.3 ps       +16.3 ps       register to register
+top, every mode         +20.5 ps       +10.4 ps       setup ``s_axis_tdata``,
+                                                      hold register to register
+flat, func and mbist    +27.7 ps       +10.4 ps       as at the top
+flat, lanes_off         +20.5 ps       +10.4 ps       as at the top
+flat, shift             +4,404.1 ps    +10.4 ps       setup ``presetn`` to
+                                                      ``apb_pready``, hold as
+                                                      at the top
 ======================  =============  =============  ==========================
 
-Every path under the project's guard band of 10 ps is an input port path:
-the top's hold on ``m_axi_rdata`` and, in flat timing, setup on
-``m_axi_wready`` and ``s_axis_tdata`` and hold on ``m_axi_rdata`` in
-lanes_off (runs/closing_signoff.rst, section 1.3). These paths have the
-least margin against the port budgets of section 5.1, so a chip that
-exceeds an input budget will fail on them first.
+Every slack keeps the project's guard band of 10 ps. The worst setup path
+at the top runs from ``s_axis_tdata[252]`` into the dispatcher's first
+stage. It has the least margin against the port budgets of section 5.1,
+so a chip that exceeds the stream's input budget will fail on it first.
+The worst hold path runs between two of the pager's registers, into a
+scan input.
 
 6. Test
 =======
@@ -354,10 +352,11 @@ exceeds an input budget will fail on them first.
 
 The block has 22 scan chains, with ``scan_in`` and ``scan_out`` mapped as
 in this table (interface document, section 5.2). The lengths are those
-that the flow's stitching step reported in the layout build made after
-commit 2138ef7. The stitching cuts the scan flops of each clock into
-stripes of equal length, so the lengths change only with the number of
-registers.
+that the flow's stitching step reported in R2's layout build. The
+stitching cuts the scan flops of each clock into stripes of equal length,
+so the lengths change only with the number of registers. Once the clock
+tree is built, each chain is stitched again by clock leaf with the same
+flops, which changes the order within the chain and keeps its length.
 
 =======  ======================================  =======================
 Bits     Chains                                  Length (flops)
@@ -489,41 +488,36 @@ missing or differs.
 8. Known limitations and open items
 ===================================
 
-Both levels gave SIGNOFF PASS in C2 and, under the release bars, in R1.
+Both levels gave SIGNOFF PASS in C4 and, under the release bars, in R2.
 Every check of the project's own passed, and nothing stands in
-``signoff/pending``. The known limitations
-and open items that concern the chip team are these. The README's section
-4 lists every open item with the same figures.
+``signoff/pending``. The known limitations and open items that concern
+the chip team are these. The README's section 4 lists every open item
+with the same figures.
 
-* Global routing ends with overflow at both levels in C2 and R1, 55 tracks
-  over 55 gcells in the lane and 585 tracks over 428 gcells at the top. The
-  router counts it against the capacity left after it holds 25% of every
-  layer's tracks in reserve, and it reports that every overflowing gcell
-  edge still has free tracks. Detailed routing, DRC and LVS pass at both
-  levels. At the top, 421 of the 585 tracks lie at the north end of the west
-  column's east edge (x 97.5 to 104.3 um, y 326.6 um to the north edge),
-  where the dispatcher's cells meet the north band. The top's routing room
-  is smallest there, and a later ECO there has the fewest free tracks
+* Global routing ends with overflow at both levels, 54 tracks in the lane
+  and 270 at the top in C4's congestion maps. The router counts it
+  against the capacity left after it holds 25% of every layer's tracks in
+  reserve, and it reports that every overflowing gcell edge still has free
+  tracks. Detailed routing, DRC and LVS pass at both levels. At the top
+  most of it lies at the east edge of the west column's north end, where
+  the dispatcher's cells meet the north band. The top's routing room is
+  smallest there, and a later ECO there has the fewest free tracks
   (``doc/images/congestion_dse_top.png``).
 * Sign-off runs the design rule deck on a sample of windows of about
-  10 um. At the top it ran on 585 of the die's 2,924 windows in C1c, C2
-  and R1, and in the lane on 87 of 434 in C2 and R1. Two further draws at
-  each level (seeds 1 and 2) ran on the same layouts, so that about 36%
-  of the windows of each level have been checked (runs/release.rst,
-  section 1.4). Each draw passed with no violation outside the rules that
-  stock blocks break too. The other windows have not been checked with
-  the deck.
-* The project's guard band of 10 ps is missed in C2 and R1 only on input
-  port paths: the top's hold of +9.3 ps on ``m_axi_rdata[133]`` at FF, flat
-  setup of +5.8 ps on ``m_axi_wready`` at SS in func and mbist, and flat
-  hold of +9.3 ps on ``m_axi_rdata[133]`` in lanes_off (section 5.3). Every
-  timing check passes.
+  10 um, 585 of the top's 2,924 and 87 of the lane's 434, the same draw in
+  C4 and R2. Two further draws at each level (seeds 3 and 4) ran on the
+  same layouts, so that 39% of the lane's windows and 37% of the top's have
+  been checked (runs/recovery.rst, section 9). Each draw passed with no
+  violation outside the rules that stock blocks break too. The other
+  windows have not been checked with the deck.
+* The smallest margins are the top's hold of +10.4 ps and its setup of
+  +20.5 ps on the input stream (section 5.3). The top's clock skew at SS
+  is 76.4 ps.
 * The kit's SRAM macros are abstracts, whose layout is empty in the GDS,
   with a typical timing view only, so power, drop and paths through them
-  are estimates. The top's worst setup path (+12.4 ps in C2) starts at
-  the park ring's staging macro.
-* The lane has 34,157 synthesized cells and the top's own logic 29,341
-  (C2), against the statement's estimates of 26,000 and 16,000
+  are estimates.
+* The lane has 34,157 synthesized cells and the top's own logic 29,325
+  (R2), against the statement's estimates of 26,000 and 16,000
   (specification, section 6.2).
 * Each SDC's port budgets name the register at the mean clock arrival of
   the slow corner. The timer picks it again at each corner from the
@@ -536,52 +530,39 @@ and open items that concern the chip team are these. The README's section
 * Five mutants of the RTL survive the top-level bench, and four of them
   the lane bench too (README, section 4.1).
 
-9. Release 1.2
-==============
+9. Changes from release 1.1
+===========================
 
 Release 1.2 is the same RTL laid out again to recover area and power
-(runs/recovery.rst). It replaces release 1.1 as the block to integrate,
-signed off by the release run R2 of commit f6512d2 (README, section 5).
-R2 rebuilt byte for byte the layouts of the record run C4, the lane's run
-L22 and the top's run T66, and gave the same figures. What changes for the
-chip team between the two releases is given here.
+(runs/recovery.rst). What changes for the chip team between the two
+releases is given here.
 
 The top's outline, its pin edges and layers, its supply pins and its bump
-plan are those of release 1.1 (sections 1 to 3). The exact places of the
-top's signal pins moved within their ranges: 1,116 of 1,172, each on the
-same edge and layer as before, so the LEF of release 1.2's hand-off must
-be read. The lanes are 2.7 um shorter and the north band 2.7 um taller,
-which only the top's own layout sees. The outline figures of release 1.2
-are given in this table.
+plan are those of release 1.1. The exact places of the top's signal pins
+moved within their ranges: 1,116 of 1,172, each on the same edge and layer
+as before, so the LEF of release 1.2's hand-off must be read. The lanes
+are 2.7 um shorter (303.21 um against 305.91 um) and the north band
+2.7 um taller, which only the top's own layout sees. The lanes' tops now
+lie 304.29 um above the die's south edge, against 306.99 um.
 
-==========================  =====================  =======================
-Figure                      Lane (L22)             Top (T66)
-==========================  =====================  =======================
-die                         134.0 x 303.21 um      675.0 x 429.57 um
-core                        132.35 x 301.32 um     672.84 x 427.41 um
-lane tops above the die's                          304.29 um (306.99 in
-south edge                                         release 1.1)
-==========================  =====================  =======================
+The scan chains keep their ports, counts and lengths, and their order
+within each chain is new (section 6.1). The top's tree clocks the low
+record macro about 48 ps early and two of the dispatcher's root gates one
+buffer later than the tree builder placed them (specification, section
+5.1). The worst slacks moved as given in this table.
 
-The scan chains keep their ports, counts and lengths; their order within
-each chain is new, since they are stitched by clock leaf once the tree is
-built. The timing of release 1.2's release run R2 is given in this table.
+======================  ==================  ==================
+Worst slack             Release 1.1 (R1)    Release 1.2 (R2)
+======================  ==================  ==================
+lane setup at SS        +40.1 ps            +45.3 ps
+lane hold at FF         +16.4 ps            +16.3 ps
+top setup at SS         +12.4 ps            +20.5 ps
+top hold at FF          +9.3 ps             +10.4 ps
+flat setup at SS        +5.8 ps             +20.5 ps
+flat hold at FF         +9.3 ps             +10.4 ps
+======================  ==================  ==================
 
-======================  =============  =============
-Timing (R2)             Setup at SS    Hold at FF
-======================  =============  =============
-lane, every mode        +45.3 ps       +16.3 ps
-top, every mode         +20.5 ps       +10.4 ps
-flat, func and mbist    +27.7 ps       +10.4 ps
-flat, lanes_off         +20.5 ps       +10.4 ps
-======================  =============  =============
-
-The top's worst setup path in R2 runs from ``s_axis_tdata[252]`` into the
-dispatcher's first stage, and its worst hold path lies between two of the
-pager's registers. The top's tree clocks the low record macro about 48 ps
-early and two of the dispatcher's root gates one buffer later than the
-tree builder placed them (specification, section 5.1). The clock
-insertion delay of ``clk`` in the top is 526.4 ps at SS with 76.4 ps of
-skew, and in a lane 290.0 ps with 44.5 ps of skew (R2). Static drop is
-VDD 1.28%, VDD_LANE 0.94% and VSS 1.00% at the top and VDD_LANE 0.37% and
-VSS 0.48% in a lane, within the shares of the specification, section 1.
+The top's clock skew at SS rose from 49.1 to 76.4 ps, and its insertion
+delay fell from 535.1 to 526.4 ps. Peak power is 379.44 mW against
+379.78 mW, and the static drop on VSS rose from 1.30% to 1.48% over both
+levels, within the shares of the specification, section 1.
