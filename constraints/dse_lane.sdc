@@ -53,10 +53,10 @@ switch $mode {
     set_case_analysis 0 [get_ports scan_en]
   }
   shift {
-    # Scan shift runs in test mode
+    # Scan shift runs in test mode, with scan_en free, so that its rise
+    # into shift and its fall into capture are both timed into the scan
+    # flops' SE pins and the clock gates' test enables
     set_case_analysis 1 [get_ports test_mode]
-    # with the shift enable held
-    set_case_analysis 1 [get_ports scan_en]
   }
 }
 
@@ -122,8 +122,9 @@ set_output_delay {*}$outside -max $budget [get_ports {bist_done bist_fail*}]
 set_output_delay {*}$outside -min 0       [get_ports {bist_done bist_fail*}]
 
 # Test and scan. The layout flow leaves scan_en free only so that the
-# shift paths get hold repair; shift runs at 10 ns with scan_en held, so
-# there its setup at the functional clock gets no outside share.
+# shift paths get hold repair. scan_en changes only at the 10 ns shift
+# clock, where the shift mode times it, so in the flow its setup at the
+# functional clock gets no outside share.
 set enable_budget [expr {$mode eq "flow" ? 0 : $budget}]
 set_input_delay  {*}$outside -max $budget        [get_ports {test_mode scan_in*}]
 set_input_delay  {*}$outside -min 0              [get_ports {test_mode scan_in*}]

@@ -49,9 +49,9 @@ switch $mode {
     # it repairs the functional paths and the shift paths together
     set_case_analysis 0 [get_ports test_mode]
     # scan_en changes only between shift and capture, at the 10 ns shift
-    # clock that the shift mode times; its setup paths at the core period
-    # would only have the flow size its buffer tree for a speed it never
-    # runs at. Hold from scan_en stays timed.
+    # clock, where the shift mode times both its edges. Its setup at the
+    # core period would only have the flow size its tree for a speed it
+    # never runs at. Hold from scan_en stays timed.
     set_false_path -setup -from [get_ports scan_en]
   }
   func -
@@ -63,10 +63,10 @@ switch $mode {
     set_case_analysis 0 [get_ports scan_en]
   }
   shift {
-    # Scan shift runs in test mode
+    # Scan shift runs in test mode, with scan_en free, so that its rise
+    # into shift and its fall into capture are both timed into the scan
+    # flops' SE pins and the clock gates' test enables
     set_case_analysis 1 [get_ports test_mode]
-    # with the shift enable held
-    set_case_analysis 1 [get_ports scan_en]
   }
 }
 
