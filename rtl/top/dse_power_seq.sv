@@ -74,6 +74,7 @@ module dse_power_seq (
   logic              clocks_gated;
   logic              pwr_req_q;
   logic [LANES-1:0]  clamp_n_q;
+  logic [LANES-1:0]  clamps_open;
   logic [LANES-1:0]  lane_rst_n_q;
   logic [LANES-1:0]  clock_enable_q;
 
@@ -295,12 +296,21 @@ module dse_power_seq (
   end
 
   // -------------------------------------------------------------------------
+  // Clamp enable
+  // -------------------------------------------------------------------------
+  // The pwr_good pin closes the clamps at once, ahead of its synchronizer,
+  // because the lane outputs are undefined from the instant it falls. The
+  // clamp flops follow at the third clock edge, so a rise after that edge
+  // opens nothing.
+  assign clamps_open = clamp_n_q & {LANES{pwr_good}};
+
+  // -------------------------------------------------------------------------
   // Test mode overrides
   // -------------------------------------------------------------------------
   // The overrides follow the flops, so that scan data shifted through them
   // can neither close the clamps nor reset or stop the lanes
   assign pwr_req           = pwr_req_q | test_mode;
-  assign lane_clamp_n      = clamp_n_q | {LANES{test_mode}};
+  assign lane_clamp_n      = clamps_open | {LANES{test_mode}};
   assign lane_rst_n        = lane_rst_n_q | {LANES{test_mode}};
   assign lane_clock_enable = clock_enable_q | {LANES{test_mode}};
 

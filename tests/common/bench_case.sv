@@ -32,6 +32,9 @@ module bench_case (
   int           received     = 0;
   int           errors       = 0;
   bit           stall        = 0;
+  bit           loss            = 0;
+  int           lost_reports    = 0;
+  int           skipped_reports = 0;
 
   // The case's files: header, rule image (read by the memory), beats, reports
   task automatic load(string directory);
@@ -55,6 +58,40 @@ module bench_case (
       count += expected[flow].size();
     end
     return count;
+  endfunction
+
+  // Sends the case again from its first beat, with all its reports expected
+  task automatic replay();
+    next_beat = 0;
+    for (int index = 0; index < report_count; index++) begin
+      expected[int'(report_list[index][60:50])].push_back(report_list[index]);
+    end
+  endtask
+
+  // Reports still expected, which are then given up
+  function automatic int drop_expected();
+    int count;
+    count = reports_left();
+    expected.delete();
+    return count;
+  endfunction
+
+  // After a loss of the lane supply a lost flow ends with a flow-lost
+  // report, or with error 6 for each of its later packets
+  function automatic bit lost_report(logic [63:0] word);
+    return word[63:61] == 3'd4 || (word[63:61] == 3'd3 && word[47:40] == 8'd6);
+  endfunction
+
+  // Place of a report among those still expected for its flow, or -1
+  function automatic int expected_index(int flow, logic [63:0] word);
+    if (expected.exists(flow)) begin
+      for (int index = 0; index < expected[flow].size(); index++) begin
+        if ((word & ~(64'h3 << 48)) === expected[flow][index]) begin
+          return index;
+        end
+      end
+    end
+    return -1;
   endfunction
 
   function automatic void show_missing();
@@ -107,21 +144,29 @@ module bench_case (
     if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
       logic [63:0] word;
       int          flow;
+      int          index;
       word = m_axis_tdata;
       received++;
       if ($isunknown(word) || m_axis_tlast !== 1'b1) begin
         errors++;
         $display("ERROR %0t: report %h with tlast %b", $time, word, m_axis_tlast);
       end else begin
-        flow = int'(word[60:50]);
-        if (!expected.exists(flow) || expected[flow].size() == 0) begin
+        flow  = int'(word[60:50]);
+        index = expected_index(flow, word);
+        if (index == 0) begin
+          void'(expected[flow].pop_front());
+        end else if (loss && lost_report(word)) begin
+          lost_reports++;
+        end else if (loss && index > 0) begin
+          // The rest of a lost stream is skipped, and a later stream goes on
+          skipped_reports += index;
+          expected[flow] = expected[flow][index + 1:$];
+        end else if (!expected.exists(flow) || expected[flow].size() == 0) begin
           errors++;
           $display("ERROR %0t: report %h for flow %0d, none expected", $time, word, flow);
-        end else if ((word & ~(64'h3 << 48)) !== expected[flow][0]) begin
+        end else begin
           errors++;
           $display("ERROR %0t: report %h for flow %0d, expected %h", $time, word, flow, expected[flow][0]);
-          void'(expected[flow].pop_front());
-        end else begin
           void'(expected[flow].pop_front());
         end
       end

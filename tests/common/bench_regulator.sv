@@ -16,6 +16,17 @@ module bench_regulator #(
   real changed_ns = 0.0;
   int  rises      = 0;
   int  falls      = 0;
+  bit  fault      = 1'b0;
+
+  // A fault drops the supply at the instant of the call and holds it off
+  // until fault is cleared
+  task automatic lose_supply();
+    fault = 1'b1;
+    if (pwr_good) begin
+      pwr_good = 1'b0;
+      falls++;
+    end
+  endtask
 
   initial begin
     pwr_good = 1'b0;
@@ -25,7 +36,7 @@ module bench_regulator #(
         target     = (pwr_req === 1'b1);
         changed_ns = $realtime;
       end
-      if (pwr_good != target && $realtime - changed_ns >= (target ? UP_NS : DOWN_NS)) begin
+      if (!fault && pwr_good != target && $realtime - changed_ns >= (target ? UP_NS : DOWN_NS)) begin
         pwr_good = target;
         if (target) begin
           rises++;

@@ -27,10 +27,14 @@ module tb_power_off;
   // lane register and memory starts unknown (tasks generated from the RTL).
   `include "lane_state.svh"
 
-  int  errors      = 0;
-  bit  supply_on   = 0;
-  int  power_ups   = 0;
-  int  power_downs = 0;
+  int      errors           = 0;
+  bit      supply_on        = 0;
+  int      power_ups        = 0;
+  int      power_downs      = 0;
+  realtime supply_fell_at   = 0.0;
+  longint  fell_cycle       = 0;
+  bit      fell_lanes_on    = 0;
+  int      beats_after_fall = 0;
 
   function automatic void error(string message);
     errors++;
@@ -93,6 +97,9 @@ module tb_power_off;
   always @(negedge pwr_good) begin
     if (supply_on) begin
       supply_on = 0;
+      supply_fell_at = $realtime;
+      fell_cycle     = cycle;
+      fell_lanes_on  = (dut.seq_lanes_on === 1'b1);
       power_downs++;
       capture_known();
       lane_outputs_unknown();
@@ -155,13 +162,30 @@ module tb_power_off;
             m_axi_arvalid, m_axi_rready, apb_pready, apb_pslverr, irq, pwr_req};
   endfunction
 
+  // The top's registers behind the clamps: control registers, which reset,
+  // and data registers, which may hold unknown read data
+  function automatic logic [75:0] link_controls();
+    return {dut.cin_credit, dut.page_rd_data_valid, dut.match_valid, dut.status_idle, dut.status_rules_valid,
+            dut.status_stream, dut.lane_bist_done, dut.lane_bist_fail};
+  endfunction
+
+  function automatic logic [1279:0] link_data();
+    return {dut.page_rd_data, dut.match_data};
+  endfunction
+
   logic [1023:0] known_at_off = '0;
+  logic [1279:0] data_known_at_off = '0;
 
   function automatic void capture_known();
     logic [1023:0] now;
-    now = all_outputs();
+    logic [1279:0] data;
+    now  = all_outputs();
+    data = link_data();
     for (int index = 0; index < 1024; index++) begin
       known_at_off[index] = !$isunknown(now[index]);
+    end
+    for (int index = 0; index < 1280; index++) begin
+      data_known_at_off[index] = !$isunknown(data[index]);
     end
   endfunction
 
@@ -176,8 +200,9 @@ module tb_power_off;
       if (m_axi_arvalid === 1'b1 && $isunknown({m_axi_araddr, m_axi_arlen})) error("AR address unknown");
       if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) error("report unknown");
 
-      // Known outputs stay known while the lanes are off
+      // Known outputs and link data stay known while the lanes are off
       if (!supply_on) begin
+        logic [1279:0] data;
         now = all_outputs();
         for (int index = 0; index < 1024; index++) begin
           if (known_at_off[index] && $isunknown(now[index])) begin
@@ -185,6 +210,16 @@ module tb_power_off;
             break;
           end
         end
+        data = link_data();
+        for (int index = 0; index < 1280; index++) begin
+          if (data_known_at_off[index] && $isunknown(data[index])) begin
+            error($sformatf("link data register bit %0d became unknown with the lanes off", index));
+            break;
+          end
+        end
+      end
+      if ($isunknown(link_controls())) begin
+        error($sformatf("link control registers unknown: %b", link_controls()));
       end
 
       for (int lane = 0; lane < LANES; lane++) begin
@@ -215,6 +250,19 @@ module tb_power_off;
     end
   end
 
+  // A clamp closes before pwr_good falls or in the same instant
+  logic [3:0] clamp_n_before = '0;
+
+  always @(dut.lane_clamp_n) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (checking && !supply_on && clamp_n_before[lane] === 1'b1 && dut.lane_clamp_n[lane] === 1'b0
+          && $realtime > supply_fell_at) begin
+        error($sformatf("lane %0d clamp closed %0.3f ns after the supply fell", lane, $realtime - supply_fell_at));
+      end
+    end
+    clamp_n_before = dut.lane_clamp_n;
+  end
+
   // Every edge of the sequence is taken from samples at the rising clock
   // edge, so that events of one cycle never race each other
   logic       last_request;
@@ -229,16 +277,18 @@ module tb_power_off;
       if (supply_on && dut.lane_rst_n[lane] === 1'b0 && dut.lane_clock_enable[lane] === 1'b1) begin
         reset_cycles[lane]++;
       end
-      if (checking && dut.lane_cin_valid[lane] === 1'b1
+      // When the supply falls with the lanes on, the data path learns of it
+      // through the sequencer, and beats sent meanwhile reach the unpowered
+      // lane for at most four clock edges
+      if (checking && dut.lane_cin_valid[lane] === 1'b1 && !supply_on && fell_lanes_on && cycle <= fell_cycle + 4) begin
+        beats_after_fall++;
+      end else if (checking && dut.lane_cin_valid[lane] === 1'b1
           && (dut.lane_status_rules_valid[lane] !== 1'b1 || u_memory.rule_beats_read < rule_beats_at_up + RULE_BEATS)) begin
         error($sformatf("lane %0d gets input before the rule load after power-up", lane));
       end
 
       if (last_clamp_n[lane] === 1'b1 && dut.lane_clamp_n[lane] === 1'b0) begin
         clamp_closed_at[lane] = cycle;
-        if (checking && pwr_good !== 1'b1) begin
-          error($sformatf("lane %0d clamp closed after the supply fell", lane));
-        end
       end
       if (last_reset_n[lane] === 1'b1 && dut.lane_rst_n[lane] === 1'b0) begin
         reset_asserted_at[lane] = cycle;
@@ -337,6 +387,58 @@ module tb_power_off;
     disable fork;
   endtask
 
+  // Lanes on and not busy, twice in a row with no report between
+  task automatic wait_lanes_quiet(string when);
+    logic [31:0] status;
+    int          quiet = 0;
+    int          received;
+    for (int poll = 0; poll < 400 && quiet < 2; poll++) begin
+      received = u_case.received;
+      #500;
+      apb_read(12'h00C, status);
+      quiet = (status[7:0] === 8'h07 && u_case.received == received) ? quiet + 1 : 0;
+    end
+    if (quiet < 2) begin
+      error($sformatf("STATUS %h %s: the lanes did not come to rest", status, when));
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Loss of the supply with the lanes busy
+  // -------------------------------------------------------------------------
+  // The supply falls a quarter cycle after a clock edge at which a lane
+  // sends a match report, and comes back once pwr_req has fallen
+  function automatic bit lane_sends_match();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (dut.lane_match_valid[lane] === 1'b1 && dut.lane_match_data[lane][63:61] === 3'd1) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic lose_supply_busy();
+    int busy = 0;
+    do begin
+      @(posedge clk);
+    end while (!lane_sends_match());
+    #(CLK_HALF / 2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (dut.lane_match_valid[lane] === 1'b1 || dut.lane_status_idle[lane] === 1'b0) begin
+        busy++;
+      end
+    end
+    if (dut.seq_lanes_on !== 1'b1 || busy == 0) begin
+      error("bench error: the supply fell with the lanes off or none busy");
+    end
+    $display("%0.3f ns: pwr_good falls with %0d lanes busy, %0d of %0d beats sent, %0d reports received",
+             $realtime, busy, u_case.next_beat, u_case.beat_count, u_case.received);
+    u_case.loss = 1;
+    u_regulator.lose_supply();
+    wait (pwr_req === 1'b0);
+    u_regulator.fault = 0;
+  endtask
+
   // -------------------------------------------------------------------------
   // Run
   // -------------------------------------------------------------------------
@@ -344,6 +446,7 @@ module tb_power_off;
 
   initial begin
     int first_packets;
+    int given_up;
 
     void'($value$plusargs("case=%s", case_directory));
     u_case.load(case_directory);
@@ -398,6 +501,23 @@ module tb_power_off;
     disable fork;
     wait_lanes_on("after the second wake");
 
+    // Always on: the case once more, and the supply lost mid-stream
+    apb_write(12'h004, 32'h0000_0001);
+    u_case.replay();
+    fork
+      u_case.send_packets(u_case.packet_count);
+      lose_supply_busy();
+    join
+    wait_lanes_on("after the loss of the supply");
+    wait_lanes_quiet("after the loss of the supply");
+    u_case.loss = 0;
+    given_up = u_case.drop_expected();
+    $display("%0t: after the loss %0d flow-lost and error 6 reports, %0d reports skipped and %0d given up, %0d input beats to unpowered lanes",
+             $time, u_case.lost_reports, u_case.skipped_reports, given_up, beats_after_fall);
+    if (u_case.lost_reports == 0) begin
+      error("no flow-lost report after the supply fell under a busy lane");
+    end
+
     // Always off: the lanes power down once more
     apb_write(12'h004, 32'h0000_0003);
     wait_supply(1'b0, "power-down by policy");
@@ -410,9 +530,9 @@ module tb_power_off;
              clamp_checks, unknown_read_beats);
     errors += u_memory.errors + u_case.errors;
     u_case.show_missing();
-    if (power_ups != 2 || power_downs != 2 || ordered_downs != 2 || clamp_openings != 2 * LANES
-        || u_case.reports_left() != 0 || u_memory.rule_beats_read < 2 * RULE_BEATS) begin
-      error("the run did not go through two power cycles with every report");
+    if (power_ups != 3 || power_downs != 3 || ordered_downs != 3 || clamp_openings != 3 * LANES
+        || u_case.reports_left() != 0 || u_memory.rule_beats_read < 3 * RULE_BEATS) begin
+      error("the run did not go through three power cycles with every report");
     end
     if (errors == 0) begin
       $display("PASS power-off proof: clamps held every lane output, lanes resumed with correct reports, case %s",

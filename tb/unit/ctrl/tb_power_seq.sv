@@ -207,8 +207,7 @@ module tb_power_seq;
       for (int lane = 0; lane < 4; lane++) begin
         if (lane_clamp_n[lane]) begin
           check(lane_rst_n[lane], "clamp open with lane reset asserted");
-          check(regulator == REG_ON || cycle - fault_cycle <= 4,
-                $sformatf("clamp open while the regulator is in state %0d", regulator));
+          check(regulator == REG_ON, $sformatf("clamp open while the regulator is in state %0d", regulator));
           check(pwr_req, "clamp open with pwr_req low");
         end
         if (lane_rst_n[lane] && !rst_previous[lane]) begin
@@ -223,7 +222,8 @@ module tb_power_seq;
         check(lane_clamp_n == 4'h0 && lane_rst_n == 4'h0 && lane_clock_enable == 4'h0,
               "pwr_req fell before clamps, resets and clocks");
       end
-      if (seq_lanes_on) begin
+      // The sequencer sees a fall of pwr_good only through its synchronizer
+      if (seq_lanes_on && pwr_good) begin
         check(lane_clamp_n == 4'hF, "lanes on with clamps closed");
       end
       if (seq_rule_load) begin
@@ -237,8 +237,8 @@ module tb_power_seq;
         check(good_low_seen, "power-down request dropped before pwr_good was seen low");
       end
     end
-    // A fault clamps within the synchronizer delay and a cycle
-    if (!test_mode && regulator == REG_FAULT && cycle - fault_cycle > 4) begin
+    // A fault clamps at once
+    if (!test_mode && regulator == REG_FAULT) begin
       check(lane_clamp_n == 4'h0, "clamps still open after a power fault");
     end
     // Power good seen low through two edges
@@ -389,8 +389,11 @@ module tb_power_seq;
     traffic(5);
     lost_before = lost_pulses;
     @(posedge clk);
+    #(CLK_HALF / 2);
     fault_cycle   = cycle;
     fault_request = 1;
+    #1;
+    check(!pwr_good && lane_clamp_n == 4'h0, "clamps open 1 ps after pwr_good fell");
     cycles(8);
     check(lane_clamp_n == 4'h0, "clamps open after the loss");
     check(!seq_lanes_on, "seq_lanes_on after the loss");
@@ -447,6 +450,11 @@ module tb_power_seq;
     cycles(2);
     check(pwr_req && lane_clamp_n == 4'hF && lane_rst_n == 4'hF && lane_clock_enable == 4'hF,
           "test mode does not override the sequencer outputs");
+    // A low pwr_good between two clock edges, unseen by the synchronizer
+    pwr_good = 1'b0;
+    #1;
+    check(lane_clamp_n == 4'hF, "test mode does not hold the clamps open with pwr_good low");
+    pwr_good = 1'b1;
     test_mode = 1'b0;
     #1;
     check(!pwr_req && lane_clamp_n == 4'h0 && lane_rst_n == 4'h0 && lane_clock_enable == 4'h0,
