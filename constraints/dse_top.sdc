@@ -202,7 +202,9 @@ set_max_delay $tap_period -ignore_clock_latency -from [get_ports trst_n]
 # Hold has no meaning for an asynchronous edge
 set_false_path -hold -from [get_ports trst_n]
 
-# pwr_good comes from the regulator and is synchronized by the sequencer
+# pwr_good comes from the regulator and is synchronized by the sequencer.
+# Its fall also closes the clamps at once, so that at most one clk edge
+# lies between the fall and the clamps' output at the link registers.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports pwr_good]
 # Hold has no meaning for an asynchronous edge
 set_false_path -hold -from [get_ports pwr_good]

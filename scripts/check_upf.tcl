@@ -350,8 +350,9 @@ check_result [expr {[llength $faults] == 0}] domain_supplies \
 #
 # The enable of every clamp of a strategy must come from the same
 # sources. The isolation signal lane_clamp_n[k] of dse_top is the
-# sequencer's register clamp_n_q[k] or'ed with test_mode.
-set signal_sources {lane_clamp_n {u_power_seq.clamp_n_q test_mode}}
+# sequencer's register clamp_n_q[k] and'ed with the pwr_good pin, then
+# or'ed with test_mode.
+set signal_sources {lane_clamp_n {u_power_seq.clamp_n_q {pwr_good test_mode}}}
 
 # Registers and ports in the cone of a net, through at most 8 cells
 # other than buffers
@@ -451,8 +452,8 @@ dict for {strategy options} [dict get $upf isolation] {
   regexp {^(\w+)(\[\d+\])?$} $signal -> signal_base signal_index
   set wanted {}
   if {[dict exists $signal_sources $signal_base]} {
-    lassign [dict get $signal_sources $signal_base] register port
-    set wanted [lsort [list $register$signal_index $port]]
+    lassign [dict get $signal_sources $signal_base] register ports
+    set wanted [lsort [list $register$signal_index {*}$ports]]
   } else {
     lappend faults "no known source of $signal"
   }
