@@ -281,7 +281,10 @@ chain 21                                     tck     8 ns         8 ns
 ===========================================  ======  ===========  ===========
 
 The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on
-every output. ``rst_n``, ``presetn``, ``trst_n`` and ``pwr_good`` are
+every output. The test pins' budgets apply in scan shift, at the 10 ns
+shift clock, where ``scan_en`` is timed on both edges. In the functional
+and BIST modes ``test_mode`` and ``scan_en`` must be held at 0.
+``rst_n``, ``presetn``, ``trst_n`` and ``pwr_good`` are
 asynchronous, and ``pwr_req`` is a level that the regulator waits on. Each
 of them is bounded to one period of its clock inside the block.
 

@@ -442,7 +442,11 @@ given in the interface document, section 7.
 The timing modes of the top are ``func``, ``lanes_off`` (isolation asserted,
 lane clocks stopped), ``shift`` (scan shift at 100 MHz on ``clk`` and
 ``pclk``) and ``mbist`` (memory BIST at speed). The lane has ``func``,
-``shift`` and ``mbist``.
+``shift`` and ``mbist``. ``test_mode`` is 1 in ``shift`` and 0 in the
+other modes. ``scan_en`` is 0 in the functional and BIST modes and free
+in ``shift``, so both its rise into shift and its fall into capture are
+timed into the scan flops and the clock gates' test enables at the shift
+clock.
 
 6. Sizes
 ========
