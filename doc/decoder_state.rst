@@ -102,6 +102,9 @@ of the packet that held the last bit taken is discarded. Every later packet,
 up to and including its last beat, is discarded and draws one ERROR token of
 code 6. After reset, before the first ``stream_start``, the decoder behaves
 as if a stream had ended at a packet boundary, so every packet draws code 6.
+The decoder counts up to 16 such tokens that wait for room in the token
+queue. While 16 wait, the next beat stays at the port (``in_ready`` 0) and
+nothing moves into the reservoir, so every packet end is counted once.
 
 2. Port behaviour
 =================

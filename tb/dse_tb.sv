@@ -1259,6 +1259,114 @@ module dse_tb;
   endtask
 
   // ===============================================================
+  // Run: packets after the end
+  // ===============================================================
+  // Each stream ends in copies of 258 bytes, so its lane is still copying
+  // after the last code is decoded while the packets behind it arrive. Their
+  // error-6 reports wait behind the copies, and 40 packets are more than
+  // the lane holds as pending reports.
+
+  // Fixed-code stream of exactly `output_bytes` bytes, nearly all copies,
+  // that ends or fails with error 5 right after them
+  function automatic deflate_stream copy_tail_stream(int output_bytes, bit fail_at_end);
+    deflate_stream stream;
+    stream = new();
+    stream.start_fixed(1);
+    for (int index = 0; index < FAR_DISTANCE; index++) stream.literal(deflate_stream::text_byte());
+    while (output_bytes - stream.produced.size() >= 3) begin
+      int length;
+      length = output_bytes - stream.produced.size();
+      if (length > 258) length = 258;
+      stream.match(length, FAR_DISTANCE);
+    end
+    while (stream.produced.size() < output_bytes) stream.literal(deflate_stream::text_byte());
+    if (fail_at_end) begin
+      stream.match(3, output_bytes + 1);
+      stream.trailing_garbage(2);
+    end else begin
+      stream.end_block(1);
+    end
+    stream.finish();
+    return stream;
+  endfunction
+
+  // Until the flow has no report outstanding, or has sent none for `quiet`
+  // cycles with the stream drained
+  task automatic wait_flow_settled(int flow, int quiet, real timeout_ns, string what);
+    longint seen;
+    int     still;
+    real    deadline;
+    deadline = $realtime + timeout_ns;
+    seen = u_sink.flow_received[flow];
+    still = 0;
+    while (u_sink.outstanding_flow(flow) > 0 && still < quiet) begin
+      @(negedge clk);
+      if (u_source.pending() > 0 || s_axis_tvalid || u_sink.flow_received[flow] != seen) still = 0;
+      else still++;
+      seen = u_sink.flow_received[flow];
+      if ($realtime > deadline)
+        fail($sformatf("%s: flow %0d still sends reports after %0.0f ns", what, flow, timeout_ns));
+    end
+  endtask
+
+  // One error-6 report with the stream's length for each packet
+  function automatic void check_after_end(int flow, int packets, string what);
+    logic [63:0] word;
+    int missing;
+    word = report_word(KIND_ERROR, flow, 6, flow_length[flow]);
+    missing = 0;
+    for (int index = 0; index < u_sink.expected[flow].size(); index++)
+      if (u_sink.expected[flow][index] == word) missing++;
+    if (u_sink.outstanding_flow(flow) != missing)
+      fail($sformatf("%s: flow %0d waits for %0d reports besides error 6;%s", what, flow,
+                     u_sink.outstanding_flow(flow) - missing, u_sink.missing_text()));
+    else if (missing != 0)
+      fail($sformatf("%s: %0d of %0d packets after the end of flow %0d drew error 6 with offset %0d, %0d reports missing",
+                     what, packets - missing, packets, flow, flow_length[flow], missing));
+    else
+      note($sformatf("%s: %0d of %0d packets after the end of flow %0d drew error 6 with offset %0d", what, packets,
+                     packets, flow, flow_length[flow]));
+  endfunction
+
+  // Packets without stream start queued at once: 1 to `largest` bytes,
+  // or two beats in `long_percent` of them
+  function automatic void packets_after_end(int flow, int packets, int largest, int long_percent);
+    for (int index = 0; index < packets; index++)
+      send_after_end(flow, random_percent(long_percent) ? random_range(33, 64) : random_range(1, largest));
+  endfunction
+
+  // A whole stream as one packet, with the packets after its end behind it
+  task automatic stream_then_packets(int flow, int output_bytes, bit fail_at_end, int largest, int long_percent,
+                                     string what);
+    open_stream(flow, copy_tail_stream(output_bytes, fail_at_end));
+    send_bytes(flow, remaining(flow));
+    if (flow_length[flow] != output_bytes)
+      fail($sformatf("bench error: flow %0d ends at %0d bytes", flow, flow_length[flow]));
+    packets_after_end(flow, 40, largest, long_percent);
+    wait_flow_settled(flow, 4000, 200000.0, what);
+    check_after_end(flow, 40, what);
+  endtask
+
+  task automatic run_after_end();
+    watchdog_ns = 400000.0;
+    bring_up(0, 0);
+
+    // Ended and failed streams, then packets of one byte, and of one word or two beats
+    stream_then_packets(40, 8000, 0, 1, 0, "ended stream");
+    stream_then_packets(41, 4000, 1, 4, 20, "failed stream");
+
+    // A flow that never started a stream
+    packets_after_end(42, 40, 4, 20);
+    wait_flow_settled(42, 4000, 200000.0, "no stream");
+    check_after_end(42, 40, "no stream");
+
+    // The ended flow's next stream start
+    open_stream(40, make_stream(STREAM_DYNAMIC, 1500, 1, 1000));
+    send_interleaved('{40}, 200, 800);
+    finish_run();
+  endtask
+
+  // ===============================================================
   // Run: resets
   // ===============================================================
 
@@ -2806,6 +2914,7 @@ module dse_tb;
       "workload":  run_workload();
       "swap":      run_swap();
       "streams":   run_streams();
+      "after_end": run_after_end();
       "resets":    run_resets();
       "power":     run_power();
       "pages":     run_pages();

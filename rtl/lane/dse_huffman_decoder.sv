@@ -97,6 +97,7 @@ module dse_huffman_decoder (
   // Aligner
   logic            aligner_hold;
   logic            aligner_drain;
+  logic            after_full;
   logic            aligner_flush;
   logic [4:0]      shift_first;
   logic            first_enable;
@@ -208,8 +209,11 @@ module dse_huffman_decoder (
   // -------------------------------------------------------------------------
   // Bit aligner
   // -------------------------------------------------------------------------
-  // A restore starts only while idle, so its first beat needs no hold
-  assign aligner_hold  = restoring || phase == PHASE_TERM;
+  // A restore starts only while idle, so its first beat needs no hold.
+  // Input after the end waits while 16 reports are pending, because the
+  // packet ends in the reservoir are counted only as a stream ends.
+  assign after_full    = (phase == PHASE_DONE || phase == PHASE_NONE) && after_count >= 5'd16;
+  assign aligner_hold  = restoring || phase == PHASE_TERM || after_full;
   assign aligner_drain = (phase == PHASE_DONE || phase == PHASE_NONE) && after_count < 5'd16;
   assign aligner_flush = phase == PHASE_TERM;
   assign restore_beat0 = restore_valid && restore_index == 3'd0;

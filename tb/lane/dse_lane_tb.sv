@@ -130,6 +130,7 @@ module dse_lane_tb;
   int     credits_due = 0;
   longint last_request = -100;
   longint run_start = -100;
+  bit     credits_held = 0;
   bit     stream_sent = 0;
   bit     stream_commanded = 0;
   int     reset_edges = 0;
@@ -157,12 +158,13 @@ module dse_lane_tb;
     end
   end
 
-  // Report credits go back one at a time, a cycle after each report
+  // Report credits go back one at a time, a cycle after each report,
+  // unless a run holds them back
   initial begin
     forever begin
       @(negedge clk);
       match_credit = 0;
-      if (credits_due > 0) begin
+      if (credits_due > 0 && !credits_held) begin
         @(negedge clk);
         match_credit = 1;
         credits_due--;
@@ -399,14 +401,67 @@ module dse_lane_tb;
     end
   endtask
 
+  // One-byte packets with no stream open, sent while the report credits
+  // are held back for 400 cycles, so that more packets wait than the
+  // decoder counts as pending reports; each packet draws one error 6
+  task automatic packets_without_stream(int flow, longint offset, int packets, string what);
+    logic [63:0] word;
+    int drawn;
+    word = report_word(KIND_ERROR, flow, 6, offset);
+    fork
+      begin
+        credits_held = 1;
+        wait_cycles(400);
+        credits_held = 0;
+      end
+    join_none
+    for (int index = 0; index < packets; index++) begin
+      byte unsigned one [$];
+      one.push_back(byte'(index));
+      send_packet(one, 32);
+    end
+    wait (!credits_held);
+    wait_for_idle(4000);
+    drawn = 0;
+    while (received.size() > 0 && received[0] === word) begin
+      void'(received.pop_front());
+      drawn++;
+    end
+    if (received.size() != 0)
+      fail($sformatf("%s: report %s, expected %s", what, report_text(received[0]), report_text(word)));
+    else if (drawn != packets)
+      fail($sformatf("%s: %0d of %0d packets drew error 6 with offset %0d, %0d reports missing", what, drawn, packets,
+                     offset, packets - drawn));
+    else
+      note($sformatf("%s: %0d of %0d packets drew error 6 with offset %0d", what, drawn, packets, offset));
+  endtask
+
+  // Packets before the first START, where the decoder acts as after a
+  // stream's end, then after a stream's end, then the next START
+  task automatic run_after_end();
+    reset_lane(16);
+    wait_cycles(40);
+    load_rules();
+
+    packets_without_stream(0, 0, 60, "before the first START");
+    if (status_stream !== STREAM_NONE)
+      fail($sformatf("status_stream is %0d at idle with no stream started", status_stream));
+    play(21, fixed_stream(5), 32, 0, KIND_END, 0, STREAM_ENDED);
+    packets_without_stream(21, 5, 60, "after the stream's end");
+    if (status_stream !== STREAM_ENDED)
+      fail($sformatf("status_stream is %0d at idle after the stream's end", status_stream));
+    play(22, fixed_stream(3), 32, 0, KIND_END, 0, STREAM_ENDED);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     note($sformatf("run %s, clock %0.3f ns", test_name, clk_period_ns));
 
     case (test_name)
-      "status": run_status();
-      "idle":   run_idle();
-      default:  fail($sformatf("unknown run %s", test_name));
+      "status":    run_status();
+      "idle":      run_idle();
+      "after_end": run_after_end();
+      default:     fail($sformatf("unknown run %s", test_name));
     endcase
 
     wait_cycles(20);
