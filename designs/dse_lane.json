@@ -80,7 +80,8 @@
       "+test=regs",
       "+test=tap",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=after_end"
     ]
   },
   "spec": "doc/specification.rst",

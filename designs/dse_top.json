@@ -102,7 +102,8 @@
       "+test=tap",
       "+test=tap_fault +mbist_fault_macro=u_flow_context.u_record_high.u_macro +mbist_fault_word=1150 +mbist_fault_bit=21",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=after_end"
     ]
   },
   "spec": "doc/specification.rst",

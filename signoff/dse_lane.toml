@@ -36,7 +36,7 @@ name = "fakeram7_256x256"
 [[extra_bench]]
 top      = "dse_lane_tb"
 files    = ["tb/dse_tb_pkg.sv", "tb/lane/dse_lane_tb.sv"]
-plusargs = ["+test=status", "+test=idle"]
+plusargs = ["+test=status", "+test=idle", "+test=after_end"]
 
 # -----------------------------------------------------------------
 # Modes
