@@ -137,6 +137,15 @@ if {$mode eq "flow"} {
   }
 }
 
+# The staging buffers' march engine compares the park macro's read data in
+# one cycle, and its wires cross the top from the south-west corner. Sign-off's
+# extraction reads such long wires slower than the flow's, 12 ps on the first
+# top of the repairs and 27 ps on T59, so the layout flow gives the engine's
+# fail registers 30 ps more setup uncertainty to place and size them for.
+if {$mode eq "flow"} {
+  set_clock_uncertainty -setup 57 [get_pins u_bist_ctrl.u_staging_engine.fail_q*/CLK]
+}
+
 # Test. Chains 0 to 15 run through the lanes and 16 to 19 through the top's
 # core registers, all on clk. The tester's share is a fifth of the period,
 # so that in functional timing the scan pins leave the lanes' registers
