@@ -2901,6 +2901,109 @@ module dse_tb;
   endtask
 
   // ===============================================================
+  // Run: rules_off
+  // ===============================================================
+  // A software rule load requested with the lanes off waits for them to
+  // come on. Under the automatic policy a packet that waits at the port for
+  // the load wakes them; under always off they stay off until the policy
+  // changes. The load then advances RULE_GEN by one, and both flows restart
+  // at state 0 under the new image.
+
+  // New image at a new RULE_BASE and COMMAND.RULE_LOAD with the lanes off
+  task automatic rule_load_lanes_off(rule_image image, int flows [$], output longint due);
+    logic [31:0] status;
+    bit moved;
+    moved = 0;
+    foreach (flows[index]) if (flow_state[flows[index]] != 0) moved = 1;
+    if (!moved) fail("bench error: every flow is in state 0 before the rule load");
+    software_rule_load_inside(image, due);
+    rule_beats_due = due;
+    read_status(status);
+    if (status[2] || !status[3])
+      fail($sformatf("STATUS is %08h after RULE_LOAD with the lanes off; expected LANES_ON 0 and RULE_LOAD_BUSY 1",
+                     status));
+  endtask
+
+  // One packet for each flow, each with match reports under the new image
+  task automatic packets_after_load(int flows [$]);
+    foreach (flows[index]) begin
+      send_bytes(flows[index], 300);
+      if (u_sink.outstanding_flow(flows[index]) == 0)
+        fail($sformatf("bench error: flow %0d expects no match report under the new image", flows[index]));
+      if (remaining(flows[index]) == 0) fail($sformatf("bench error: flow %0d sent its whole stream", flows[index]));
+    end
+  endtask
+
+  // The waiting packets wake the lanes, and the load runs before them
+  task automatic wake_for_load(longint due, string what);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + 2000.0 * clk_period_ns;
+    while (!pwr_req) begin
+      @(negedge clk);
+      if ($realtime > deadline) begin
+        read_status(status);
+        fail({$sformatf("%s: packets wait for a rule load with the lanes off and do not wake them; ", what),
+              $sformatf("STATUS %08h, pwr_req %0d, s_axis_tready %0d after 2,000 cycles", status, pwr_req,
+                        s_axis_tready)});
+      end
+    end
+    wait_rule_load(due);
+    wait_idle(200000.0, what);
+  endtask
+
+  task automatic run_rules_off();
+    rule_image second;
+    rule_image third;
+    int flows [$];
+    longint due;
+    logic [31:0] status;
+
+    watchdog_ns = 400000.0;
+    u_regulator.up_delay_ns = 200.0;
+    u_regulator.down_delay_ns = 100.0;
+    bring_up(2, 300);
+    memory_full_rate();
+    second = new();
+    second.build_random(seed * 19 + 3, 8);
+    third = new();
+    third.build_random(seed * 23 + 5, 8);
+
+    // Automatic policy: the lanes time out with two open streams
+    flows = '{120, 121};
+    open_resident(flows, STREAM_FIXED, 6000, 300);
+    wait_power_off(100000.0, "automatic policy after the idle time-out");
+    rule_load_lanes_off(second, flows, due);
+
+    // The load alone wakes nothing; a packet then does
+    repeat (1000) begin
+      @(negedge clk);
+      if (pwr_req) fail("pwr_req rose for a rule load with no packet waiting");
+    end
+    packets_after_load(flows);
+    wake_for_load(due, "automatic policy, packets after a rule load with the lanes off");
+
+    // Always off: the load and the packets wait until the policy allows a wake
+    reg_write(REG_CONTROL, 32'h3);
+    policy_setting = 1;
+    wait_power_off(100000.0, "always-off policy");
+    rule_load_lanes_off(third, flows, due);
+    packets_after_load(flows);
+    repeat (1000) begin
+      @(negedge clk);
+      if (pwr_req) fail("pwr_req rose under the always-off policy");
+    end
+    read_status(status);
+    if (status[2] || !status[3])
+      fail($sformatf("STATUS is %08h under the always-off policy with a rule load requested", status));
+    if (u_memory.rule_read_beats != due - IMAGE_BEATS) fail("rule image read under the always-off policy");
+    reg_write(REG_CONTROL, 32'h5);
+    policy_setting = 2;
+    wake_for_load(due, "automatic policy set after a rule load under always off");
+    finish_run();
+  endtask
+
+  // ===============================================================
   // Run selection
   // ===============================================================
 
@@ -2924,6 +3027,7 @@ module dse_tb;
       "tap_fault": run_tap_fault();
       "random":    run_random();
       "murphi":    run_murphi();
+      "rules_off": run_rules_off();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
   end

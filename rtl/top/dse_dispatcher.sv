@@ -1147,8 +1147,11 @@ module dse_dispatcher
                          && !r1_valid_q && !r2_valid_q && !fetch_valid_q
                          && (reserved_q == '0) && (op_busy_q == '0) && (request_q == '0)
                          && (out_valid_q == '0) && !loss_busy_q && !loss_q && (lane_quiet == '1);
+      // A packet held at the port for a rule load asks for the lanes too,
+      // because the load itself waits for them
       wake_q          <= !seq_lanes_on && (r0_valid_q || skid_valid_q || r1_valid_q
-                                           || (lane_state_q != '0));
+                                           || (lane_state_q != '0)
+                                           || (s_axis_tvalid && rule_hold && ctl_enable));
     end
   end
 
