@@ -3004,6 +3004,186 @@ module dse_tb;
   endtask
 
   // ===============================================================
+  // Run: flow_loss
+  // ===============================================================
+  // pwr_good falls at a range of points after the first write burst of a
+  // power-down, under the automatic and the always-off policy, and of the
+  // first of two queued swaps. Each flow whose page is not whole in memory
+  // then, or that was bound to a lane, must get one flow-lost report, and
+  // its next packet draws error 6 with offset 0. A flow whose page was
+  // completed gets none. +points=N keeps the first N points of each sweep.
+
+  // Cycle of the first write burst since the monitor was armed
+  bit     first_write_armed = 0;
+  longint first_write_cycle = -1;
+  longint armed_write_beats = 0;
+
+  always @(posedge clk) begin
+    if (first_write_armed && rst_n && m_axi_awvalid && m_axi_awready) begin
+      first_write_cycle = core_cycle;
+      first_write_armed = 0;
+    end
+  end
+
+  function automatic void arm_first_write();
+    first_write_cycle = -1;
+    first_write_armed = 1;
+    armed_write_beats = u_memory.write_beats_total;
+  endfunction
+
+  // pwr_good falls `offset` cycles after the first write burst since the
+  // monitor was armed; `bound` are flows bound to a lane at that time
+  task automatic loss_after_write(int offset, int flows [$], int bound [$], string what);
+    real deadline;
+    logic [31:0] data;
+    int lost_count;
+
+    deadline = $realtime + 100000.0;
+    while (first_write_armed || core_cycle < first_write_cycle + offset) begin
+      @(negedge clk);
+      if ($realtime > deadline) fail($sformatf("%s: no page write", what));
+    end
+    if (core_cycle != first_write_cycle + offset)
+      fail($sformatf("bench error: %s reached its point %0d cycles late", what, core_cycle - first_write_cycle - offset));
+    foreach (flows[index]) begin
+      u_sink.may_lose[flows[index]] = 1;
+      u_sink.lost_seen[flows[index]] = 0;
+    end
+    eviction_check = 0;
+    u_memory.fault_cycle = u_memory.cycle;
+    u_regulator.fault = 1;
+    note($sformatf("%s: pwr_good falls %0d cycles after the first write burst, after %0d write beats", what, offset,
+                   u_memory.write_beats_total - armed_write_beats));
+
+    // Issued bursts complete with empty strobes, then the reports leave
+    deadline = $realtime + 3000.0 * clk_period_ns;
+    do begin
+      wait_cycles(50);
+      if ($realtime > deadline)
+        fail($sformatf("%s: %0d AXI4 transactions still open 3,000 cycles after the power loss", what,
+                       u_memory.open_transactions()));
+    end while (u_memory.open_transactions() != 0);
+    wait_cycles(200);
+
+    lost_count = 0;
+    foreach (flows[index]) begin
+      int flow;
+      bit lost;
+      flow = flows[index];
+      lost = !u_memory.page_complete(flow);
+      foreach (bound[other]) if (bound[other] == flow) lost = 1;
+      if (lost && !u_sink.lost_seen[flow])
+        fail($sformatf("%s, pwr_good fall %0d cycles after the first write burst: no flow-lost report for flow %0d, %s",
+                       what, offset, flow, u_memory.page_complete(flow) ? "which was bound to a lane"
+                                                                         : "whose page is not whole in memory"));
+      if (!lost && u_sink.lost_seen[flow])
+        fail($sformatf("%s, pwr_good fall %0d cycles after the first write burst: flow-lost report for flow %0d, %s",
+                       what, offset, flow, "whose page is whole in memory"));
+      if (lost) begin
+        flow_status[flow] = STATUS_FAILED;
+        flow_length[flow] = 0;
+        u_sink.must_lose[flow] = 1;
+        u_memory.invalidate_page(flow);
+        lost_count++;
+      end else begin
+        u_sink.may_lose[flow] = 0;
+      end
+    end
+    if (lost_count == 0) fail($sformatf("bench error: %s lost no flow", what));
+    note($sformatf("%s: %0d of %0d flows lost", what, lost_count, flows.size()));
+    reg_read(REG_IRQ_STATUS, data);
+    if ((data & (IRQ_POWER_FAULT | IRQ_FLOW_LOST)) != (IRQ_POWER_FAULT | IRQ_FLOW_LOST))
+      fail($sformatf("%s: IRQ_STATUS is %08h after a power loss with lost flows", what, data));
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    u_regulator.fault = 0;
+    u_memory.fault_cycle = -1;
+    eviction_check = 1;
+  endtask
+
+  // Every lost flow's next packet draws error 6 with offset 0
+  task automatic packets_after_loss(int flows [$], string what);
+    foreach (flows[index]) if (flow_status[flows[index]] == STATUS_FAILED) send_after_end(flows[index], 20);
+    wait_idle(200000.0, $sformatf("%s: packets after the power loss", what));
+  endtask
+
+  // Four open flows in the lanes, then a power-down that evicts them
+  task automatic loss_in_power_down(int policy, int offset, int base);
+    int flows [$];
+    int bound [$];
+    longint bursts_before;
+    string what;
+    what = $sformatf("power-down under policy %0d", policy);
+    flows = '{base, base + 1, base + 2, base + 3};
+    reg_write(REG_IDLE_TIMEOUT, policy == 2 ? 200 : 20000);
+    reg_write(REG_CONTROL, 32'h5);
+    bursts_before = u_memory.write_bursts_total;
+    arm_first_write();
+    open_resident(flows, STREAM_STORED, 3000, 200);
+    if (u_memory.write_bursts_total != bursts_before)
+      fail($sformatf("bench error: %s began before its flows were resident", what));
+
+    // The first write burst can come before the APB write has ended
+    fork
+      if (policy == 1) reg_write(REG_CONTROL, 32'h3);
+      loss_after_write(offset, flows, bound, what);
+    join
+
+    // The packets after the loss find the lanes held off
+    reg_write(REG_CONTROL, 32'h3);
+    packets_after_loss(flows, what);
+  endtask
+
+  // Six open flows, four in the lanes; the two in memory come back at once
+  task automatic loss_in_swaps(int offset, int base);
+    int flows [$];
+    int queued [$];
+    reg_write(REG_CONTROL, 32'h1);
+    flows = '{base, base + 1, base + 2, base + 3, base + 4, base + 5};
+    open_resident(flows, STREAM_STORED, 3000, 200);
+    foreach (flows[index]) if (u_memory.page_complete(flows[index])) queued.push_back(flows[index]);
+    if (queued.size() != 2) fail($sformatf("bench error: %0d of six flows in memory, expected 2", queued.size()));
+    arm_first_write();
+    foreach (queued[index]) send_bytes(queued[index], 200);
+    loss_after_write(offset, flows, queued, "two queued swaps");
+    packets_after_loss(flows, "two queued swaps");
+  endtask
+
+  task automatic run_flow_loss();
+    int down_points [2][$];
+    int swap_points [$];
+    int points;
+    int base;
+
+    watchdog_ns = 3000000.0;
+    u_regulator.up_delay_ns = 200.0;
+    u_regulator.down_delay_ns = 100.0;
+    bring_up(2, 200);
+    memory_full_rate();
+    if (!$value$plusargs("points=%d", points)) points = 8;
+
+    // Points inside the first eviction, around its end and inside the
+    // second; the first eviction's last write beat comes about 1,040 cycles
+    // after its first write burst
+    down_points[0] = '{520, 1, 1061, 1500, 260, 1040, 780, 1082};
+    down_points[1] = '{1030, 1500, 1, 640, 1050, 390, 900, 1200};
+    swap_points    = '{450, 1, 900, 225, 675, 120, 330, 800};
+    base = 1000;
+    for (int policy = 2; policy >= 1; policy--) begin
+      foreach (down_points[2 - policy][index]) begin
+        if (index >= points) break;
+        loss_in_power_down(policy, down_points[2 - policy][index], base);
+        base += 4;
+      end
+    end
+    foreach (swap_points[index]) begin
+      if (index >= points) break;
+      loss_in_swaps(swap_points[index], base);
+      base += 6;
+    end
+    finish_run();
+  endtask
+
+  // ===============================================================
   // Run selection
   // ===============================================================
 
@@ -3028,6 +3208,7 @@ module dse_tb;
       "random":    run_random();
       "murphi":    run_murphi();
       "rules_off": run_rules_off();
+      "flow_loss": run_flow_loss();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
   end

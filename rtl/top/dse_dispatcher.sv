@@ -915,14 +915,17 @@ module dse_dispatcher
         if (lane_report_taken[lane] && (out_reports_q[lane] != '0)) begin
           out_reports_q[lane] <= out_reports_q[lane] - 3'd1;
         end
+        // An entry whose eviction request the loss cancelled stays for the
+        // loss sequence, which reports its flow as lost
         if (out_valid_q[lane] && out_written_q[lane] && !request_q[lane]
-            && (out_reports_q[lane] == '0)) begin
+            && (out_reports_q[lane] == '0) && !(loss_busy_q && lost_request_q[lane])) begin
           out_valid_q[lane] <= 1'b0;
         end
       end
 
-      // The loss sequence closes out entries one by one
-      if (rst_n && loss_busy_q && loss_slot_done && (loss_step_q == 4'(5 + lane))) begin
+      // The loss sequence closes the out entries after its last step, which
+      // compares the pager's flow with them
+      if (rst_n && loss_busy_q && loss_slot_done && (loss_step_q == 4'd9)) begin
         out_valid_q[lane] <= 1'b0;
       end
     end
@@ -1086,7 +1089,7 @@ module dse_dispatcher
         for (int lane = 0; lane < LANES; lane++) begin
           lost_lane_valid_q[lane] <= lane_state_q[lane] != LANE_EMPTY;
           lost_lane_flow_q[lane]  <= lane_flow_q[lane];
-          lost_request_q[lane]    <= request_q[lane];
+          lost_request_q[lane]    <= request_q[lane] && request_old_valid_q[lane];
         end
       end else if (loss_busy_q) begin
         if (loss_step_q == 4'd0) begin
