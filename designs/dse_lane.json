@@ -81,7 +81,9 @@
       "+test=tap",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=after_end"
+      "+test=after_end",
+      "+test=rules_off",
+      "+test=flow_loss +points=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -103,7 +103,9 @@
       "+test=tap_fault +mbist_fault_macro=u_flow_context.u_record_high.u_macro +mbist_fault_word=1150 +mbist_fault_bit=21",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=after_end"
+      "+test=after_end",
+      "+test=rules_off",
+      "+test=flow_loss +points=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,6 +26,8 @@ ENTRIES=(
   "test=random seed=1"
   "test=random seed=2"
   "test=after_end"
+  "test=rules_off"
+  "test=flow_loss points=1"
   "test=murphi"
   "test=streams case=short_matches"
   "test=streams case=long_matches"
@@ -35,6 +37,7 @@ ENTRIES=(
   "test=streams case=multi_flow"
   "test=streams case=restart"
   "test=streams case=random_automaton"
+  "test=flow_loss"
 )
 if [ $# -gt 0 ]; then
   ENTRIES=("$@")
