@@ -140,7 +140,15 @@ this order:
    low.
 
 A fall of ``pwr_good`` while the lanes are on closes the clamps at once and
-raises ``irq`` (interface document, section 4.3). After a core reset
+raises ``irq`` (interface document, section 4.3). The pin gates the clamp
+enable directly, ahead of its synchronizer, and the constraints bound the
+path from the pin to the registers behind the clamps to one period of
+``clk``. A register behind the clamps that samples within that delay of
+the fall can still take the lane's value, so VDD_LANE must stay in range
+for one period of ``clk`` after ``pwr_good`` falls. Once it has fallen,
+``pwr_good`` must stay low for at least four cycles of ``clk``, until the
+sequencer's own clamp registers have followed, or its rise reopens the
+clamps. After a core reset
 ``pwr_req`` stays low until ``pwr_good`` has been seen low. The policy
 register chooses always on, always off or power-down after an idle time
 (interface document, sections 4.1 and 4.2). The regulator takes

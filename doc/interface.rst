@@ -310,6 +310,15 @@ CONTROL.POWER_POLICY selects always on (0 or 3), always off (1) or automatic
 arrives. With the lanes off, an arriving packet is parked while its ring has
 room, and the stream waits after that until the lanes are on again.
 
+A rule load requested while the lanes are off waits for them, with
+RULE_LOAD_BUSY at 1, and the stream waits at the next packet boundary for
+the load (section 2.4) instead of parking. The command alone does not wake
+the lanes. In automatic mode a packet that waits there with CONTROL.ENABLE
+at 1 wakes them. The requested load then runs with the load after power-up,
+so RULE_GEN advances by one, and the packet is taken after it. Under always
+off the load and the stream wait until the policy allows the lanes to power
+up.
+
 4.2 Power sequence
 ------------------
 
@@ -348,7 +357,9 @@ RULE_LOAD_BUSY reads 0 again.
 
 A fall of ``pwr_good`` while the lanes are on clamps the lanes at once, sets
 IRQ_STATUS.POWER_FAULT and IRQ_STATUS.FLOW_LOST (if any flow was lost), and
-sends a flow-lost report for each flow that was resident. Write bursts already
+sends a flow-lost report for each flow that was resident. A flow that had
+left its lane but whose page the pager had not yet written in full counts as
+resident. Write bursts already
 issued are completed with WSTRB all zero, and read beats already requested are
 accepted and discarded, so the AXI4 port is left with no open transaction. The
 lost flows' records show them not resident, with a failed stream. The lanes

@@ -312,7 +312,8 @@ A flow that leaves a lane keeps an entry on that lane until its record is
 written, the pager has taken its eviction, and the reports it left in the
 merger have gone. A header of that flow waits meanwhile, which orders every
 later fill of the flow behind its eviction and keeps one flow's reports in
-order across lanes. The pager runs one operation at a time, and a table of
+order across lanes. An entry whose eviction a loss of VDD_LANE cancels stays
+until the loss sequence has sent its flow-lost report. The pager runs one operation at a time, and a table of
 evictions whose write responses are still due holds back any read, eviction
 or START of that flow.
 
