@@ -38,6 +38,7 @@ module dse_axi_memory
     longint ready_cycle;
     longint accept_cycle;
     bit     zero_strobe;
+    int     response_delay;
   } burst_t;
 
   typedef struct packed {
@@ -62,6 +63,11 @@ module dse_axi_memory
 
   // Power-loss window: zero strobes allowed, no new write bursts
   longint fault_cycle = -1;
+
+  // Write response delay after the last W beat of a burst, one entry for
+  // each eviction in the order of their first write bursts; an eviction
+  // without an entry takes b_latency and b_extra_max
+  int     response_plan [$];
 
   longint page_base  = 0;
   bit     page_shape_check = 1;
@@ -98,6 +104,14 @@ module dse_axi_memory
   // Read bursts of a page outside the nine page bursts: only a prefetch and
   // the fill after it make them
   longint page_split_reads   [FLOW_COUNT];
+
+  // The page's last eviction: beats of its write bursts so far and the
+  // response delay of its plan entry (-1 without one). An eviction starts
+  // with the burst at page beat 0, because it writes the page in
+  // ascending order.
+  int     eviction_beats     [FLOW_COUNT];
+  int     eviction_delay     [FLOW_COUNT];
+  int     eviction_flows     [$];
 
   burst_t      write_bursts [$];
   burst_t      response_queue [$];
@@ -163,6 +177,8 @@ module dse_axi_memory
       page_first_full[flow] = 0;
       page_split_reads[flow] = 0;
       eviction_history[flow] = -1;
+      eviction_beats[flow] = 0;
+      eviction_delay[flow] = -1;
     end
   end
 
@@ -282,13 +298,25 @@ module dse_axi_memory
     burst.ready_cycle = 0;
     burst.accept_cycle = cycle;
     burst.zero_strobe = 0;
+    burst.response_delay = -1;
     for (int index = 0; index <= burst.length; index++) begin
       longint beat;
       beat = burst.beat + index;
       if (pending.exists(beat)) pending[beat]++;
       else pending[beat] = 1;
     end
-    if (flow_of(burst.beat) >= 0) page_pending[flow_of(burst.beat)] += burst.length + 1;
+    if (flow_of(burst.beat) >= 0) begin
+      int flow;
+      flow = flow_of(burst.beat);
+      page_pending[flow] += burst.length + 1;
+      if (index_in_page(burst.beat) == 0) begin
+        eviction_beats[flow] = 0;
+        eviction_delay[flow] = response_plan.size() > 0 ? response_plan.pop_front() : -1;
+        eviction_flows.push_back(flow);
+      end
+      eviction_beats[flow] += burst.length + 1;
+      burst.response_delay = eviction_delay[flow];
+    end
     write_bursts.push_back(burst);
     write_bursts_total++;
     while (early_beats.size() > 0 && write_bursts.size() > 0) begin
@@ -354,7 +382,8 @@ module dse_axi_memory
     if (write_bursts[0].done > write_bursts[0].length) begin
       burst_t burst;
       burst = write_bursts.pop_front();
-      burst.ready_cycle = cycle + b_latency + random_below(b_extra_max + 1);
+      if (burst.response_delay >= 0) burst.ready_cycle = cycle + burst.response_delay;
+      else burst.ready_cycle = cycle + b_latency + random_below(b_extra_max + 1);
       response_queue.push_back(burst);
     end
   endfunction
@@ -401,7 +430,15 @@ module dse_axi_memory
     burst.ready_cycle = cycle + r_latency;
     burst.accept_cycle = cycle;
     burst.zero_strobe = 0;
+    burst.response_delay = -1;
     flow = flow_of(burst.beat);
+    // A page is read only once its last eviction has written every beat and
+    // every write response has returned, whichever beats the read covers
+    // (Geldrop-DSE Specification, section 4.2)
+    if (flow >= 0 && (page_pending[flow] > 0 || (eviction_beats[flow] > 0 && eviction_beats[flow] < PAGE_BEATS)))
+      fail($sformatf("read of %010h (page %0d beat %0d) before its last eviction ended: %0d of %0d beats %s, %0d %s",
+                     m_axi_araddr, flow, index_in_page(burst.beat), eviction_beats[flow], PAGE_BEATS,
+                     "in write bursts", page_pending[flow], "beats without a write response"));
     for (int index = 0; index <= burst.length; index++) begin
       longint beat;
       beat = burst.beat + index;
@@ -452,7 +489,10 @@ module dse_axi_memory
       page_written[flow] = 0;
       page_first_full[flow] = 0;
       eviction_history[flow] = -1;
+      eviction_beats[flow] = 0;
+      eviction_delay[flow] = -1;
     end
+    response_plan.delete();
     r_presented = 0;
     b_presented = 0;
     aw_waiting = 0;

@@ -942,6 +942,24 @@ module dse_tb;
     for (int flow = 0; flow < FLOW_COUNT; flow++) writes_seen[flow] = u_memory.page_write_beats[flow];
   endfunction
 
+  // One packet of an evicted flow and the fill it causes, waited for by
+  // the page reads, because the packet may release no report
+  task automatic fill_packet(int flow, int count, string what);
+    longint reads_before;
+    real deadline;
+    reads_before = u_memory.page_read_beats[flow];
+    send_bytes(flow, count);
+    deadline = $realtime + 100000.0;
+    while (u_memory.page_read_beats[flow] - reads_before < PAGE_BEATS) begin
+      @(negedge clk);
+      if ($realtime > deadline) fail($sformatf("%s: no fill of flow %0d", what, flow));
+    end
+    wait_idle(200000.0, what);
+    if (u_memory.page_read_beats[flow] - reads_before != PAGE_BEATS)
+      fail($sformatf("%s: %0d beats of the page of flow %0d read, expected one fill", what,
+                     u_memory.page_read_beats[flow] - reads_before, flow));
+  endtask
+
   // ===============================================================
   // Idle window
   // ===============================================================
@@ -2012,6 +2030,58 @@ module dse_tb;
     memory_back_pressure();
 
     play_case("rule_reload", 0, 600000.0);
+    finish_run();
+  endtask
+
+  // ===============================================================
+  // Run: evictions
+  // ===============================================================
+  // Each round makes three evictions back to back and asks at once for the
+  // third flow again. The first eviction's write responses return `delay`
+  // cycles after the last W beat of their bursts, 1 to 5 in turn, so that
+  // in some round its last one returns as the next eviction takes its place
+  // among the evictions whose responses are due. The second eviction's last
+  // response is still due when the third starts, and the third's last one
+  // returns 40 cycles after its last W beat. The memory fails a read of the
+  // third flow's page before that response.
+
+  task automatic run_evictions();
+    int flows [$];
+    int next_flow;
+    int first_eviction;
+    int third;
+    real deadline;
+
+    watchdog_ns = 800000.0;
+    bring_up(0, 0);
+    memory_full_rate();
+    flows = '{500, 501, 502, 503};
+    open_resident(flows, STREAM_STORED, 30000, 200);
+    next_flow = 510;
+    for (int delay = 1; delay < 6; delay++) begin
+      first_eviction = u_memory.eviction_flows.size();
+      u_memory.response_plan = '{delay, 20, 40};
+
+      // A stream that ends in its one packet, then two open ones
+      open_stream(next_flow, make_stream(STREAM_STORED, 40, 1, 3000));
+      send_bytes(next_flow, 40);
+      for (int index = 1; index < 3; index++) begin
+        open_stream(next_flow + index, make_stream(STREAM_STORED, 30000, 1, 30000));
+        send_bytes(next_flow + index, 200);
+      end
+      deadline = $realtime + 20000.0;
+      while (u_memory.eviction_flows.size() < first_eviction + 3) begin
+        @(negedge clk);
+        if ($realtime > deadline) fail("three new flows onto four open flows made fewer than three evictions");
+      end
+      third = u_memory.eviction_flows[first_eviction + 2];
+      note($sformatf("round %0d: flows %0d, %0d and %0d evicted, flow %0d asked for again", delay,
+                     u_memory.eviction_flows[first_eviction], u_memory.eviction_flows[first_eviction + 1], third,
+                     third));
+      fill_packet(third, 200, $sformatf("evictions with the first one's responses %0d cycles late", delay));
+      if (u_memory.response_plan.size() != 0) fail("bench error: an eviction of the round took no response delay");
+      next_flow += 3;
+    end
     finish_run();
   endtask
 
@@ -3202,6 +3272,7 @@ module dse_tb;
       "power":     run_power();
       "pages":     run_pages();
       "rules":     run_rules();
+      "evictions": run_evictions();
       "regs":      run_regs();
       "tap":       run_tap();
       "tap_fault": run_tap_fault();

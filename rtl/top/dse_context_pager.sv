@@ -237,6 +237,7 @@ module dse_context_pager
   logic [1:0][3:0]        track_b_q;
   logic                   track_old_q;
   logic [1:0]             track_due;
+  logic [1:0]             track_done;
   logic                   b_slot;
   logic                   track_free_any;
   logic                   track_free_slot;
@@ -517,6 +518,12 @@ module dse_context_pager
     assign track_due[slot] = track_valid_q[slot] && (track_b_q[slot] != track_aw_q[slot]);
   end
 
+  // Slots that free in this cycle
+  for (genvar slot = 0; slot < 2; slot++) begin : g_track_done
+    assign track_done[slot] = track_valid_q[slot] && !track_open_q[slot]
+                              && (track_b_q[slot] + 4'(b_valid_q && (b_slot == 1'(slot))) == track_aw_q[slot]);
+  end
+
   // Responses return in AW order, so they belong to the older slot first
   assign b_slot          = track_due[track_old_q] ? track_old_q : !track_old_q;
   assign track_free_any  = !track_valid_q[0] || !track_valid_q[1];
@@ -550,7 +557,8 @@ module dse_context_pager
         track_flow_q[track_free_slot]  <= old_flow_q;
         track_aw_q[track_free_slot]    <= '0;
         track_b_q[track_free_slot]     <= '0;
-        if (!track_valid_q[!track_free_slot]) begin
+        // The other slot may free in this cycle, leaving this one the oldest
+        if (!track_valid_q[!track_free_slot] || track_done[!track_free_slot]) begin
           track_old_q <= track_free_slot;
         end
       end
@@ -570,8 +578,7 @@ module dse_context_pager
 
       // Free a closed slot whose responses have all returned
       for (int slot = 0; slot < 2; slot++) begin
-        if (track_valid_q[slot] && !track_open_q[slot]
-            && (track_b_q[slot] + 4'(b_valid_q && (b_slot == 1'(slot))) == track_aw_q[slot])) begin
+        if (track_done[slot]) begin
           track_valid_q[slot] <= 1'b0;
           if (track_valid_q[1-slot]) begin
             track_old_q <= 1'(1 - slot);
