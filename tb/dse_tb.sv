@@ -2034,6 +2034,118 @@ module dse_tb;
   endtask
 
   // ===============================================================
+  // Run: rule_wrap
+  // ===============================================================
+  // A flow evicted in a state other than 0 is filled again after 256
+  // software loads, when RULE_GEN reads as it did at the eviction. Under
+  // the first image every byte leads to state 0x5A without a report. Under
+  // the last one every byte leads to state 9, and the step from state 0
+  // reports 0x11, from state 0x5A 0x33 and from state 9 nothing, so a
+  // continued state and a restarted one give different reports.
+
+  function automatic rule_image wrap_image(bit last);
+    rule_image image;
+    image = new();
+    for (int value = 0; value < 256; value++) image.class_of[value] = 4'd0;
+    for (int state = 0; state < 256; state++) begin
+      for (int c = 0; c < 16; c++) begin
+        if (!last) image.entry[state][c] = {8'h00, 8'h5A};
+        else if (state == 0) image.entry[state][c] = {8'h11, 8'h09};
+        else if (state == 8'h5A) image.entry[state][c] = {8'h33, 8'h09};
+        else if (state == 9) image.entry[state][c] = {8'h00, 8'h09};
+        else image.entry[state][c] = {8'h44, 8'h09};
+      end
+    end
+    image.pack();
+    return image;
+  endfunction
+
+  // Software load of the image already at RULE_BASE with the fewest
+  // register accesses: the command, then STATUS once the image is read
+  task automatic repeat_rule_load(rule_image image);
+    logic [31:0] status;
+    longint due;
+    real deadline;
+    due = u_memory.rule_read_beats + IMAGE_BEATS;
+    reg_write(REG_COMMAND, 32'h1);
+    reference_rule_load(image);
+    rule_generation = (rule_generation + 1) % 256;
+    rule_beats_due = due;
+    deadline = $realtime + 40000.0;
+    while (u_memory.rule_read_beats < due) begin
+      @(negedge clk);
+      if ($realtime > deadline) fail("rule load read fewer than 260 image beats in 40 us");
+    end
+    do begin
+      read_status(status);
+      if ($realtime > deadline) fail($sformatf("STATUS is %08h 40 us after a rule load was started", status));
+    end while (status[3] || !status[1]);
+    if (status[23:16] != rule_generation[7:0])
+      fail($sformatf("STATUS.RULE_GEN is %0d after a rule load, expected %0d", status[23:16], rule_generation));
+  endtask
+
+  task automatic run_rule_wrap();
+    rule_image first;
+    rule_image last;
+    int flows [$];
+    int all_flows [$];
+    longint writes_seen [FLOW_COUNT];
+    longint generation_evicted;
+    int victim;
+
+    watchdog_ns = 800000.0;
+    bring_up(0, 0);
+    memory_full_rate();
+    first = wrap_image(0);
+    last = wrap_image(1);
+    software_rule_load(first, 1);
+
+    // Flow 77 reaches state 0x5A, and four new flows push it out
+    open_stream(77, make_stream(STREAM_STORED, 4000, 1, 4000));
+    send_bytes(77, 200);
+    wait_idle(200000.0, "first packet of flow 77");
+    if (flow_state[77] != 8'h5A) fail("bench error: flow 77 is not in state 0x5A");
+    flows = '{78, 79, 80, 81};
+    all_flows = '{77, 78, 79, 80, 81};
+    snapshot_writes(writes_seen);
+    foreach (flows[index]) begin
+      open_stream(flows[index], make_stream(STREAM_STORED, 4000, 1, 4000));
+      send_bytes(flows[index], 200);
+    end
+    wait_idle(200000.0, "four new flows onto the lanes");
+    if (evicted_flow(all_flows, writes_seen) != 77) fail("four new flows did not evict flow 77");
+    generation_evicted = rule_generation;
+
+    // 255 loads of the same image, then one of the last image
+    for (int load = 0; load < 255; load++) repeat_rule_load(first);
+    software_rule_load(last, 1);
+    if (rule_generation != generation_evicted) fail("bench error: RULE_GEN is not back at its value of the eviction");
+    note($sformatf("256 rule loads since flow 77 was evicted, RULE_GEN %0d again", rule_generation));
+
+    // The resident flows step to state 9; flow 77 restarts at state 0
+    foreach (flows[index]) send_bytes(flows[index], 100);
+    wait_idle(200000.0, "resident flows under the last image");
+    snapshot_writes(writes_seen);
+    fill_packet(77, 100, "flow 77 after 256 rule loads");
+    victim = evicted_flow(all_flows, writes_seen);
+    if (victim < 0) fail("the fill of flow 77 evicted no flow");
+
+    // Flows evicted after the last load continue in state 9: the ones that
+    // leave for the next fills, until flow 77 leaves again
+    for (int attempt = 0; attempt < 4 && victim != 77; attempt++) begin
+      int filled;
+      filled = victim;
+      snapshot_writes(writes_seen);
+      fill_packet(filled, 100, $sformatf("flow %0d evicted after the last load", filled));
+      victim = evicted_flow(all_flows, writes_seen);
+      if (victim < 0) fail($sformatf("the fill of flow %0d evicted no flow", filled));
+    end
+    if (victim != 77) fail("bench error: flow 77 did not leave its lane again");
+    fill_packet(77, 100, "flow 77 evicted after the last load");
+    finish_run();
+  endtask
+
+  // ===============================================================
   // Run: evictions
   // ===============================================================
   // Each round makes three evictions back to back and asks at once for the
@@ -3272,6 +3384,7 @@ module dse_tb;
       "power":     run_power();
       "pages":     run_pages();
       "rules":     run_rules();
+      "rule_wrap": run_rule_wrap();
       "evictions": run_evictions();
       "regs":      run_regs();
       "tap":       run_tap();

@@ -74,6 +74,14 @@ module dse_context_pager
   output logic              pager_idle,
   input  logic              records_ready,
 
+  // Stale states in the flow records
+  output logic              stale_walk_start,
+  input  logic              stale_walk_busy,
+  output logic              stale_read_valid,
+  output logic [10:0]       stale_read_flow,
+  input  logic              stale_read_grant,
+  input  logic              stale_read_data,
+
   // Registers and sequencer
   input  logic [27:0]       ctl_page_base,
   input  logic [27:0]       ctl_rule_base,
@@ -308,6 +316,12 @@ module dse_context_pager
   logic [7:0]             generation_q;
   logic                   rule_start;
   logic                   rule_done_q;
+  logic                   stale_start_q;
+
+  // Stale state of the new flow
+  logic                   stale_read_q;
+  logic                   stale_taken_q;
+  logic                   new_stale_q;
 
   // Page link registers
   logic [LANES-1:0]       cmd_valid_q;
@@ -323,6 +337,9 @@ module dse_context_pager
   logic                   wr_from_stage;
   logic [10:0]            wr_index;
   logic                   cmd_go;
+  logic                   wr_restart;
+  logic [255:0]           wr_source;
+  logic [255:0]           wr_beat;
   logic                   wr_clk;
 
   // Staging buffer 1
@@ -438,7 +455,7 @@ module dse_context_pager
   end
 
   assign accept_go = !op_active_q && !rule_running_q && !rule_start && !loss_drain && !loss_q
-                     && records_ready && seq_lanes_on && (accept_request != '0);
+                     && records_ready && !stale_walk_busy && seq_lanes_on && (accept_request != '0);
 
   // A resumed flow takes its prefetched beats. A new stream of the
   // prefetched flow, or a resume of another flow, drops them.
@@ -493,6 +510,26 @@ module dse_context_pager
       op_setup_q <= 1'b0;
       if (op_complete) begin
         op_active_q <= 1'b0;
+      end
+    end
+  end
+
+  // A resumed flow's record tells whether its saved state is stale
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_read_q  <= 1'b0;
+      stale_taken_q <= 1'b0;
+      new_stale_q   <= 1'b0;
+    end else begin
+      stale_taken_q <= stale_read_grant;
+      if (accept_go) begin
+        stale_read_q <= accept_resume;
+        new_stale_q  <= 1'b0;
+      end else if (stale_read_grant) begin
+        stale_read_q <= 1'b0;
+      end
+      if (stale_taken_q) begin
+        new_stale_q <= stale_read_data;
       end
     end
   end
@@ -947,6 +984,7 @@ module dse_context_pager
   // A new stream of a flow starts only once the flow's last eviction has all
   // its write responses, as a read of its page would
   assign cmd_go = op_active_q && !op_setup_q && !loss_q && !cmd_sent_q && state_done
+                  && !stale_read_q && !stale_taken_q
                   && (new_mode_q != NEW_NONE) && !((new_mode_q == NEW_START) && new_in_track);
 
   assign wr_from_stage = stage_fetch_q && !loss_q;
@@ -1005,8 +1043,13 @@ module dse_context_pager
     .gated_clk   (wr_clk)
   );
 
+  // A flow whose saved state is stale restarts its automaton at state 0
+  assign wr_source  = wr_from_stage ? stage_data : r_data_q;
+  assign wr_restart = new_stale_q && !rule_running_q && (wr_index == '0);
+  assign wr_beat    = {wr_source[255:61], wr_restart ? 8'd0 : wr_source[60:53], wr_source[52:0]};
+
   always_ff @(posedge wr_clk) begin
-    wr_data_q <= wr_from_stage ? stage_data : r_data_q;
+    wr_data_q <= wr_beat;
   end
 
   // -------------------------------------------------------------------------
@@ -1238,7 +1281,8 @@ module dse_context_pager
   // Rule load
   // -------------------------------------------------------------------------
   // A software load waits until the lanes have finished all accepted input
-  // and advances the generation; the load after power-up keeps it.
+  // and advances the generation; the load after power-up keeps it. A load
+  // that wraps the generation ends only once the records' stale walk ends.
   assign rule_start = rule_pending_q && !rule_running_q && !op_active_q && !loss_drain && !loss_q
                       && records_ready && seq_lanes_on
                       && ((rules_valid_q == '0) || rules_drained);
@@ -1251,8 +1295,10 @@ module dse_context_pager
       rule_ar_next_q <= '0;
       generation_q   <= '0;
       rule_done_q    <= 1'b0;
+      stale_start_q  <= 1'b0;
     end else begin
-      rule_done_q <= 1'b0;
+      rule_done_q   <= 1'b0;
+      stale_start_q <= rule_start && rule_advance_q && (generation_q == 8'hFF);
       if (cmd_rule_load && !rule_running_q) begin
         rule_pending_q <= 1'b1;
         rule_advance_q <= 1'b1;
@@ -1273,7 +1319,7 @@ module dse_context_pager
         if (ar_go && (plan_job_q == 2'd0)) begin
           rule_ar_next_q <= rule_ar_next_q + {3'd0, plan_beats_q};
         end
-        if ((fill_written_q == RULE_END) && (rules_valid_q == '1)) begin
+        if ((fill_written_q == RULE_END) && (rules_valid_q == '1) && !stale_walk_busy) begin
           rule_running_q <= 1'b0;
           rule_done_q    <= 1'b1;
         end
@@ -1341,6 +1387,9 @@ module dse_context_pager
                             && !aw_valid_q && !ar_valid_q && !rule_running_q;
 
   assign sts_rule_busy    = rule_pending_q || rule_running_q;
+  assign stale_walk_start = stale_start_q;
+  assign stale_read_valid = stale_read_q;
+  assign stale_read_flow  = new_flow_q;
   assign sts_rules_valid  = rules_valid_q == '1;
   assign sts_rule_gen     = generation_q;
   assign evt_rule_done    = rule_done_q;

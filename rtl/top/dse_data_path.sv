@@ -129,6 +129,12 @@ module dse_data_path
   logic [10:0]       record_write_flow;
   logic [41:0]       record_write_data;
   logic              record_write_grant;
+  logic              stale_walk_start;
+  logic              stale_walk_busy;
+  logic              stale_read_valid;
+  logic [10:0]       stale_read_flow;
+  logic              stale_read_grant;
+  logic              stale_read_data;
 
   // Page operations
   logic [3:0]        op_request;
@@ -253,6 +259,12 @@ module dse_data_path
     .write_record                (record_write_data),
     .write_grant                 (record_write_grant),
     .sts_ready                   (sts_ready),
+    .stale_walk_start            (stale_walk_start),
+    .stale_walk_busy             (stale_walk_busy),
+    .stale_read_valid            (stale_read_valid),
+    .stale_read_flow             (stale_read_flow),
+    .stale_read_grant            (stale_read_grant),
+    .stale_read_data             (stale_read_data),
     .record_low_test_select      (record_low_test_select),
     .record_low_test_enable      (record_low_test_enable),
     .record_low_test_write       (record_low_test_write),
@@ -331,6 +343,12 @@ module dse_data_path
     .rules_drained         (rules_drained),
     .pager_idle            (pager_idle),
     .records_ready         (sts_ready),
+    .stale_walk_start      (stale_walk_start),
+    .stale_walk_busy       (stale_walk_busy),
+    .stale_read_valid      (stale_read_valid),
+    .stale_read_flow       (stale_read_flow),
+    .stale_read_grant      (stale_read_grant),
+    .stale_read_data       (stale_read_data),
     .ctl_page_base         (ctl_page_base),
     .ctl_rule_base         (ctl_rule_base),
     .cmd_rule_load         (cmd_rule_load),
