@@ -83,7 +83,8 @@
       "+test=random +seed=2",
       "+test=after_end",
       "+test=rules_off",
-      "+test=flow_loss +points=1"
+      "+test=flow_loss +points=1",
+      "+test=evictions"
     ]
   },
   "spec": "doc/specification.rst",

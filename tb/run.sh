@@ -28,6 +28,7 @@ ENTRIES=(
   "test=after_end"
   "test=rules_off"
   "test=flow_loss points=1"
+  "test=evictions"
   "test=murphi"
   "test=streams case=short_matches"
   "test=streams case=long_matches"
@@ -38,6 +39,7 @@ ENTRIES=(
   "test=streams case=restart"
   "test=streams case=random_automaton"
   "test=flow_loss"
+  "test=rule_wrap"
 )
 if [ $# -gt 0 ]; then
   ENTRIES=("$@")
