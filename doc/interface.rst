@@ -262,9 +262,14 @@ the lanes power up. A load started by software advances the rule generation
 (STATUS.RULE_GEN). Each flow's page holds the generation under which its
 automaton state was reached. When a flow is filled into a lane under another
 generation, its automaton restarts at state 0, so no flow continues in a state
-of an old image. Flows resident in lanes during a software load restart at
-state 0 as well. A load after power-up keeps the generation, because the image
-in memory is the same. COMMAND.RULE_LOAD while a load runs is ignored.
+of an old image. This holds after any number of software loads since the
+flow's page was written, although RULE_GEN is 8 bits and counts loads modulo
+256. The software load that takes RULE_GEN from 255 to 0 lasts 4,096 to 6,144
+cycles longer than the others, with RULE_LOAD_BUSY at 1 and the stream
+waiting, and RULE_LOAD_DONE is set at its end. Flows resident in lanes during
+a software load restart at state 0 as well. A load after power-up keeps the
+generation, because the image in memory is the same. COMMAND.RULE_LOAD while a
+load runs is ignored.
 
 2.6 Byte rate and window swap
 -----------------------------

@@ -300,7 +300,9 @@ Residency is held in the dispatcher's four lane registers (flow and state),
 which every packet header is compared with, so that a flow can never be
 resident in two lanes. Each flow's record holds what a flow outside a lane
 needs: its stream status in bits [1:0] (as ``status_stream``) and the final
-length of an ended stream in bits [41:2]. Bits [77:42] are 0. Record bits
+length of an ended stream in bits [41:2]. Bit 42 marks an open flow whose
+page predates the last wrap of the rule generation, and bits [77:43] are 0.
+Record bits
 [38:0] are held in ``u_record_low`` and bits [77:39] in ``u_record_high``,
 the first and the second context macro in the order of the BIST fail bits
 (interface, section 5.1). The record is read in the first cycle of a
@@ -313,9 +315,12 @@ written, the pager has taken its eviction, and the reports it left in the
 merger have gone. A header of that flow waits meanwhile, which orders every
 later fill of the flow behind its eviction and keeps one flow's reports in
 order across lanes. An entry whose eviction a loss of VDD_LANE cancels stays
-until the loss sequence has sent its flow-lost report. The pager runs one operation at a time, and a table of
-evictions whose write responses are still due holds back any read, eviction
-or START of that flow.
+until the loss sequence has sent its flow-lost report. The pager runs one
+operation at a time, and a table of evictions whose write responses are
+still due holds back any read, eviction or START of that flow. The table has
+two slots, and responses return in AW order, so they are counted to the
+older slot while it has responses due. When one slot frees in the cycle in
+which the other is allocated, the allocated slot becomes the older.
 
 Each lane's park ring holds only that lane's current flow. A header of a flow
 that is not resident waits until some lane is free: ring empty, all credits
@@ -357,6 +362,15 @@ are these:
 * A lane begins a new stream of a flow only after every eviction of that flow
   is complete, so two evictions of one page never write in parallel.
 * A flow is bound to its lane from the moment the swap is asked for.
+* The rule generation in a page is 8 bits and compared for equality, so it
+  tells apart only pages written fewer than 256 software loads ago. The
+  software load that takes the generation from 255 to 0 therefore walks the
+  2,048 records, in cycles that no other access wants, and sets bit 42 of
+  every open one. Every record write of the dispatcher clears the bit. No
+  operation is accepted during the walk, and the load ends after it. Before
+  a RESUME the pager reads the flow's record, and for a marked flow it
+  clears the automaton state (bits [60:53]) of state beat 0 on its way into
+  the lane, so the flow restarts at state 0.
 * The dispatcher binds only an idle lane. When none is idle the stream waits,
   and the pager may prefetch the waiting packet's flow.
 * A fall of ``pwr_good`` discards every parked beat and marks lost every flow
