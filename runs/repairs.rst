@@ -1,0 +1,121 @@
+.. ---------------------------------------------------------------
+.. repairs.rst  Repairs of release 1.2 and their runs
+.. ---------------------------------------------------------------
+
+===========================
+Repairs of release 1.2
+===========================
+
+Release 1.3 mends six defects of the RTL of release 1.2 and one gap in its
+constraints, each against the interface and the specification, which were
+right. Each RTL mend has a test in the project's own benches that fails on
+the RTL of release 1.2 and passes after the mend. Both levels were laid
+out again from the new RTL in one new run each (lane L23, top T68), and
+signed off again by the record run C5.
+
+1. Defects and tests
+====================
+
+The defects, their mends and their tests are listed in this table. The
+figures before are those of each test on the RTL of release 1.2, and
+every test passes after the mend.
+
+===========================  ===========================  ====================  ======================
+Defect                       Mend                         Test                  Release 1.2
+===========================  ===========================  ====================  ======================
+error-6 reports lost when    the decoder holds its input  ``after_end`` (top    31 of 40 reports after
+more than 16 packets follow  while 16 reports wait        and lane benches)     an ended stream, 38 of
+an ended stream                                                                 40 after a failed one,
+(interface, 2.3)                                                                51 of 60 in the lane
+rule load with the lanes     a packet held for the load   ``rules_off``         STATUS 0x00000009 and
+off hangs the stream         wakes the lanes                                    ``pwr_req`` 0 after
+(interface, 4.1)                                                                2,000 cycles
+rule generation aliases      the load that wraps the      ``rule_wrap``         flow 77 continues in
+after 256 loads              generation marks every open  (``run.sh`` only)     state 0x5A, code 51
+(interface, 2.5)             flow record, and a marked                          where state 0 gives 17
+                             flow restarts at state 0
+flows lost at a loss of      out entries stay until the   ``flow_loss``         no flow-lost report
+VDD_LANE without a report    loss sequence has passed                           for flow 1001 at 520
+(interface, 4.3)             them                                               cycles after the first
+                                                                                write burst
+page read before its         the response table's older   ``evictions``         read of page 515 beat
+eviction's last write        slot follows a free and an                         0 with 136 write
+response (specification,     allocation in one cycle                            responses still due
+4.2)
+clamps close three clock     ``pwr_good`` gates the       power-off proof,      clamp closed 2.442 ns
+edges after ``pwr_good``     clamp enable ahead of its    sequencer unit bench  after the fall, every
+falls (interface, 4.3)       synchronizer                                       case fails
+===========================  ===========================  ====================  ======================
+
+The bench's AXI4 memory checked before only that no read asked for a beat
+whose write response was still due, which a read of beats 0 to 127 passes
+while the page's last bursts wait for theirs. It now holds every read of a
+page to the rule of specification 4.2. ``flow_loss`` sweeps the fall of
+``pwr_good`` over 24 points (eight under each of the policies 2 and 1 while
+the lanes power down, eight during swaps), each a full power cycle, and
+sign-off's bench runs one point of each sweep. The top-level bench cannot
+show the clamps' defect, since its lanes keep giving valid outputs in two
+states, so the power-off proof gained a third power cycle in each case, in
+which ``pwr_good`` falls with the lanes on and busy and the lane outputs
+are unknown from that instant.
+
+2. Constraints
+==============
+
+No sign-off mode timed ``scan_en``. The shift mode held it at 1 and every
+other mode at 0. The shift mode of both levels now leaves it free, so its
+rise into shift and its fall into capture are timed at the 10 ns shift
+clock into the scan flops' SE pins and the clock gates' test enables. On
+the layouts of release 1.2 sign-off's slack check passed with the new
+constraints, 96 of 96 items at the top and 63 of 63 in the lane, and the
+top's worst setup path from ``scan_en`` in shift ended at an SE pin with
+5.75 ns to spare.
+
+The clamps' mend adds paths from the ``pwr_good`` pin through the clamp
+enables to the 1,368 link registers behind the clamps and to
+``scan_out[15:0]``. The existing bound of one clock period from the pin
+covers them. On T68 sign-off reads the worst of them at +123.7 ps in func
+and mbist at SS.
+
+3. Layout runs
+==============
+
+Both levels were laid out again from the new RTL with the flow of release
+1.2. The runs are listed in this table. Flow setup and hold are the flow's
+figures after the routed repair (the top's after the port-path step) at SS
+and FF, and sign-off's are those of its slack check alone.
+
+=====  =========  =============  ==========  =============  =============
+Run    Level      Flow setup     Flow hold   Sign-off       Sign-off hold
+                                             setup
+=====  =========  =============  ==========  =============  =============
+L23    dse_lane   +24.4 ps       +16.5 ps    +34.1 ps       +16.3 ps
+T67    dse_top    +4.7 ps        +11.6 ps    -7.6 ps        +11.4 ps
+T68    dse_top    +2.7 ps        +10.2 ps    +28.3 ps       +10.1 ps
+=====  =========  =============  ==========  =============  =============
+
+T67 failed three items of the slack check, func, lanes_off and mbist at SS,
+each on the same path: the staging buffers' march engine compares the park
+macro's read data in one cycle, and those wires cross the top from the
+park macro in the south-west corner to the engine's ``fail_q[0]`` about
+340 um north. The flow read the path at +4.7 ps, so sign-off's extraction
+read it 12 ps slower, as it had read it 27 ps slower on T59
+(runs/recovery.rst, section 6). The routed repair had brought it to within
+5 ps of its 35 ps aim, and detailed routing of the changed nets took the
+rest. A trial on T67's routed database that tried faster cells on that
+path alone gained 0.5 ps, because other read data bits into the same
+register were nearly as slow.
+
+T68 gives the engine's fail registers 30 ps more setup uncertainty in the
+layout flow's mode only, so that placement and the repairs size the path
+for sign-off's reading. Its flow setup is +2.7 ps on the core reset into
+``m_axi_rready``, which sign-off reads with margin, and sign-off's slack
+check passed 96 of 96 items with the worst setup at +28.3 ps (the low
+record macro into the dispatcher's r0 gate) and its clock check 44 of 44.
+The top's hold, +10.1 ps at FF, keeps the project's guard band by 0.1 ps.
+
+4. Record run C5
+================
+
+C5 is one ``make signoff`` of commit 21b9114, started at 03:52 on
+2026-12-26, on the layouts L23 and T68.
