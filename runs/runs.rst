@@ -154,3 +154,17 @@ C4     dse_top    sign-off    +20.5      0         +10.4    270       0      47,
 R2     dse_lane   release     +45.3      0         +16.3    54        0      41,873    f6512d2
 R2     dse_top    release     +20.5      0         +10.4    270       0      47,198    f6512d2
 =====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+
+The runs of the repairs of release 1.2 are listed in this table
+(runs/repairs.rst). WNS and hold are the flow's figures after the routed
+repair (the top's after the port-path step) at SS and FF, with the same
+cell count as the table above. T67 was made on the repairs' RTL before the
+constraint change of T68, which no commit holds.
+
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+Run    Level      Stage       WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Cells     Commit
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+L23    dse_lane   route       +24.4      0         +16.5    n/r       n/r    n/r       21b9114
+T67    dse_top    eco         +4.7       0         +11.6    n/r       n/r    n/r       not kept
+T68    dse_top    eco         +2.7       0         +10.2    n/r       n/r    n/r       21b9114
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
