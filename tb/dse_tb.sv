@@ -247,6 +247,8 @@ module dse_tb;
   // ===============================================================
 
   string  test_name = "workload";
+  string  later_tests [$];
+  real    test_start_ns = 0.0;
   string  case_directory = "tests/cases";
   int     seed = 1;
   real    watchdog_ns = 200000.0;
@@ -261,7 +263,7 @@ module dse_tb;
   initial begin
     forever begin
       #1000.0;
-      if ($realtime > watchdog_ns)
+      if ($realtime - test_start_ns > watchdog_ns)
         fail($sformatf("watchdog: run %s exceeded %0.0f ns", test_name, watchdog_ns));
     end
   end
@@ -884,11 +886,34 @@ module dse_tb;
       if (u_sink.must_lose[flow] && !u_sink.lost_seen[flow])
         fail($sformatf("flow %0d was resident at a power loss but got no flow-lost report", flow));
     if (failures != 0) fail("failures were counted");
-    $display("FIGURE cycles %0d", core_cycle);
     note($sformatf("run %s: %0d reports, %0d beats accepted, %0d read and %0d written AXI4 beats", test_name,
                    u_sink.received, u_source.accepted_beats, u_memory.read_beats_total, u_memory.write_beats_total));
+
+    // A run of several tests goes on with the next, which starts from a core reset
+    if (later_tests.size() != 0) begin
+      clear_flow_marks();
+      return;
+    end
+    $display("FIGURE cycles %0d", core_cycle);
     $display("BENCH PASS");
     $finish;
+  endtask
+
+  // Reference and report marks of every flow, cleared between the tests of one run
+  task automatic clear_flow_marks();
+    reference_core_reset();
+    for (int flow = 0; flow < FLOW_COUNT; flow++) begin
+      flow_stream[flow] = null;
+      flow_event[flow] = 0;
+      flow_scanned[flow] = 0;
+      flow_bench[flow] = 0;
+      flow_used[flow] = 0;
+      u_sink.pin_lane[flow] = 0;
+      u_sink.pinned_lane[flow] = -1;
+      u_sink.last_lane[flow] = -1;
+    end
+    u_sink.reset_cut = 0;
+    u_sink.record_matches = 0;
   endtask
 
   // ===============================================================
@@ -3375,6 +3400,27 @@ module dse_tb;
     if (!$value$plusargs("case_dir=%s", case_directory)) case_directory = "tests/cases";
     seed_random(seed);
     note($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns));
+
+    // A run may name several tests, separated by commas, run one after another
+    begin
+      int start;
+      start = 0;
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index == test_name.len() || test_name.getc(index) == ",") begin
+          later_tests.push_back(test_name.substr(start, index - 1));
+          start = index + 1;
+        end
+      end
+    end
+
+    while (later_tests.size() != 0) begin
+      test_name = later_tests.pop_front();
+      test_start_ns = $realtime;
+      run_test();
+    end
+  end
+
+  task automatic run_test();
     case (test_name)
       "workload":  run_workload();
       "swap":      run_swap();
@@ -3395,6 +3441,6 @@ module dse_tb;
       "flow_loss": run_flow_loss();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
-  end
+  endtask
 
 endmodule
