@@ -77,14 +77,10 @@
       "+test=power",
       "+test=pages",
       "+test=rules",
-      "+test=regs",
+      "+test=regs,after_end,evictions,rules_off,flow_loss +points=1",
       "+test=tap",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=after_end",
-      "+test=rules_off",
-      "+test=flow_loss +points=1",
-      "+test=evictions"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -98,15 +98,11 @@
       "+test=power",
       "+test=pages",
       "+test=rules",
-      "+test=regs",
+      "+test=regs,after_end,evictions,rules_off,flow_loss +points=1",
       "+test=tap",
       "+test=tap_fault +mbist_fault_macro=u_flow_context.u_record_high.u_macro +mbist_fault_word=1150 +mbist_fault_bit=21",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=after_end",
-      "+test=rules_off",
-      "+test=flow_loss +points=1",
-      "+test=evictions"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
