@@ -83,6 +83,12 @@ from   = ["rst_n"]
 modes  = ["func", "mbist"]
 reason = "the lane reset comes from the top's sequencer and is released through the lane's own synchronizer"
 
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in scan test test_mode bypasses the reset synchronizer, so rst_n drives the lane's resets directly as an input that the tester changes in step with the shift clock"
+
 # -----------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------
