@@ -47,7 +47,8 @@ proc scan_chain_head {in_name} {
 }
 
 # The pin that the last flop drives toward the port: the port itself or
-# the input of the first buffer on the way
+# the input of the first buffer on the way. A repeater that also drives
+# functional loads stays with the old flop, so the walk ends below it.
 proc scan_chain_tail {out_name} {
   set pin [scan_port_net $out_name]
   set net [$pin getNet]
@@ -62,6 +63,10 @@ proc scan_chain_tail {out_name} {
     }
     if {![scan_is_repeater $inst]} {
       break
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] + [llength [$net getBTerms]] > 1} {
+      return $pin
     }
     set pin [$inst findITerm A]
     set net [$pin getNet]
