@@ -15,11 +15,17 @@ Release 1.2 is the block to integrate. Its release run R2, one ``make
 signoff RELEASE=1`` in a clean clone of commit f6512d2, gave SIGNOFF PASS
 at ``dse_lane`` and at ``dse_top`` under the release bars, and every check
 of the project's own passed (runs/release.rst). Release 1.2 is the RTL of
-release 1.1 laid out again to recover area and power, and section 9 gives
+release 1.1 laid out again to recover area and power, and section 10 gives
 what differs from release 1.1, the previous release (commit 7875796,
 release run R1). R2 rebuilt byte for byte the layouts of the record run
 C4 (runs/recovery.rst, section 7), the lane's run L22 and the top's run
 T66, and gave the same figures. The figures below name R2.
+
+Release 1.3 mends six defects of release 1.2's RTL and times ``scan_en``
+in scan shift (section 9). Its lane is signed off by the record run C6.
+Its top is not yet signed off, so release 1.2 stays the signed-off block
+until one whole sign-off run of release 1.3's top passes. Section 9 gives
+what release 1.3 changes at the ports and what the regulator must keep.
 
 1. Outline
 ==========
@@ -140,8 +146,8 @@ this order:
    low.
 
 A fall of ``pwr_good`` while the lanes are on closes the clamps at once and
-raises ``irq`` (interface document, section 4.3). The pin gates the clamp
-enable directly, ahead of its synchronizer, and the constraints bound the
+raises ``irq`` (interface document, section 4.3). In release 1.3 the pin
+gates the clamp enable directly, ahead of its synchronizer, and the constraints bound the
 path from the pin to the registers behind the clamps to one period of
 ``clk``. A register behind the clamps that samples within that delay of
 the fall can still take the lane's value, so VDD_LANE must stay in range
@@ -290,7 +296,8 @@ chain 21                                     tck     8 ns         8 ns
 
 The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on
 every output. The test pins' budgets apply in scan shift, at the 10 ns
-shift clock, where ``scan_en`` is timed on both edges. In the functional
+shift clock, where release 1.3's constraints time ``scan_en`` on both
+edges. In the functional
 and BIST modes ``test_mode`` and ``scan_en`` must be held at 0.
 ``rst_n``, ``presetn``, ``trst_n`` and ``pwr_good`` are
 asynchronous, and ``pwr_req`` is a level that the regulator waits on. Each
@@ -541,8 +548,43 @@ with the same figures.
 * Five mutants of the RTL survive the top-level bench, and four of them
   the lane bench too (README, section 4.1).
 
-9. Changes from release 1.1
+9. Changes from release 1.2
 ===========================
+
+Release 1.3 mends six defects of release 1.2's RTL and times ``scan_en`` in
+scan shift (runs/repairs.rst). Both levels are laid out again from the new
+RTL with the same outline, pin edges and layers, supply pins and bump plan.
+The exact places of the signal pins and the order of the flops within each
+scan chain come from the new layouts, so the LEF and the netlists of
+release 1.3's hand-off must be read. What changes at the ports is given in
+this table.
+
+===============================  =================================================
+Change                           Seen at the ports
+===============================  =================================================
+error-6 reports after a stream   one report for each packet, however many follow;
+end (interface, 2.3)             a lane's input waits while 16 reports wait
+rule load with the lanes off     a packet that waits for the load wakes the lanes
+(interface, 4.1)                 in automatic mode; the command alone does not
+wrap of the rule generation      the load that takes RULE_GEN from 255 to 0 lasts
+(interface, 2.5)                 4,096 to 6,144 cycles longer
+loss of VDD_LANE (interface,     a flow-lost report also for each flow whose page
+4.3)                             the pager had not yet written in full
+page reads (specification,       no read of a page before every write response of
+4.2)                             its last eviction, also when two evictions
+                                 overlap
+clamps (interface, 4.3)          closed as ``pwr_good`` falls, without a clock
+                                 edge; see section 3.2 for what the regulator
+                                 must keep
+``scan_en`` (section 5.1)        timed on both edges in scan shift
+===============================  =================================================
+
+The regulator must keep VDD_LANE in range for one period of ``clk`` after
+``pwr_good`` falls, and hold ``pwr_good`` low for at least four cycles of
+``clk`` once it has fallen (section 3.2).
+
+10. Changes from release 1.1 to release 1.2
+===========================================
 
 Release 1.2 is the same RTL laid out again to recover area and power
 (runs/recovery.rst). What changes for the chip team between the two

@@ -93,7 +93,12 @@ Run    Level      Flow setup     Flow hold   Sign-off       Sign-off hold
 L23    dse_lane   +24.4 ps       +16.5 ps    +34.1 ps       +16.3 ps
 T67    dse_top    +4.7 ps        +11.6 ps    -7.6 ps        +11.4 ps
 T68    dse_top    +2.7 ps        +10.2 ps    +28.3 ps       +10.1 ps
+L24    dse_lane   +22.6 ps       +16.8 ps    +29.9 ps       +16.2 ps
+T69    dse_top    +42.4 ps       +14.4 ps    see section 4  see section 4
 =====  =========  =============  ==========  =============  =============
+
+L23 and T68 carry the scan restitch's fault of section 4, and L24 and T69
+are the same flow with that fault mended.
 
 T67 failed three items of the slack check, func, lanes_off and mbist at SS,
 each on the same path: the staging buffers' march engine compares the park
@@ -160,4 +165,23 @@ With the fix the lane differs from L23 and is L24, and the top is T69.
 On T69 the flow reads +42.4 ps of setup and +14.4 ps of hold, and
 sign-off's equivalence check passed 6 of 6 items on L24.
 
-C6 is one ``make signoff`` of commit 1ea09c0, started at 04:49.
+C6 is one ``make signoff`` of commit 1ea09c0, started at 04:49 on
+2026-12-26. It laid out L24 and T69 and signed off the lane:
+
+.. code-block:: text
+
+   SIGNOFF PASS dse_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lane's run took 66 minutes, against 31 in R2, with a clean-clone CI
+run and the project's first checks beside it for part of the time. Its
+bench note reads "the runs took 48 s in all", over the 40 s that the
+statement asks for the bench's runs together. The lane's mutant figures
+are those of release 1.2 (90.0% and 85.0%, survivors 95, 96 and 108), and
+its coverage 99.8% of lines and 97.9% of branches.
+
+The top's run of C6 would have ended after the session that started it,
+since R2's took 83 minutes, so it was stopped after 3 minutes at 05:58.
+The top's checks then ran as three ``signoff run --only`` runs side by
+side on T69, each with its own output folder, with the design rule check
+alone at ten jobs. They are listed in section 4.1. Without one whole run
+of the top that passes, the top is not signed off.

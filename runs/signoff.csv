@@ -8,19 +8,19 @@ dse_lane,bench_payload_mbps,36036
 dse_lane,bench_peak_end_ns,22465
 dse_lane,bench_peak_start_ns,18763
 dse_lane,bench_swap_cycles,1031
-dse_lane,cell_area_um2,6507.94
+dse_lane,cell_area_um2,6492.14
 dse_lane,core_area_um2,39880.9
 dse_lane,die_area_um2,40630.1
 dse_lane,excepted_endpoints,5754
-dse_lane,exceptions,6
-dse_lane,hold_slack_ns,0.016252
+dse_lane,exceptions,5
+dse_lane,hold_slack_ns,0.016211
 dse_lane,max_delays_ns,10.888
 dse_lane,period_ns,0.888
-dse_lane,power_mw,83.9867
-dse_lane,setup_slack_ns,0.045324
-dse_lane,synth_cells,34157
-dse_lane,timed_endpoints,56198
-dse_lane,wire_length_um,586595
+dse_lane,power_mw,83.793
+dse_lane,setup_slack_ns,0.029902
+dse_lane,synth_cells,34173
+dse_lane,timed_endpoints,64694
+dse_lane,wire_length_um,569965
 dse_top,bench_cycles,84085
 dse_top,bench_idle_end_ns,16183
 dse_top,bench_idle_start_ns,14083
