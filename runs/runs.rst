@@ -159,7 +159,7 @@ The runs of the repairs of release 1.2 are listed in this table
 (runs/repairs.rst). WNS and hold are the flow's figures after the routed
 repair (the top's after the port-path step) at SS and FF, with the same
 cell count as the table above. T67 was made on the repairs' RTL before the
-constraint change of T68, which no commit holds.
+constraint change of T68, which no commit holds alone.
 
 =====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
 Run    Level      Stage       WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Cells     Commit
@@ -167,4 +167,11 @@ Run    Level      Stage       WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Cel
 L23    dse_lane   route       +24.4      0         +16.5    n/r       n/r    n/r       21b9114
 T67    dse_top    eco         +4.7       0         +11.6    n/r       n/r    n/r       not kept
 T68    dse_top    eco         +2.7       0         +10.2    n/r       n/r    n/r       21b9114
+L24    dse_lane   route       +22.6      0         +16.8    n/r       n/r    n/r       1ea09c0
+T69    dse_top    eco         +42.4      0         +14.4    n/r       n/r    n/r       1ea09c0
+C6     dse_lane   sign-off    +29.9      0         +16.2    n/r       0      34,173    1ea09c0
 =====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+
+L23 and T68 carry the scan restitch's fault that commit 1ea09c0 mends
+(runs/repairs.rst, section 4). C6's cells are sign-off's count of
+synthesized cells, as for C4.
