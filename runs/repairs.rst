@@ -185,3 +185,39 @@ The top's checks then ran as three ``signoff run --only`` runs side by
 side on T69, each with its own output folder, with the design rule check
 alone at ten jobs. They are listed in section 4.1. Without one whole run
 of the top that passes, the top is not signed off.
+
+4.1 The top's checks on T69
+---------------------------
+
+The top's checks ran as three ``signoff run --only`` runs on T69 from
+05:58: the timing, power and layout checks at three jobs, the design rule
+check alone at ten, and the function checks at two. The function run was
+stopped once at 06:11, when the mutant proofs took the machine's free
+memory under 2 GB beside the other two runs, and started again without
+mutants at 06:15. The results at the time of this record are given in
+this table. A check that is not listed did not finish.
+
+=================  ==========================================================
+Check              Result on T69
+=================  ==========================================================
+equiv              pass, 6 of 6 items (also on its own before C6)
+design, structure  pass, 14 of 14 and 7 of 7 items
+crossings          pass, 14 of 14 items
+size, placement    pass, 2 of 2 and 4 of 4 items
+grid, macros       pass, 9 of 9 and 15 of 15 items
+power, electrical  pass, 5 of 5 and 25 of 25 items
+parasitics         pass, 3 of 3 items
+corners, slack     pass, 17 of 17 and 96 of 96 items
+routing, ir        pass, 6 of 6 and 3 of 3 items
+mutants            not run for the top in this record
+=================  ==========================================================
+
+The project's checks that need no sign-off output ran at 05:40 on the
+final layouts and passed: the four-state reset check, the power-off proof
+in its three cases, each with the new fall of ``pwr_good`` with the lanes
+busy, the UPF and connectivity checks with 1,376 clamps, scan shift
+through every chain at both levels, and the scan-path hold buffers, 269
+for 8,407 scan flops in the lane and 184 for 10,086 at the top. Flat
+timing on the top's sign-off parasitics passed in func, lanes_off and
+shift at SS and FF, with the worst setup at +11.6 ps (func at SS) and the
+worst hold at +13.7 ps (func at FF).
