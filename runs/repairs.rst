@@ -209,6 +209,7 @@ power, electrical  pass, 5 of 5 and 25 of 25 items
 parasitics         pass, 3 of 3 items
 corners, slack     pass, 17 of 17 and 96 of 96 items
 routing, ir        pass, 6 of 6 and 3 of 3 items
+drc                pass, 3 of 3 items, 585 windows, 3,871 s at ten jobs
 mutants            not run for the top in this record
 =================  ==========================================================
 
@@ -218,6 +219,6 @@ in its three cases, each with the new fall of ``pwr_good`` with the lanes
 busy, the UPF and connectivity checks with 1,376 clamps, scan shift
 through every chain at both levels, and the scan-path hold buffers, 269
 for 8,407 scan flops in the lane and 184 for 10,086 at the top. Flat
-timing on the top's sign-off parasitics passed in func, lanes_off and
-shift at SS and FF, with the worst setup at +11.6 ps (func at SS) and the
-worst hold at +13.7 ps (func at FF).
+timing on the top's sign-off parasitics passed in all eight sessions,
+every mode at SS and FF, with the worst setup at +11.6 ps (func and mbist
+at SS) and the worst hold at +13.7 ps (func and mbist at FF).
