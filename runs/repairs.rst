@@ -179,7 +179,7 @@ statement asks for the bench's runs together. The lane's mutant figures
 are those of release 1.2 (90.0% and 85.0%, survivors 95, 96 and 108), and
 its coverage 99.8% of lines and 97.9% of branches.
 
-The top's run of C6 would have ended after the session that started it,
+The top's run of C6 would not have ended in the time that was left,
 since R2's took 83 minutes, so it was stopped after 3 minutes at 05:58.
 The top's checks then ran as three ``signoff run --only`` runs side by
 side on T69, each with its own output folder, with the design rule check
