@@ -167,9 +167,11 @@ next_state(e)``, and emits a match report when ``match_id(e)`` is not zero.
 The stream waits (``s_axis_tready`` low) only while the target lane's park
 ring of 64 beats is full, during a rule load, while the records are cleared,
 while CONTROL.ENABLE is 0, and while the lanes are off and no wake is allowed.
-It also waits at the header of a packet for a flow that is not resident
-until a lane is free, and at the header of a flow that has just left a lane
-until that flow's eviction has been taken and its reports have left.
+A write of ENABLE = 0 stops the stream at the next packet boundary. The
+header of a packet for a flow that is not resident waits inside the block
+until a lane is free, and that of a flow that has just left a lane until
+that flow's eviction has been taken and its reports have left; the stream
+stops after at most two further beats of such a packet.
 
 2.2 Rule image
 --------------
@@ -211,14 +213,19 @@ Code  Cause
 
 A stream's end or error is found as soon as the bit that decides it has
 arrived, so it is reported for the packet that holds that bit, without waiting
-for later packets. A dynamic block whose distance code lengths are all zero is
+for later packets. The deciding bit is the last bit of the field that fails:
+the whole NLEN, HLIT or HDIST, a symbol's whole code, a repeat's count, the
+last extra bit of a distance or, in a block without distance codes, of a
+length, and the last code length of a code found over-subscribed or
+incomplete. A dynamic block whose distance code lengths are all zero is
 valid as long as it uses no distance code.
 
 The offset field of an error report is the number of bytes inflated before the
 failing block header or symbol. A failing back-reference outputs none of its
 bytes. A packet that draws error 6 is discarded, one report for each such
-packet, and its offset field is the stream's final length (0 if the flow never
-started a stream or was lost).
+packet, and its offset field is the stream's final length, for a failed stream
+the offset of its error report (0 if the flow never started a stream or was
+lost).
 
 2.4 Ordering
 ------------
@@ -249,7 +256,9 @@ more flows with traffic than lanes          each lane takes a new flow only
 rule load requested during traffic          acceptance stops at the next packet
                                             boundary; the lanes finish all
                                             accepted input; then the load runs
-                                            and every flow restarts its
+                                            (unless the lanes power down
+                                            first, section 4.1) and every
+                                            flow restarts its
                                             automaton at state 0 from its next
                                             byte (section 2.5)
 ==========================================  ===================================
@@ -269,7 +278,9 @@ cycles longer than the others, with RULE_LOAD_BUSY at 1 and the stream
 waiting, and RULE_LOAD_DONE is set at its end. Flows resident in lanes during
 a software load restart at state 0 as well. A load after power-up keeps the
 generation, because the image in memory is the same. COMMAND.RULE_LOAD while a
-load runs is ignored.
+load runs is ignored. RULE_BASE and the image there change only right before
+COMMAND.RULE_LOAD, while no power-up can begin: with POWER_POLICY always on
+and the lanes on, or with POWER_POLICY always off.
 
 2.6 Byte rate and window swap
 -----------------------------
@@ -312,17 +323,22 @@ treated as failed, and its next packet without stream start draws error 6.
 CONTROL.POWER_POLICY selects always on (0 or 3), always off (1) or automatic
 (2). In automatic mode the lanes are powered down after IDLE_TIMEOUT cycles of
 ``clk`` with no accepted beat and no lane busy, and are woken when a packet
-arrives. With the lanes off, an arriving packet is parked while its ring has
-room, and the stream waits after that until the lanes are on again.
+arrives. A new IDLE_TIMEOUT applies when the count next restarts, at an
+accepted beat or a busy lane. With the lanes off, an arriving packet is parked
+while its ring has room, and the stream waits after that until the lanes are
+on again.
 
 A rule load requested while the lanes are off waits for them, with
 RULE_LOAD_BUSY at 1, and the stream waits at the next packet boundary for
 the load (section 2.4) instead of parking. The command alone does not wake
 the lanes. In automatic mode a packet that waits there with CONTROL.ENABLE
-at 1 wakes them. The requested load then runs with the load after power-up,
-so RULE_GEN advances by one, and the packet is taken after it. Under always
-off the load and the stream wait until the policy allows the lanes to power
-up.
+at 1 wakes them. Under always off the load and the stream wait until the
+policy allows the lanes to power up. A load that is still waiting when the
+lanes begin to power down, or that is requested while they are off, runs
+with the load after the next power-up, so RULE_GEN advances by one, and
+before every packet taken earlier and not yet inflated, even one taken
+before the command; those flows restart at state 0 from the first byte of
+that packet.
 
 4.2 Power sequence
 ------------------
@@ -364,11 +380,13 @@ A fall of ``pwr_good`` while the lanes are on clamps the lanes at once, sets
 IRQ_STATUS.POWER_FAULT and IRQ_STATUS.FLOW_LOST (if any flow was lost), and
 sends a flow-lost report for each flow that was resident. A flow that had
 left its lane but whose page the pager had not yet written in full counts as
-resident. Write bursts already
-issued are completed with WSTRB all zero, and read beats already requested are
-accepted and discarded, so the AXI4 port is left with no open transaction. The
-lost flows' records show them not resident, with a failed stream. The lanes
-then stay off until the policy powers them up again.
+resident. Write bursts already issued are completed with WSTRB all zero, and
+read beats already requested are accepted and discarded, so the AXI4 port is
+left with no open transaction. The lost flows' records show them not
+resident, with a failed stream. The lanes then stay off until the policy
+powers them up again. A packet whose header waits for a lane is kept, and is
+inflated after the power-up. Whether a packet of a lost flow that was taken
+before the fall draws error 6 is free.
 
 4.4 Test mode
 -------------
@@ -502,12 +520,16 @@ Offset  Name            Type  Fields
 0x000   ID              RO    0x44534501
 0x004   CONTROL         RW    [0] ENABLE, reset 0; [2:1] POWER_POLICY, reset 0
 0x008   COMMAND         WO    [0] RULE_LOAD: 1 starts a rule load; reads 0
-0x00C   STATUS          RO    [0] READY: records cleared; [1] RULES_VALID;
+0x00C   STATUS          RO    [0] READY: records cleared; [1] RULES_VALID:
+                              every lane has taken a whole rule image; 0
+                              from the first rule beat of a load until its
+                              last, and while the lanes are off;
                               [2] LANES_ON; [3] RULE_LOAD_BUSY;
                               [7:4] LANE_BUSY, one bit a lane;
                               [23:16] RULE_GEN
-0x010   IRQ_STATUS      W1C   [0] POWER_FAULT; [1] RULE_LOAD_DONE;
-                              [2] FLOW_LOST; [3] AXI_ERROR
+0x010   IRQ_STATUS      W1C   [0] POWER_FAULT; [1] RULE_LOAD_DONE: set at
+                              the end of every rule load, the power-up load
+                              included; [2] FLOW_LOST; [3] AXI_ERROR
 0x014   IRQ_ENABLE      RW    same bits as IRQ_STATUS, reset 0
 0x018   PAGE_BASE_LO    RW    [31:12] PAGE_BASE[31:12]; [11:0] read 0
 0x01C   PAGE_BASE_HI    RW    [7:0] PAGE_BASE[39:32]
@@ -521,7 +543,8 @@ Offset  Name            Type  Fields
 
 A flow's page lies at PAGE_BASE + flow x 0x9000 and holds 1,032 beats of 256
 bits. Beats 0 to 7 hold the lane's decoder and scanner state, and beats 8 to
-1,031 hold the 32 KB window. Every burst is at most 128 beats long and never
+1,031 hold the 32 KB window. A flow's page is written only when it leaves a
+lane with its stream open. Every burst is at most 128 beats long and never
 crosses a 4 KB boundary. A whole page moved at once takes nine INCR bursts:
 eight of 128 beats and one of 8. A prefetch reads the first beats of a page
 (at most 240), and the fill that follows it reads the rest, so the bursts
@@ -572,9 +595,9 @@ Reset        Minimum length  What it alone does
 No port accepts a transfer while the logic behind it is in reset: during
 ``rst_n`` and the record clear ``s_axis_tready`` is 0, ``m_axis_tvalid`` is 0 and
 every AXI4 valid and ready output is 0. During ``presetn`` ``apb_pready`` is 0.
-The clocks ``clk``, ``pclk`` and ``tck`` must run during ``rst_n`` and
-``presetn``. Each reset must be asserted once after power-up. The TAP has no
-other reset, so RUN is undefined until ``trst_n`` has been asserted or the
+The clocks ``clk`` and ``pclk`` must run during ``rst_n`` and ``presetn``;
+``tck`` need not. Each reset must be asserted once after power-up. The TAP has
+no other reset, so RUN is undefined until ``trst_n`` has been asserted or the
 controller has passed through Test-Logic-Reset with ``tck`` running.
 
 At the ports of a lane partition (specification, section 3.1) the lane's
