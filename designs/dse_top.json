@@ -97,7 +97,7 @@
       "+test=resets",
       "+test=power",
       "+test=pages",
-      "+test=rules",
+      "+test=rules,rule_wrap",
       "+test=regs,after_end,evictions,rules_off,flow_loss +points=1",
       "+test=tap",
       "+test=tap_fault +mbist_fault_macro=u_flow_context.u_record_high.u_macro +mbist_fault_word=1150 +mbist_fault_bit=21",

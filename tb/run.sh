@@ -19,7 +19,7 @@ ENTRIES=(
   "test=resets start=random"
   "test=power"
   "test=pages"
-  "test=rules"
+  "test=rules,rule_wrap"
   "test=regs,after_end,evictions,rules_off,flow_loss points=1"
   "test=tap"
   "test=tap_fault mbist_fault_macro=u_flow_context.u_record_high.u_macro mbist_fault_word=1150 mbist_fault_bit=21"
@@ -35,7 +35,6 @@ ENTRIES=(
   "test=streams case=restart"
   "test=streams case=random_automaton"
   "test=flow_loss"
-  "test=rule_wrap"
 )
 if [ $# -gt 0 ]; then
   ENTRIES=("$@")
