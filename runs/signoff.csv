@@ -30,16 +30,16 @@ dse_top,bench_payload_mbps,36036
 dse_top,bench_peak_end_ns,22465
 dse_top,bench_peak_start_ns,18763
 dse_top,bench_swap_cycles,1031
-dse_top,cell_area_um2,7101.79
+dse_top,cell_area_um2,7181.8
 dse_top,core_area_um2,287579
 dse_top,die_area_um2,289960
-dse_top,excepted_endpoints,5330
-dse_top,exceptions,24
-dse_top,hold_slack_ns,0.010394
+dse_top,excepted_endpoints,11578
+dse_top,exceptions,23
+dse_top,hold_slack_ns,0.014013
 dse_top,max_delays_ns,50.888
 dse_top,period_ns,0.888
-dse_top,power_mw,379.441
-dse_top,setup_slack_ns,0.02048
-dse_top,synth_cells,29325
-dse_top,timed_endpoints,91004
-dse_top,wire_length_um,1.45818e+06
+dse_top,power_mw,378.955
+dse_top,setup_slack_ns,0.038349
+dse_top,synth_cells,29410
+dse_top,timed_endpoints,101220
+dse_top,wire_length_um,1.49374e+06
