@@ -11,21 +11,17 @@ place, power, time and test the block. The function at the ports and the
 registers is specified in the interface document, and the implementation
 plan in the specification.
 
-Release 1.2 is the block to integrate. Its release run R2, one ``make
-signoff RELEASE=1`` in a clean clone of commit f6512d2, gave SIGNOFF PASS
-at ``dse_lane`` and at ``dse_top`` under the release bars, and every check
-of the project's own passed (runs/release.rst). Release 1.2 is the RTL of
-release 1.1 laid out again to recover area and power, and section 10 gives
-what differs from release 1.1, the previous release (commit 7875796,
-release run R1). R2 rebuilt byte for byte the layouts of the record run
-C4 (runs/recovery.rst, section 7), the lane's run L22 and the top's run
-T66, and gave the same figures. The figures below name R2.
-
-Release 1.3 mends six defects of release 1.2's RTL and times ``scan_en``
-in scan shift (section 9). Its lane is signed off by the record run C6.
-Its top is not yet signed off, so release 1.2 stays the signed-off block
-until one whole sign-off run of release 1.3's top passes. Section 9 gives
-what release 1.3 changes at the ports and what the regulator must keep.
+Release 1.3 is the block to integrate. It mends six defects of release
+1.2's RTL and times ``scan_en`` in scan shift, and its layouts are the
+lane's run L24 and the top's run T69 (runs/repairs.rst). The record run
+C7, one ``make signoff`` of commit 2ee74a2, gave SIGNOFF PASS at
+``dse_lane`` and at ``dse_top``, and every check of the project's own
+passed. The top was then signed off once more by the run C8 on the same
+layouts, with a sign-off bench that also runs ``rule_wrap``. No release
+run under the release bars has been made of release 1.3. Section 9 gives
+what release 1.3 changes at the ports and what the regulator must keep,
+and section 10 what release 1.2 (commit f6512d2, release run R2) changed
+from release 1.1. The figures below name C7.
 
 1. Outline
 ==========
@@ -36,7 +32,7 @@ fills a west column and a north band above the lanes. The outline is given
 in this table.
 
 ==========================  =====================  =======================
-Figure                      Lane (R2)              Top (R2)
+Figure                      Lane (C7)              Top (C7)
 ==========================  =====================  =======================
 die                         134.0 x 303.21 um      675.0 x 429.57 um
 core                        132.35 x 301.32 um     672.84 x 427.41 um
@@ -99,7 +95,7 @@ VDD_LANE, any other power bump VDD. The array is centred on the die and
 shifted by whole strap pitches so that no pad lies over a channel between
 lanes. Under every bump column run M9 straps and under every row M8 straps,
 2 um wide, with eight pairs of one power and one VSS strap a bump pitch, so
-that each bump lands on straps of its own net. The bump counts of R2 are
+that each bump lands on straps of its own net. The bump counts of C7 are
 given in this table.
 
 ==========  =====  =========================================
@@ -146,16 +142,15 @@ this order:
    low.
 
 A fall of ``pwr_good`` while the lanes are on closes the clamps at once and
-raises ``irq`` (interface document, section 4.3). In release 1.3 the pin
-gates the clamp enable directly, ahead of its synchronizer, and the constraints bound the
-path from the pin to the registers behind the clamps to one period of
-``clk``. A register behind the clamps that samples within that delay of
-the fall can still take the lane's value, so VDD_LANE must stay in range
-for one period of ``clk`` after ``pwr_good`` falls. Once it has fallen,
-``pwr_good`` must stay low for at least four cycles of ``clk``, until the
-sequencer's own clamp registers have followed, or its rise reopens the
-clamps. After a core reset
-``pwr_req`` stays low until ``pwr_good`` has been seen low. The policy
+raises ``irq`` (interface document, section 4.3). The pin gates the
+clamp enable directly, ahead of its synchronizer, and the constraints
+bound the path from the pin to the registers behind the clamps to one
+period of ``clk``. A register behind the clamps that samples within that
+delay of the fall can still take the lane's value, so VDD_LANE must stay
+in range for one period of ``clk`` after ``pwr_good`` falls. Once it has
+fallen, ``pwr_good`` must stay low for at least four cycles of ``clk``,
+until the sequencer's own clamp registers have followed, or its rise
+reopens the clamps. After a core reset ``pwr_req`` stays low until ``pwr_good`` has been seen low. The policy
 register chooses always on, always off or power-down after an idle time
 (interface document, sections 4.1 and 4.2). The regulator takes
 milliseconds to switch, so the lanes stay powered between bursts of
@@ -169,24 +164,24 @@ peak. Because the drops of the two levels add, the limit is shared out as
 0.6% inside a lane, from its M6 supply pins to its cells, and 1.8% in the
 top, from the bump feed points to the top's cells and the lanes' pins. The
 drop ahead of the bumps (package and chip grid) is outside this budget.
-The budget and the results of R2's sign-off reports are given in this
+The budget and the results of C7's sign-off reports are given in this
 table.
 
 ==========  ==========  ==========  ===============
-Rail        Lane (R2)   Top (R2)    Total at peak
+Rail        Lane (C7)   Top (C7)    Total at peak
 ==========  ==========  ==========  ===============
 budget      0.6%        1.8%        2.4%
-VDD                     1.28%       1.28%
-VDD_LANE    0.37%       0.94%       1.31%
-VSS         0.48%       1.00%       1.48%
+VDD                     1.27%       1.27%
+VDD_LANE    0.31%       0.94%       1.25%
+VSS         0.29%       0.96%       1.25%
 ==========  ==========  ==========  ===============
 
-The lane's worst drops are 2.59 mV on VDD_LANE and 3.39 mV on VSS, both
-beside a clock buffer at (75.5, 208.4) um in the lane. The top's are 8.95 mV on VDD at
-the park ring's staging macro at the foot of the west column, 6.98 mV on
-VSS at a clock buffer of the north band and 6.57 mV on VDD_LANE at lane 3.
-Peak power is all four lanes inflating and scanning while the AXI4 master
-streams a window swap, 379.44 mW in R2 with each lane at 83.99 mW.
+The lane's worst drops are 2.18 mV on VDD_LANE and 2.01 mV on VSS, both
+beside a clock buffer at (48.0, 92.3) um in the lane. The top's are
+8.92 mV on VDD and 6.75 mV on VSS at the park ring's staging macro at the
+foot of the west column, and 6.56 mV on VDD_LANE at lane 3. Peak power is
+all four lanes inflating and scanning while the AXI4 master streams a
+window swap, 378.95 mW in C7 with each lane at 83.79 mW.
 Power and drop are estimates, because the SRAM macros have a typical view
 only. ``make ir-maps`` draws the drop of each rail into ``doc/images`` and
 gives each map's worst node and its location in
@@ -229,11 +224,11 @@ Clock      Period                       Domain
 =========  ===========================  =========================================
 
 The timing allows 27 ps of uncertainty for setup and 8 ps for hold on every
-clock. The clock insertion delay of ``clk`` inside the block is 526.4 ps
-at SS, with 76.4 ps of skew (R2). Inside a lane it is 290.0 ps at SS, with
-44.5 ps of skew, and the lane's registers are clocked 282.0 to 330.2 ps
-after the lane's clock pin at SS, 203.0 to 241.6 ps at TT and 155.7 to
-191.1 ps at FF. The timing views carry these delays.
+clock. The clock insertion delay of ``clk`` inside the block is 433.1 ps
+at SS, with 40.6 ps of skew (C7). Inside a lane it is 292.7 ps at SS, with
+29.3 ps of skew, and the lane's registers are clocked 289.1 to 323.6 ps
+after the lane's clock pin at SS, 208.0 to 235.1 ps at TT and 160.3 to
+185.0 ps at FF. The timing views carry these delays.
 
 Each reset is asserted asynchronously and released through a synchronizer
 in its own domain. The minimum lengths and what each reset alone does are
@@ -296,9 +291,8 @@ chain 21                                     tck     8 ns         8 ns
 
 The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on
 every output. The test pins' budgets apply in scan shift, at the 10 ns
-shift clock, where release 1.3's constraints time ``scan_en`` on both
-edges. In the functional
-and BIST modes ``test_mode`` and ``scan_en`` must be held at 0.
+shift clock, where the constraints time ``scan_en`` on both edges. In the
+functional and BIST modes ``test_mode`` and ``scan_en`` must be held at 0.
 ``rst_n``, ``presetn``, ``trst_n`` and ``pwr_good`` are
 asynchronous, and ``pwr_req`` is a level that the regulator waits on. Each
 of them is bounded to one period of its clock inside the block.
@@ -337,30 +331,30 @@ typical view only.
 5.3 Timing results
 ------------------
 
-R2's sign-off timed each level with extracted parasitics and 5% OCV in
+C7's sign-off timed each level with extracted parasitics and 5% OCV in
 every mode at SS, TT and FF, the top with the lanes' Liberty views. The
 project's flat timing timed both levels' netlists together at SS and FF.
 The worst slacks are given in this table.
 
 ======================  =============  =============  ==========================
-Timing (R2)             Setup at SS    Hold at FF     Worst paths
+Timing (C7)             Setup at SS    Hold at FF     Worst paths
 ======================  =============  =============  ==========================
-lane, every mode        +45.3 ps       +16.3 ps       register to register
-top, every mode         +20.5 ps       +10.4 ps       setup ``s_axis_tdata``,
+lane, every mode        +29.9 ps       +16.2 ps       register to register
+top, every mode         +38.3 ps       +14.0 ps       setup ``m_axi_rdata``,
                                                       hold register to register
-flat, func and mbist    +27.7 ps       +10.4 ps       as at the top
-flat, lanes_off         +20.5 ps       +10.4 ps       as at the top
-flat, shift             +4,404.1 ps    +10.4 ps       setup ``presetn`` to
-                                                      ``apb_pready``, hold as
-                                                      at the top
+flat, func and mbist    +11.6 ps       +13.7 ps       setup ``m_axi_rdata``,
+                                                      hold ``s_axis_tdata``
+flat, lanes_off         +38.6 ps       +14.0 ps       as at the top
+flat, shift             +4,183.2 ps    +14.0 ps       hold as at the top
 ======================  =============  =============  ==========================
 
 Every slack keeps the project's guard band of 10 ps. The worst setup path
-at the top runs from ``s_axis_tdata[252]`` into the dispatcher's first
-stage. It has the least margin against the port budgets of section 5.1,
-so a chip that exceeds the stream's input budget will fail on it first.
-The worst hold path runs between two of the pager's registers, into a
-scan input.
+at the top runs from ``m_axi_rdata[182]`` into the pager's read data
+register, and in flat timing it has +11.6 ps. It has the least margin
+against the port budgets of section 5.1, so a chip that exceeds the AXI4
+read data's input budget will fail on it first. The worst hold path at the
+top runs between two of the dispatcher's registers, into a scan input, and
+in flat timing from ``s_axis_tdata[0]`` into the dispatcher's first stage.
 
 6. Test
 =======
@@ -370,7 +364,7 @@ scan input.
 
 The block has 22 scan chains, with ``scan_in`` and ``scan_out`` mapped as
 in this table (interface document, section 5.2). The lengths are those
-that the flow's stitching step reported in R2's layout build. The
+that the flow's stitching step reported in C7's layout build. The
 stitching cuts the scan flops of each clock into stripes of equal length,
 so the lengths change only with the number of registers. Once the clock
 tree is built, each chain is stitched again by clock leaf with the same
@@ -380,7 +374,7 @@ flops, which changes the order within the chain and keeps its length.
 Bits     Chains                                  Length (flops)
 =======  ======================================  =======================
 [15:0]   lane chains, lane k on bits [4k+3:4k]   2,101 or 2,102
-[19:16]  the top's ``clk`` chains                2,436 or 2,437
+[19:16]  the top's ``clk`` chains                2,438 or 2,439
 [20]     the top's ``pclk`` chain                142
 [21]     the top's ``tck`` chain                 191
 =======  ======================================  =======================
@@ -506,14 +500,16 @@ missing or differs.
 8. Known limitations and open items
 ===================================
 
-Both levels gave SIGNOFF PASS in C4 and, under the release bars, in R2.
-Every check of the project's own passed, and nothing stands in
-``signoff/pending``. The known limitations and open items that concern
+Both levels gave SIGNOFF PASS in C7, and the top again in C8. Every
+check of the project's own passed after C7, and nothing stands in
+``signoff/pending``. No release run has been made of release 1.3. The
+known limitations and open items that concern
 the chip team are these. The README's section 4 lists every open item
 with the same figures.
 
-* Global routing ends with overflow at both levels, 54 tracks in the lane
-  and 270 at the top in C4's congestion maps. The router counts it
+* Global routing ends with overflow at both levels, 77 tracks in the lane
+  and 3,128 at the top in the congestion maps of L24 and T69, against 54
+  and 270 in release 1.2's layouts. The router counts it
   against the capacity left after it holds 25% of every layer's tracks in
   reserve, and it reports that every overflowing gcell edge still has free
   tracks. Detailed routing, DRC and LVS pass at both levels. At the top
@@ -523,19 +519,20 @@ with the same figures.
   (``doc/images/congestion_dse_top.png``).
 * Sign-off runs the design rule deck on a sample of windows of about
   10 um, 585 of the top's 2,924 and 87 of the lane's 434, the same draw in
-  C4 and R2. Two further draws at each level (seeds 3 and 4) ran on the
-  same layouts, so that 39% of the lane's windows and 37% of the top's have
-  been checked (runs/recovery.rst, section 9). Each draw passed with no
-  violation outside the rules that stock blocks break too. The other
-  windows have not been checked with the deck.
-* The smallest margins are the top's hold of +10.4 ps and its setup of
-  +20.5 ps on the input stream (section 5.3). The top's clock skew at SS
-  is 76.4 ps.
+  every run. On release 1.2's layouts two further draws at each level
+  (seeds 3 and 4) raised the share checked to 39% of the lane's windows
+  and 37% of the top's (runs/recovery.rst, section 9). On release 1.3's
+  layouts only the one draw has run, and it passed with no violation
+  outside the rules that stock blocks break too. The other windows have
+  not been checked with the deck.
+* The smallest margins are flat timing's setup of +11.6 ps on the AXI4
+  read data and its hold of +13.7 ps on the input stream (section 5.3).
+  The top's clock skew at SS is 40.6 ps.
 * The kit's SRAM macros are abstracts, whose layout is empty in the GDS,
   with a typical timing view only, so power, drop and paths through them
   are estimates.
-* The lane has 34,157 synthesized cells and the top's own logic 29,325
-  (R2), against the statement's estimates of 26,000 and 16,000
+* The lane has 34,173 synthesized cells and the top's own logic 29,410
+  (C7), against the statement's estimates of 26,000 and 16,000
   (specification, section 6.2).
 * Each SDC's port budgets name the register at the mean clock arrival of
   the slow corner. The timer picks it again at each corner from the
@@ -582,6 +579,27 @@ clamps (interface, 4.3)          closed as ``pwr_good`` falls, without a clock
 The regulator must keep VDD_LANE in range for one period of ``clk`` after
 ``pwr_good`` falls, and hold ``pwr_good`` low for at least four cycles of
 ``clk`` once it has fallen (section 3.2).
+
+The scan chains keep their ports and counts. The top's ``clk`` chains
+have 2,438 or 2,439 flops, two more than in release 1.2, and the lanes'
+and the other chains keep their lengths (section 6.1). The worst slacks
+moved as given in this table.
+
+======================  ==================  ==================
+Worst slack             Release 1.2 (R2)    Release 1.3 (C7)
+======================  ==================  ==================
+lane setup at SS        +45.3 ps            +29.9 ps
+lane hold at FF         +16.3 ps            +16.2 ps
+top setup at SS         +20.5 ps            +38.3 ps
+top hold at FF          +10.4 ps            +14.0 ps
+flat setup at SS        +20.5 ps            +11.6 ps
+flat hold at FF         +10.4 ps            +13.7 ps
+======================  ==================  ==================
+
+The top's clock insertion delay at SS fell from 526.4 to 433.1 ps, and
+its skew from 76.4 to 40.6 ps. Peak power is 378.95 mW against
+379.44 mW, and the static drop over both levels is at most 1.27% on
+every rail, against 1.48% on VSS before.
 
 10. Changes from release 1.1 to release 1.2
 ===========================================

@@ -503,16 +503,18 @@ and repair buffers, which the synthesized counts exclude, and leave out
 macros, fill, decap and taps; the top's count leaves out the four lanes.
 Release 1.1 is lane run L17 and top run T40 with the port-path ECO E2 (R1
 at commit 7875796). The layouts of release 1.2 are lane run L22 and top
-run T66 (runs/recovery.rst), whose chains are restitched by clock leaf.
+run T66 (runs/recovery.rst), whose chains are restitched by clock leaf,
+and those of release 1.3 lane run L24 and top run T69 (runs/repairs.rst,
+record run C7).
 
-=======================  ==========  ===========  ==============  ==============
-Level                    Estimate    Planned      Placed, 1.1     Placed, 1.2
-=======================  ==========  ===========  ==============  ==============
-lane                     26,000      34,200       45,025          41,873
-top's own logic          16,000      29,800       49,202          47,198
-whole block              about       166,600      229,302         214,690
+=======================  ==========  ===========  ============  ============  ============
+Level                    Estimate    Planned      Placed, 1.1   Placed, 1.2   Placed, 1.3
+=======================  ==========  ===========  ============  ============  ============
+lane                     26,000      34,200       45,025        41,873        41,782
+top's own logic          16,000      29,800       49,202        47,198        48,779
+whole block              about       166,600      229,302       214,690       215,907
                          120,000
-=======================  ==========  ===========  ==============  ==============
+=======================  ==========  ===========  ============  ============  ============
 
 The lane's excess is mostly the decoder (about 22,000 cells, 3,900
 registers), whose 1,264 code-length flops let the state beats be saved in

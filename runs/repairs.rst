@@ -10,9 +10,11 @@ Release 1.3 mends six defects of the RTL of release 1.2 and one gap in its
 constraints, each against the interface and the specification, which were
 right. Each RTL mend has a test in the project's own benches that fails on
 the RTL of release 1.2 and passes after the mend. Both levels were laid
-out again from the new RTL (lane L24, top T69), and the record run C6
-signs them off again. Two earlier record runs stopped on faults that they
-found (section 4).
+out again from the new RTL (lane L24, top T69). The record run C7 signed
+them off at both levels with every project check passing, and the run C8
+signed off the top again with a bench list that catches the one new
+mutant C7 left alive. Two earlier record runs stopped on faults that they
+found, and a third signed off the lane only (section 4).
 
 1. Defects and tests
 ====================
@@ -31,8 +33,8 @@ an ended stream                                                                 
 rule load with the lanes     a packet held for the load   ``rules_off``         STATUS 0x00000009 and
 off hangs the stream         wakes the lanes                                    ``pwr_req`` 0 after
 (interface, 4.1)                                                                2,000 cycles
-rule generation aliases      the load that wraps the      ``rule_wrap``         flow 77 continues in
-after 256 loads              generation marks every open  (``run.sh`` only)     state 0x5A, code 51
+rule generation aliases      the load that wraps the      ``rule_wrap`` (top    flow 77 continues in
+after 256 loads              generation marks every open  bench)                state 0x5A, code 51
 (interface, 2.5)             flow record, and a marked                          where state 0 gives 17
                              flow restarts at state 0
 flows lost at a loss of      out entries stay until the   ``flow_loss``         no flow-lost report
@@ -82,7 +84,9 @@ and mbist at SS.
 ==============
 
 Both levels were laid out again from the new RTL with the flow of release
-1.2. The runs are listed in this table. Flow setup and hold are the flow's
+1.2. Release 1.2 had no ECO or metal change outside the flow (the top's
+port-path step is a stage of every build), so no such script is left
+over. The runs are listed in this table. Flow setup and hold are the flow's
 figures after the routed repair (the top's after the port-path step) at SS
 and FF, and sign-off's are those of its slack check alone.
 
@@ -222,3 +226,115 @@ for 8,407 scan flops in the lane and 184 for 10,086 at the top. Flat
 timing on the top's sign-off parasitics passed in all eight sessions,
 every mode at SS and FF, with the worst setup at +11.6 ps (func and mbist
 at SS) and the worst hold at +13.7 ps (func and mbist at FF).
+
+4.2 Record run C7
+-----------------
+
+C7 is one ``make signoff`` of commit 2ee74a2, which holds the RTL, flow
+and layouts of 1ea09c0, started at 08:24 on 2026-12-26 with nothing else
+running and ended at 11:14 with exit status 0, 2 hours 50 minutes in all.
+The layout stages found their inputs unchanged and kept L24 and T69. The
+machine's available memory fell to 8,033 MiB at the lowest, sampled every
+30 s. The verdict lines are these:
+
+.. code-block:: text
+
+   SIGNOFF PASS dse_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+These lines of the top's run are excerpts of its report. The seconds
+count from the start of the top's run.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 115 s
+   PASS  slack        96 of 96 items passed, 1150 s
+   PASS  bench        17 of 17 items passed, 1248 s
+           note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+   PASS  lvs          7 of 7 items passed, 1237 s
+   PASS  gatesim      24 of 24 items passed, 2896 s
+   PASS  clocks       44 of 44 items passed, 2759 s
+   PASS  ir           3 of 3 items passed, 3203 s
+   PASS  mutants      2 of 2 items passed, 4031 s
+           note: survivor 5 (all): rtl/lane/dse_scanner.sv:149: u_lane0.u_scanner.hold stuck at 0 ...
+           note: survivor 29 (all): rtl/top/dse_flow_context.sv:151: bit 1 of a constant inverted in 'walk_step_q == WALK_MARK' ...
+   PASS  drc          3 of 3 items passed, 5976 s
+
+Every project check passed after the two runs. Their figures are given
+in this table.
+
+=========================  =====================================================
+Check                      Result
+=========================  =====================================================
+four-state reset check     pass, RTL cases stream_end and mixed_blocks
+power-off proof            pass, cases stream_end, fixed_literals and
+                           mixed_blocks, each with a fall of ``pwr_good`` while
+                           the lanes are busy
+UPF and connectivity       pass, 1,376 clamps, every lane cell on VDD_LANE
+flat timing                pass in all eight sessions, setup +11.6 ps (func and
+                           mbist at SS), hold +13.7 ps (func and mbist at FF)
+idle power                 14.8%, 5.691 of 38.510 mW of standard-cell power
+figures                    SLVT 13.1% of 215,907 placed cells, lane utilization
+                           53.66%, channels 11.968 um, clock insertion 433.1 ps
+                           (top) and 292.7 ps (lane) at SS
+IR maps and bump plan      pass, 20 VDD, 36 VDD_LANE and 56 VSS bumps
+scan shift                 pass at both levels, every chain
+scan-path hold buffers     269 for 8,407 scan flops (lane), 184 for 10,086 (top)
+hand-off                   pass, 29 files
+BIST on routed netlists    pass, the clean run and 29 fault runs, SDF delays
+=========================  =====================================================
+
+The lane's mutant check caught 30 of 30 mutants with both benches and
+27 of 30 (90.0%) with the top-level bench alone, and 17 of 20 in control
+logic, with the survivors 95, 96 and 108 of earlier runs. The lane's bench
+runs took 37.4 s together, and its coverage was 99.8% of lines and 97.9%
+of branches. The top's check caught 28 of 30 and 20 of 20 in control
+logic. Survivor 5 is the one of release 1.2. Survivor 29 is new: it flips
+a bit of the constant that selects the record walk's mark step, so the
+walk at a wrap of the rule generation writes no stale mark and an open
+flow continues in its old state. Only ``rule_wrap`` reaches the walk, and
+it ran from ``tb/run.sh`` alone, outside sign-off's bench, to keep the
+bench's runs under 40 s. A patch that reproduces the mutant in the RTL
+(``tests/cases/mutants/dse_top_29.patch``) makes ``rule_wrap`` fail at
+101.7 us, where flow 77 reports code 0x33 and 0x11 is due, and the run
+``rules,rule_wrap`` passes on the unpatched RTL. Commit 81f0847 puts
+``rule_wrap`` in the top's sign-off run ``rules``.
+
+4.3 Sign-off run C8 of the top
+------------------------------
+
+C8 is one ``signoff run signoff/dse_top.toml -j 6 --record`` at commit
+81f0847, started at 11:05 on 2026-12-26 on T69 and the lane's views of
+L24, with the last of C7's project checks beside it for its first
+minutes. Only the top's bench list differs from C7's inputs, so the
+lane's sign-off of C7 and the project checks stand. Its verdict line is
+this:
+
+.. code-block:: text
+
+   SIGNOFF PASS dse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It ended at 12:49 with exit status 0, 1 hour 44 minutes after its start.
+The machine's available memory fell to 22,251 MiB at the lowest. These
+lines are excerpts of its report.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 476 s
+   PASS  bench        17 of 17 items passed, 1453 s
+   PASS  slack        96 of 96 items passed, 1523 s
+   PASS  lvs          7 of 7 items passed, 1718 s
+   PASS  gatesim      24 of 24 items passed, 2624 s
+   PASS  clocks       44 of 44 items passed, 3002 s
+   PASS  ir           3 of 3 items passed, 3076 s
+   PASS  mutants      2 of 2 items passed, 4002 s
+           note: survivor 5 (all): rtl/lane/dse_scanner.sv:149: u_lane0.u_scanner.hold stuck at 0 ...
+   PASS  drc          3 of 3 items passed, 6236 s
+
+The mutant check caught mutant 29 and 29 of 30 in all (96.7%) and 20 of
+20 in control logic, so survivor 5 of release 1.2 is the top's only one.
+The bench's runs took 38.1 s together, against 42 s in C7, both beside
+sign-off's other checks, and coverage rose to 99.3% of lines and 96.5%
+of branches (C7 98.6% and 95.6%), since ``rule_wrap`` reaches the record
+walk. Every figure of the record equals C7's, so ``runs/signoff.csv`` did
+not change.

@@ -170,8 +170,12 @@ T68    dse_top    eco         +2.7       0         +10.2    n/r       n/r    n/r
 L24    dse_lane   route       +22.6      0         +16.8    n/r       n/r    n/r       1ea09c0
 T69    dse_top    eco         +42.4      0         +14.4    n/r       n/r    n/r       1ea09c0
 C6     dse_lane   sign-off    +29.9      0         +16.2    n/r       0      34,173    1ea09c0
+C7     dse_lane   sign-off    +29.9      0         +16.2    77        0      41,782    2ee74a2
+C7     dse_top    sign-off    +38.3      0         +14.0    3,128     0      48,779    2ee74a2
+C8     dse_top    sign-off    +38.3      0         +14.0    3,128     0      48,779    81f0847
 =====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
 
 L23 and T68 carry the scan restitch's fault that commit 1ea09c0 mends
 (runs/repairs.rst, section 4). C6's cells are sign-off's count of
-synthesized cells, as for C4.
+synthesized cells; C7's and C8's are placed cells, as for C4, and their
+overflow is that of the congestion maps of L24 and T69.
