@@ -231,8 +231,11 @@ at SS) and the worst hold at +13.7 ps (func and mbist at FF).
 -----------------
 
 C7 is one ``make signoff`` of commit 2ee74a2, which holds the RTL, flow
-and layouts of 1ea09c0, started at 08:24 on 2026-12-26 with nothing else
-running and ended at 11:14 with exit status 0, 2 hours 50 minutes in all.
+and layouts of 1ea09c0, started at 08:24 on 2026-12-26 and ended at 11:14
+with exit status 0, 2 hours 50 minutes in all. Beside it ran only, for
+about ten minutes during the top's design rule check, the top-level
+bench's runs on their own and a four-minute build of the bench with the
+patch of mutant 29, which the last paragraph of this section describes.
 The layout stages found their inputs unchanged and kept L24 and T69. The
 machine's available memory fell to 8,033 MiB at the lowest, sampled every
 30 s. The verdict lines are these:
