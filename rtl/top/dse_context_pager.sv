@@ -88,6 +88,7 @@ module dse_context_pager
   input  logic              cmd_rule_load,
   input  logic              seq_rule_load,
   input  logic              seq_lanes_on,
+  input  logic              seq_power_down_req,
   input  logic              seq_power_lost,
   output logic              sts_rule_busy,
   output logic              sts_rules_valid,
@@ -187,6 +188,7 @@ module dse_context_pager
   logic                   staged_permit;
   logic                   rd_go;
   logic                   rd_conflict;
+  logic                   window_read_ok;
   logic [10:0]            in_flight;
   logic [10:0]            history_end_q;
   logic [31:0]            history_tail_q;
@@ -638,6 +640,13 @@ module dse_context_pager
   // Never a read and a window write of the same macro pair in one cycle
   assign rd_conflict = wr_go && (wr_index[1:0] == evict_next_q[1:0]);
 
+  // A lane that takes a new stream counts the window reads of its outgoing
+  // flow from the stream's page command on, and holds the new stream's
+  // window writes behind them. The window is therefore read only once that
+  // command has gone out, however long the command waits.
+  assign window_read_ok = (evict_next_q < 11'(STATE_BEATS)) || cmd_sent_q
+                          || (new_mode_q != NEW_START);
+
   always_comb begin
     rd_go = 1'b0;
     if (op_active_q && !op_setup_q && !loss_q) begin
@@ -645,7 +654,8 @@ module dse_context_pager
         rd_go = evict_next_q == '0;
       end else if (old_mode_q == OLD_EVICT) begin
         rd_go = tracked_q && (evict_next_q < PAGE_END) && (spill_used_q == '0) && !spill_fetch_q
-                && (in_flight < EVICT_WINDOW) && (r_stage_q == '0) && !rd_conflict;
+                && (in_flight < EVICT_WINDOW) && (r_stage_q == '0) && !rd_conflict
+                && window_read_ok;
       end
     end
   end
@@ -1283,8 +1293,12 @@ module dse_context_pager
   // A software load waits until the lanes have finished all accepted input
   // and advances the generation; the load after power-up keeps it. A load
   // that wraps the generation ends only once the records' stale walk ends.
+  // No load starts once the lanes begin to power down: the sequencer reads
+  // the pager's idle flag a cycle late, so a load started then would go to
+  // lanes that are being clamped. A load still waiting runs with the load
+  // after the next power-up.
   assign rule_start = rule_pending_q && !rule_running_q && !op_active_q && !loss_drain && !loss_q
-                      && records_ready && seq_lanes_on
+                      && records_ready && seq_lanes_on && !seq_power_down_req
                       && ((rules_valid_q == '0) || rules_drained);
 
   always_ff @(posedge clk) begin

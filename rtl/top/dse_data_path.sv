@@ -354,6 +354,7 @@ module dse_data_path
     .cmd_rule_load         (cmd_rule_load),
     .seq_rule_load         (seq_rule_load),
     .seq_lanes_on          (seq_lanes_on),
+    .seq_power_down_req    (seq_power_down_req),
     .seq_power_lost        (seq_power_lost),
     .sts_rule_busy         (sts_rule_busy),
     .sts_rules_valid       (sts_rules_valid),
