@@ -182,8 +182,8 @@ The page link is driven by the context pager. The commands are:
   0, offset 0, automaton state 0, rule generation ``cfg_rule_gen``, stream
   open. With ``page_cmd_evict`` set, the old window is still being read out,
   and the copy engine holds every write to window beat ``k`` until page beat
-  ``8 + k`` has been requested on ``page_rd``. The pager reads state beats 0
-  to 7 before it sends START.
+  ``8 + k`` has been requested on ``page_rd`` since START. The pager reads
+  state beats 0 to 7 before it sends START, and window beats only after it.
 * RESUME (op 1): the lane takes page beats 0 to 1,031 on ``page_wr``, in any
   order, and starts inflating once it has all of them and has rebuilt its code
   tables. If the generation in beat 0 differs from ``cfg_rule_gen``, the
@@ -354,7 +354,10 @@ are these:
 * The eviction of beat i is read from the lane before the fill writes beat i,
   also when the beat passes through staging buffer 1.
 * A lane that starts a new stream writes window beat k only after beat k of
-  the old page has been read for the eviction, state beats first.
+  the old page has been read for the eviction, state beats first. The lane
+  counts those reads from START on, so no window beat of the old page is read
+  before START has been sent, however long START waits for an earlier
+  eviction of the new flow (the rule after next).
 * No read of a flow's page (fill or prefetch) is issued until its last
   eviction has sent every W beat and every B response has returned. A count
   of outstanding responses is not enough, because it is zero before the
@@ -404,7 +407,8 @@ Signal                      From        Function
 ``evt_axi_error``           data path   pulse
 ``seq_lanes_on``            sequencer   lanes powered, reset done, clamps off;
                                         rises with ``seq_rule_load``
-``seq_power_down_req``      sequencer   evict every page and stop using lanes
+``seq_power_down_req``      sequencer   evict every page and stop using lanes;
+                                        no rule load starts
 ``dp_lanes_drained``        data path   no page resident, nothing in flight
 ``seq_power_lost``          sequencer   pulse: ``pwr_good`` fell while on
 ``seq_rule_load``           sequencer   pulse: load rules after power-up
