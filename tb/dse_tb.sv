@@ -3211,6 +3211,148 @@ module dse_tb;
   endtask
 
   // ===============================================================
+  // Run: rule_power_down
+  // ===============================================================
+  // A software rule load waits for four busy lanes, and the always-off
+  // policy is written before they finish, so the load still waits when the
+  // power-down begins. It must run before the power-down or with the load
+  // after the next power-up, and RULE_GEN must advance by one (Geldrop-DSE
+  // Interface, sections 2.4 and 4.1). Which of the two happens can turn on
+  // the last cycle of the power-down's evictions. In the first round two
+  // lanes hold ended streams, which need no page write. In the others all
+  // four streams stay open, and the write responses of their evictions come
+  // 0, 1 and 2 cycles after the last W beat of each burst.
+
+  localparam int LOAD_LANE_BYTES = 1500;
+  localparam int LOAD_TAIL_BYTES = 8;
+
+  // Image reads around the fall of pwr_req
+  bit     image_watch = 0;
+  longint image_request_cycle = -1;
+  longint image_beats_at_fall = -1;
+  longint image_fall_cycle = -1;
+
+  always @(posedge clk) begin
+    if (image_watch && rst_n && m_axi_arvalid && m_axi_arready && image_request_cycle < 0 &&
+        u_memory.flow_of(longint'(m_axi_araddr) >> 5) < 0)
+      image_request_cycle = core_cycle;
+  end
+
+  always @(negedge pwr_req) begin
+    if (image_watch) begin
+      image_fall_cycle = core_cycle;
+      image_beats_at_fall = u_memory.rule_read_beats;
+    end
+  end
+
+  task automatic rule_load_at_power_down(int open_count, int delay, int base, rule_image image);
+    int lanes [$];
+    int waiting;
+    longint due;
+    longint first_beat;
+    longint generation_before;
+    logic [31:0] status;
+    real deadline;
+    byte unsigned data [$];
+    string what;
+    string outcome;
+
+    what = $sformatf("rule load waiting at a power-down of %0d open streams, write response delay %0d", open_count,
+                     delay);
+    lanes = '{base, base + 1, base + 2, base + 3};
+    waiting = base + 4;
+
+    // Open streams keep their last bytes for after the power-up
+    foreach (lanes[index]) begin
+      open_stream(lanes[index], copy_tail_stream(LOAD_LANE_BYTES, 0));
+      send_bytes(lanes[index], remaining(lanes[index]) - (index < open_count ? LOAD_TAIL_BYTES : 0));
+    end
+    wait_accepted(100000.0, what);
+    repeat (open_count) u_memory.response_plan.push_back(delay);
+
+    // The load, then a packet of a fifth flow that waits at the port for it
+    first_beat = u_memory.rule_read_beats;
+    generation_before = rule_generation;
+    image_request_cycle = -1;
+    image_fall_cycle = -1;
+    image_watch = 1;
+    software_rule_load_inside(image, due);
+    rule_beats_due = due;
+    open_stream(waiting, make_stream(STREAM_FIXED, 600, 1, 600));
+    for (int index = 0; index < 40; index++) data.push_back(flow_stream[waiting].data[index]);
+    push_packet(waiting, 1, data);
+    flow_sent[waiting] = 40;
+
+    // Always off while the lanes are busy and the load waits
+    wait_cycles(200);
+    reg_write(REG_CONTROL, 32'h3);
+    policy_setting = 1;
+    read_status(status);
+    if (status[7:4] == 0 || !status[3] || u_memory.rule_read_beats != first_beat)
+      fail($sformatf("bench error: %s: STATUS %08h after the policy write, %0d image beats read; %s", what, status,
+                     u_memory.rule_read_beats - first_beat, "the lanes must be busy and the load waiting"));
+    wait_power_off(100000.0, what);
+    if (u_memory.response_plan.size() != 0)
+      fail($sformatf("bench error: %s: %0d of %0d evictions seen before the power-down", what,
+                     open_count - u_memory.response_plan.size(), open_count));
+    if (image_beats_at_fall == first_beat) begin
+      outcome = "with the power-up load";
+    end else if (image_beats_at_fall >= due) begin
+      outcome = "before the power-down";
+    end else begin
+      outcome = $sformatf("from %0d cycles before pwr_req fell, with %0d of %0d image beats read at the fall",
+                          image_fall_cycle - image_request_cycle, image_beats_at_fall - first_beat, IMAGE_BEATS);
+    end
+
+    // The waiting packet enters the reference only now, because the
+    // power-down monitor wants a page for every open stream
+    reference_packet(waiting, 1, 40);
+    wait_cycles(100);
+    reg_write(REG_CONTROL, 32'h1);
+    policy_setting = 0;
+
+    // The load ends soon after the power-up, however it began
+    deadline = $realtime + 10000.0;
+    forever begin
+      read_status(status);
+      if (u_memory.rule_read_beats >= due &&
+          (status & (STATUS_RULES_VALID | STATUS_RULE_BUSY | STATUS_LANES_ON)) == (STATUS_RULES_VALID | STATUS_LANES_ON))
+        break;
+      if ($realtime > deadline)
+        fail({$sformatf("%s: no rule load 10,000 ns after the always-on policy; STATUS %08h (RULES_VALID %0d, ", what,
+                        status, status[1]),
+              $sformatf("LANES_ON %0d, RULE_LOAD_BUSY %0d), s_axis_tready %0d, pwr_good %0d; the load ran %s", status[2],
+                        status[3], s_axis_tready, pwr_good, outcome)});
+    end
+    if (status[23:16] != (generation_before + 1) % 256)
+      fail($sformatf("%s: RULE_GEN is %0d, expected %0d for one software load", what, status[23:16],
+                     (generation_before + 1) % 256));
+    image_watch = 0;
+    note($sformatf("%s: the load ran %s", what, outcome));
+
+    // The waiting packet and the rest of every open stream
+    foreach (lanes[index]) send_bytes(lanes[index], remaining(lanes[index]));
+    send_bytes(waiting, remaining(waiting));
+    wait_idle(200000.0, what);
+  endtask
+
+  task automatic run_rule_power_down();
+    rule_image image;
+
+    watchdog_ns = 400000.0;
+    u_regulator.up_delay_ns = 200.0;
+    u_regulator.down_delay_ns = 100.0;
+    bring_up(0, 0);
+    memory_full_rate();
+    for (int round = 0; round < 4; round++) begin
+      image = new();
+      image.build_random(seed * 31 + round, 64);
+      rule_load_at_power_down(round == 0 ? 2 : 4, round == 0 ? 0 : round - 1, 1400 + 5 * round, image);
+    end
+    finish_run();
+  endtask
+
+  // ===============================================================
   // Run: flow_loss
   // ===============================================================
   // pwr_good falls at a range of points after the first write burst of a
@@ -3439,6 +3581,7 @@ module dse_tb;
       "murphi":    run_murphi();
       "rules_off": run_rules_off();
       "flow_loss": run_flow_loss();
+      "rule_power_down": run_rule_power_down();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -25,6 +25,7 @@ ENTRIES=(
   "test=tap_fault mbist_fault_macro=u_flow_context.u_record_high.u_macro mbist_fault_word=1150 mbist_fault_bit=21"
   "test=random seed=1"
   "test=random seed=2"
+  "test=rule_power_down"
   "test=murphi"
   "test=streams case=short_matches"
   "test=streams case=long_matches"
