@@ -39,6 +39,7 @@ module dse_axi_memory
     longint accept_cycle;
     bit     zero_strobe;
     int     response_delay;
+    bit     held;
   } burst_t;
 
   typedef struct packed {
@@ -68,6 +69,17 @@ module dse_axi_memory
   // each eviction in the order of their first write bursts; an eviction
   // without an entry takes b_latency and b_extra_max
   int     response_plan [$];
+
+  // Write response of the last page burst (page beat 1,024) of the next
+  // eviction, held this many cycles after its last W beat (0: no hold).
+  // The cycles of that burst's last W beat and of its response, and the
+  // write beats before each, show what happened while it was held.
+  int     hold_last_response = 0;
+  int     held_flow          = -1;
+  longint held_write_cycle   = -1;
+  longint held_response_cycle = -1;
+  longint held_write_beats    = 0;
+  longint held_response_beats = 0;
 
   longint page_base  = 0;
   bit     page_shape_check = 1;
@@ -233,6 +245,13 @@ module dse_axi_memory
     page_written[flow] = 0;
   endfunction
 
+  function automatic void hold_next_eviction(int cycles);
+    hold_last_response = cycles;
+    held_flow = -1;
+    held_write_cycle = -1;
+    held_response_cycle = -1;
+  endfunction
+
   function automatic void start_measure();
     measuring = 1;
     first_read_cycle = -1;
@@ -299,6 +318,7 @@ module dse_axi_memory
     burst.accept_cycle = cycle;
     burst.zero_strobe = 0;
     burst.response_delay = -1;
+    burst.held = 0;
     for (int index = 0; index <= burst.length; index++) begin
       longint beat;
       beat = burst.beat + index;
@@ -313,9 +333,14 @@ module dse_axi_memory
         eviction_beats[flow] = 0;
         eviction_delay[flow] = response_plan.size() > 0 ? response_plan.pop_front() : -1;
         eviction_flows.push_back(flow);
+        if (hold_last_response > 0 && held_flow < 0) held_flow = flow;
       end
       eviction_beats[flow] += burst.length + 1;
       burst.response_delay = eviction_delay[flow];
+      if (flow == held_flow && index_in_page(burst.beat) == 1024 && held_write_cycle < 0) begin
+        burst.response_delay = hold_last_response;
+        burst.held = 1;
+      end
     end
     write_bursts.push_back(burst);
     write_bursts_total++;
@@ -384,6 +409,10 @@ module dse_axi_memory
       burst = write_bursts.pop_front();
       if (burst.response_delay >= 0) burst.ready_cycle = cycle + burst.response_delay;
       else burst.ready_cycle = cycle + b_latency + random_below(b_extra_max + 1);
+      if (burst.held) begin
+        held_write_cycle = cycle;
+        held_write_beats = write_beats_total;
+      end
       response_queue.push_back(burst);
     end
   endfunction
@@ -410,6 +439,10 @@ module dse_axi_memory
     int flow;
     burst = response_queue.pop_front();
     flow = flow_of(burst.beat);
+    if (burst.held) begin
+      held_response_cycle = cycle;
+      held_response_beats = write_beats_total;
+    end
     for (int index = 0; index <= burst.length; index++) pending[burst.beat + index]--;
     if (flow >= 0) begin
       page_pending[flow] -= burst.length + 1;
@@ -431,6 +464,7 @@ module dse_axi_memory
     burst.accept_cycle = cycle;
     burst.zero_strobe = 0;
     burst.response_delay = -1;
+    burst.held = 0;
     flow = flow_of(burst.beat);
     // A page is read only once its last eviction has written every beat and
     // every write response has returned, whichever beats the read covers
@@ -493,6 +527,8 @@ module dse_axi_memory
       eviction_delay[flow] = -1;
     end
     response_plan.delete();
+    hold_last_response = 0;
+    held_flow = -1;
     r_presented = 0;
     b_presented = 0;
     aw_waiting = 0;

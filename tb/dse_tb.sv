@@ -1949,6 +1949,121 @@ module dse_tb;
   endtask
 
   // ===============================================================
+  // Run: late_bresp_start
+  // ===============================================================
+  // A flow in memory swaps out an idle flow, and the write response of
+  // that eviction's last burst is held for thousands of cycles. A stream
+  // start for the flow that left arrives at once, so its header waits for
+  // that response (Geldrop-DSE Interface, section 2.4), while the new
+  // stream takes a lane whose idle flow is evicted meanwhile.
+
+  localparam int LATE_HOLD_CYCLES = 3000;
+
+  task automatic run_late_bresp_start();
+    int flows [$];
+    int all_flows [$];
+    longint writes_seen [FLOW_COUNT];
+    int stored;
+    int leaving;
+    int second;
+    longint accepted_before;
+    int evictions_before;
+    longint reports_before;
+    deflate_stream short_stream;
+    real deadline;
+
+    watchdog_ns = 200000.0;
+    bring_up(0, 0);
+    memory_full_rate();
+    u_memory.b_latency = 1;
+    u_memory.b_extra_max = 59;
+
+    // Four idle open flows in the lanes and a fifth that evicts one of them
+    flows = '{259, 1325, 700, 1800};
+    open_resident(flows, STREAM_FIXED, 3000, 300);
+    snapshot_writes(writes_seen);
+    open_stream(0, make_stream(STREAM_FIXED, 3000, 1, 3000));
+    send_bytes(0, 300);
+    wait_idle(100000.0, "fifth flow onto four idle flows");
+    stored = evicted_flow(flows, writes_seen);
+    if (stored < 0) fail("a fifth flow onto four occupied lanes evicted no page");
+    all_flows = '{259, 1325, 700, 1800, 0};
+
+    // The stored flow's packet swaps out an idle flow, whose last response is held
+    u_memory.hold_next_eviction(LATE_HOLD_CYCLES);
+    send_bytes(stored, 300);
+    deadline = $realtime + 20000.0;
+    while (u_memory.held_write_cycle < 0) begin
+      @(negedge clk);
+      if ($realtime > deadline)
+        fail($sformatf("packet of stored flow %0d: no eviction wrote its last page burst in 20 us", stored));
+    end
+    leaving = u_memory.held_flow;
+    evictions_before = u_memory.eviction_flows.size();
+    if (leaving == stored || leaving < 0 || !flow_used[leaving])
+      fail($sformatf("packet of stored flow %0d evicted flow %0d, not one of the idle flows", stored, leaving));
+
+    // Stream start for the flow that left: 8 bytes that inflate to 775, so
+    // the lane writes its window
+    accepted_before = u_source.accepted_beats;
+    short_stream = new();
+    short_stream.start_fixed(1);
+    short_stream.literal(byte'(random_below(144)));
+    for (int copy = 0; copy < 3; copy++) short_stream.match(258, 1);
+    short_stream.end_block(1);
+    short_stream.finish();
+    open_stream(leaving, short_stream);
+    if (remaining(leaving) != 8) fail($sformatf("bench error: new stream of %0d bytes, expected 8", remaining(leaving)));
+    reports_before = u_sink.flow_received[leaving];
+    send_bytes(leaving, 8);
+    if (u_sink.outstanding_flow(leaving) == 0) fail("bench error: the new stream expects no report");
+    note($sformatf("flow %0d swapped out flow %0d; its last write response held %0d cycles; stream start for flow %0d",
+                   stored, leaving, LATE_HOLD_CYCLES, leaving));
+
+    // The header must be taken during the hold
+    deadline = $realtime + 2.0 * LATE_HOLD_CYCLES * clk_period_ns;
+    while (u_source.accepted_beats == accepted_before) begin
+      @(negedge clk);
+      if (u_memory.held_response_cycle >= 0 || $realtime > deadline)
+        fail($sformatf("stream start for flow %0d not accepted before its eviction's last write response", leaving));
+    end
+    note($sformatf("stream start for flow %0d taken %0d cycles after the held burst's last W beat", leaving,
+                   u_memory.cycle - u_memory.held_write_cycle));
+
+    // The eviction of a second idle flow starts during the hold, so the new
+    // stream's lane is one whose flow leaves
+    deadline = $realtime + 2.0 * LATE_HOLD_CYCLES * clk_period_ns;
+    while (u_memory.held_response_cycle < 0) begin
+      @(negedge clk);
+      if ($realtime > deadline)
+        fail($sformatf("held write response of flow %0d not taken by the master", leaving));
+    end
+    second = u_memory.eviction_flows.size() > evictions_before ? u_memory.eviction_flows[evictions_before] : -1;
+    if (second < 0 || second == stored || second == leaving)
+      fail($sformatf("no eviction of another idle flow started while the response of flow %0d was held, %s", leaving,
+                     "so no lane took its new stream during an eviction"));
+    note($sformatf("held response taken at cycle %0d; eviction of flow %0d started meanwhile; %0d write beats in the hold",
+                   u_memory.held_response_cycle, second, u_memory.held_response_beats - u_memory.held_write_beats));
+    if (u_sink.flow_received[leaving] != reports_before)
+      fail($sformatf("flow %0d: new stream reported before its eviction's last write response", leaving));
+
+    // The new stream must be inflated and reported after the response
+    deadline = $realtime + 20000.0;
+    while (u_sink.outstanding_flow(leaving) != 0) begin
+      @(negedge clk);
+      if ($realtime > deadline)
+        fail($sformatf("flow %0d: new stream not reported 20 us after its eviction's held write response;%s", leaving,
+                       u_sink.missing_text()));
+    end
+
+    // Traffic goes on: a packet of every open stream and a new stream on the flow that left
+    open_stream(leaving, make_stream(STREAM_FIXED, 3000, 1, 3000));
+    foreach (all_flows[index]) send_bytes(all_flows[index], 600);
+    wait_idle(100000.0, "flows after the held write response");
+    finish_run();
+  endtask
+
+  // ===============================================================
   // Run: rules
   // ===============================================================
 
@@ -3571,6 +3686,7 @@ module dse_tb;
       "resets":    run_resets();
       "power":     run_power();
       "pages":     run_pages();
+      "late_bresp_start": run_late_bresp_start();
       "rules":     run_rules();
       "rule_wrap": run_rule_wrap();
       "evictions": run_evictions();

@@ -19,6 +19,7 @@ ENTRIES=(
   "test=resets start=random"
   "test=power"
   "test=pages"
+  "test=late_bresp_start"
   "test=rules,rule_wrap"
   "test=regs,after_end,evictions,rules_off,flow_loss points=1"
   "test=tap"
