@@ -11,17 +11,16 @@ place, power, time and test the block. The function at the ports and the
 registers is specified in the interface document, and the implementation
 plan in the specification.
 
-Release 1.3 is the block to integrate. It mends six defects of release
-1.2's RTL and times ``scan_en`` in scan shift, and its layouts are the
-lane's run L24 and the top's run T69 (runs/repairs.rst). The record run
-C7, one ``make signoff`` of commit 2ee74a2, gave SIGNOFF PASS at
-``dse_lane`` and at ``dse_top``, and every check of the project's own
-passed. The top was then signed off once more by the run C8 on the same
-layouts, with a sign-off bench that also runs ``rule_wrap``. No release
-run under the release bars has been made of release 1.3. Section 9 gives
-what release 1.3 changes at the ports and what the regulator must keep,
-and section 10 what release 1.2 (commit f6512d2, release run R2) changed
-from release 1.1. The figures below name C7.
+Release 1.4 is the block to integrate. It mends two hangs of release
+1.3's context pager (runs/hangs.rst). The lanes keep release 1.3's layout
+L24, and the top's layout is the run T70. The record run C9, one ``make
+signoff`` of commit 8982226, gave SIGNOFF PASS at ``dse_lane`` and at
+``dse_top``, and every check of the project's own passed. No release run
+under the release bars has been made of release 1.4. Section 9 gives what
+release 1.4 changes at the ports, section 10 what release 1.3 (commit
+81f0847) changed from release 1.2 and what the regulator must keep, and
+section 11 what release 1.2 (commit f6512d2, release run R2) changed
+from release 1.1. The figures below name C9.
 
 1. Outline
 ==========
@@ -32,7 +31,7 @@ fills a west column and a north band above the lanes. The outline is given
 in this table.
 
 ==========================  =====================  =======================
-Figure                      Lane (C7)              Top (C7)
+Figure                      Lane (C9)              Top (C9)
 ==========================  =====================  =======================
 die                         134.0 x 303.21 um      675.0 x 429.57 um
 core                        132.35 x 301.32 um     672.84 x 427.41 um
@@ -95,7 +94,7 @@ VDD_LANE, any other power bump VDD. The array is centred on the die and
 shifted by whole strap pitches so that no pad lies over a channel between
 lanes. Under every bump column run M9 straps and under every row M8 straps,
 2 um wide, with eight pairs of one power and one VSS strap a bump pitch, so
-that each bump lands on straps of its own net. The bump counts of C7 are
+that each bump lands on straps of its own net. The bump counts of C9 are
 given in this table.
 
 ==========  =====  =========================================
@@ -164,24 +163,24 @@ peak. Because the drops of the two levels add, the limit is shared out as
 0.6% inside a lane, from its M6 supply pins to its cells, and 1.8% in the
 top, from the bump feed points to the top's cells and the lanes' pins. The
 drop ahead of the bumps (package and chip grid) is outside this budget.
-The budget and the results of C7's sign-off reports are given in this
+The budget and the results of C9's sign-off reports are given in this
 table.
 
 ==========  ==========  ==========  ===============
-Rail        Lane (C7)   Top (C7)    Total at peak
+Rail        Lane (C9)   Top (C9)    Total at peak
 ==========  ==========  ==========  ===============
 budget      0.6%        1.8%        2.4%
 VDD                     1.27%       1.27%
-VDD_LANE    0.31%       0.94%       1.25%
-VSS         0.29%       0.96%       1.25%
+VDD_LANE    0.31%       0.93%       1.24%
+VSS         0.28%       0.97%       1.25%
 ==========  ==========  ==========  ===============
 
-The lane's worst drops are 2.18 mV on VDD_LANE and 2.01 mV on VSS, both
+The lane's worst drops are 2.16 mV on VDD_LANE and 1.99 mV on VSS, both
 beside a clock buffer at (48.0, 92.3) um in the lane. The top's are
-8.92 mV on VDD and 6.75 mV on VSS at the park ring's staging macro at the
-foot of the west column, and 6.56 mV on VDD_LANE at lane 3. Peak power is
+8.92 mV on VDD and 6.76 mV on VSS at the park ring's staging macro at the
+foot of the west column, and 6.53 mV on VDD_LANE at lane 3. Peak power is
 all four lanes inflating and scanning while the AXI4 master streams a
-window swap, 378.95 mW in C7 with each lane at 83.79 mW.
+window swap, 377.50 mW in C9 with each lane at 83.44 mW.
 Power and drop are estimates, because the SRAM macros have a typical view
 only. ``make ir-maps`` draws the drop of each rail into ``doc/images`` and
 gives each map's worst node and its location in
@@ -224,8 +223,8 @@ Clock      Period                       Domain
 =========  ===========================  =========================================
 
 The timing allows 27 ps of uncertainty for setup and 8 ps for hold on every
-clock. The clock insertion delay of ``clk`` inside the block is 433.1 ps
-at SS, with 40.6 ps of skew (C7). Inside a lane it is 292.7 ps at SS, with
+clock. The clock insertion delay of ``clk`` inside the block is 519.7 ps
+at SS, with 62.0 ps of skew (C9). Inside a lane it is 292.7 ps at SS, with
 29.3 ps of skew, and the lane's registers are clocked 289.1 to 323.6 ps
 after the lane's clock pin at SS, 208.0 to 235.1 ps at TT and 160.3 to
 185.0 ps at FF. The timing views carry these delays.
@@ -331,30 +330,32 @@ typical view only.
 5.3 Timing results
 ------------------
 
-C7's sign-off timed each level with extracted parasitics and 5% OCV in
+C9's sign-off timed each level with extracted parasitics and 5% OCV in
 every mode at SS, TT and FF, the top with the lanes' Liberty views. The
 project's flat timing timed both levels' netlists together at SS and FF.
 The worst slacks are given in this table.
 
 ======================  =============  =============  ==========================
-Timing (C7)             Setup at SS    Hold at FF     Worst paths
+Timing (C9)             Setup at SS    Hold at FF     Worst paths
 ======================  =============  =============  ==========================
 lane, every mode        +29.9 ps       +16.2 ps       register to register
-top, every mode         +38.3 ps       +14.0 ps       setup ``m_axi_rdata``,
-                                                      hold register to register
-flat, func and mbist    +11.6 ps       +13.7 ps       setup ``m_axi_rdata``,
-                                                      hold ``s_axis_tdata``
-flat, lanes_off         +38.6 ps       +14.0 ps       as at the top
-flat, shift             +4,183.2 ps    +14.0 ps       hold as at the top
+top, every mode         +11.5 ps       +10.9 ps       setup record macro to
+                                                      clock gate enable, hold
+                                                      scan path
+flat, func, lanes_off   +11.5 ps       +10.9 ps       as at the top
+and mbist
+flat, shift             +4,442.3 ps    +10.9 ps       hold as at the top
 ======================  =============  =============  ==========================
 
-Every slack keeps the project's guard band of 10 ps. The worst setup path
-at the top runs from ``m_axi_rdata[182]`` into the pager's read data
-register, and in flat timing it has +11.6 ps. It has the least margin
-against the port budgets of section 5.1, so a chip that exceeds the AXI4
-read data's input budget will fail on it first. The worst hold path at the
-top runs between two of the dispatcher's registers, into a scan input, and
-in flat timing from ``s_axis_tdata[0]`` into the dispatcher's first stage.
+Every slack keeps the project's guard band of 10 ps, the top's and flat
+timing's by the least. The worst setup path at the top runs from the low
+record macro's read data ``rd_out[0]`` into the enable of the
+dispatcher's r0 clock gate, inside the block, and flat timing reads it
+the same. The worst hold path runs from the pager's ``spill_fetch_q``
+into the scan input of ``burst_ready_q``. The worst setup path from a
+port runs from ``s_axis_tdata[192]`` into the dispatcher's first stage,
+at +14.2 ps at the top and +16.4 ps in flat timing, so a chip that
+exceeds that input's budget of section 5.1 will fail on it first.
 
 6. Test
 =======
@@ -364,7 +365,7 @@ in flat timing from ``s_axis_tdata[0]`` into the dispatcher's first stage.
 
 The block has 22 scan chains, with ``scan_in`` and ``scan_out`` mapped as
 in this table (interface document, section 5.2). The lengths are those
-that the flow's stitching step reported in C7's layout build. The
+that the flow's stitching step reported in T70's layout build. The
 stitching cuts the scan flops of each clock into stripes of equal length,
 so the lengths change only with the number of registers. Once the clock
 tree is built, each chain is stitched again by clock leaf with the same
@@ -500,16 +501,15 @@ missing or differs.
 8. Known limitations and open items
 ===================================
 
-Both levels gave SIGNOFF PASS in C7, and the top again in C8. Every
-check of the project's own passed after C7, and nothing stands in
-``signoff/pending``. No release run has been made of release 1.3. The
-known limitations and open items that concern
-the chip team are these. The README's section 4 lists every open item
+Both levels gave SIGNOFF PASS in C9. Every check of the project's own
+passed after C9, and nothing stands in ``signoff/pending``. No release
+run has been made of release 1.4. The known limitations and open items
+that concern the chip team are these. The README's section 4 lists every open item
 with the same figures.
 
 * Global routing ends with overflow at both levels, 77 tracks in the lane
-  and 3,128 at the top in the congestion maps of L24 and T69, against 54
-  and 270 in release 1.2's layouts. The router counts it
+  and 2,538 at the top in the congestion maps of L24 and T70, against
+  3,128 at the top on T69 and 54 and 270 in release 1.2's layouts. The router counts it
   against the capacity left after it holds 25% of every layer's tracks in
   reserve, and it reports that every overflowing gcell edge still has free
   tracks. Detailed routing, DRC and LVS pass at both levels. At the top
@@ -522,17 +522,19 @@ with the same figures.
   every run. On release 1.2's layouts two further draws at each level
   (seeds 3 and 4) raised the share checked to 39% of the lane's windows
   and 37% of the top's (runs/recovery.rst, section 9). On release 1.3's
-  layouts only the one draw has run, and it passed with no violation
+  and 1.4's layouts only the one draw has run, and it passed with no violation
   outside the rules that stock blocks break too. The other windows have
   not been checked with the deck.
-* The smallest margins are flat timing's setup of +11.6 ps on the AXI4
-  read data and its hold of +13.7 ps on the input stream (section 5.3).
-  The top's clock skew at SS is 40.6 ps.
+* The smallest margins are the top's and flat timing's setup of +11.5 ps,
+  from the low record macro into a clock gate's enable, and hold of
+  +10.9 ps, on a scan path (section 5.3). The top's clock skew at SS is
+  62.0 ps, against 40.6 ps in release 1.3, and its insertion delay
+  519.7 ps, against 433.1 ps; the cause was not analysed.
 * The kit's SRAM macros are abstracts, whose layout is empty in the GDS,
   with a typical timing view only, so power, drop and paths through them
   are estimates.
-* The lane has 34,173 synthesized cells and the top's own logic 29,410
-  (C7), against the statement's estimates of 26,000 and 16,000
+* The lane has 34,173 synthesized cells and the top's own logic 29,897
+  (C9), against the statement's estimates of 26,000 and 16,000
   (specification, section 6.2).
 * Each SDC's port budgets name the register at the mean clock arrival of
   the slow corner. The timer picks it again at each corner from the
@@ -545,8 +547,57 @@ with the same figures.
 * Five mutants of the RTL survive the top-level bench, and four of them
   the lane bench too (README, section 4.1).
 
-9. Changes from release 1.2
+9. Changes from release 1.3
 ===========================
+
+Release 1.4 mends two hangs of release 1.3's context pager
+(runs/hangs.rst). The lane keeps release 1.3's layout L24, its LEF and
+its Liberty views. The top is laid out again from the new RTL with the
+same outline, pin edges and layers, supply pins and bump plan, so the
+top's LEF, netlist and scan order of release 1.4's hand-off must be
+read. No port, register or timing budget changes. What changes at the
+ports is given in this table.
+
+===============================  =================================================
+Change                           Seen at the ports
+===============================  =================================================
+rule load waiting when the       the load runs with the load after the next
+lanes begin to power down        power-up and RULE_GEN advances by one, as
+(interface, 4.1)                 interface 4.1 says; release 1.3 could start it
+                                 as the clamps closed and then hold
+                                 ``s_axis_tready`` at 0 after the power-up
+new stream of a flow whose       inflated once the eviction's last write response
+eviction waits for a write       has come; release 1.3 could stop that lane, and
+response (interface, 2.4)        then the stream port, for good
+eviction of a lane's flow        the window beats of the outgoing flow are read
+(specification, 4.2)             only after the new stream's START, so the
+                                 eviction's W beats start a few cycles later,
+                                 and wait as long as START waits for an earlier
+                                 eviction of the new flow
+===============================  =================================================
+
+The worst slacks moved as given in this table.
+
+======================  ==================  ==================
+Worst slack             Release 1.3 (C7)    Release 1.4 (C9)
+======================  ==================  ==================
+lane setup at SS        +29.9 ps            +29.9 ps
+lane hold at FF         +16.2 ps            +16.2 ps
+top setup at SS         +38.3 ps            +11.5 ps
+top hold at FF          +14.0 ps            +10.9 ps
+flat setup at SS        +11.6 ps            +11.5 ps
+flat hold at FF         +13.7 ps            +10.9 ps
+======================  ==================  ==================
+
+The top's clock insertion delay at SS rose from 433.1 to 519.7 ps, and its
+skew from 40.6 to 62.0 ps; the timing views of the lane are release 1.3's.
+Peak power is 377.50 mW against 378.95 mW, and the static drop over both
+levels is at most 1.27% on every rail, as before. The scan chains keep
+their ports, counts and lengths, and their order within each chain is
+new at the top.
+
+10. Changes from release 1.2 to release 1.3
+===========================================
 
 Release 1.3 mends six defects of release 1.2's RTL and times ``scan_en`` in
 scan shift (runs/repairs.rst). Both levels are laid out again from the new
@@ -601,7 +652,7 @@ its skew from 76.4 to 40.6 ps. Peak power is 378.95 mW against
 379.44 mW, and the static drop over both levels is at most 1.27% on
 every rail, against 1.48% on VSS before.
 
-10. Changes from release 1.1 to release 1.2
+11. Changes from release 1.1 to release 1.2
 ===========================================
 
 Release 1.2 is the same RTL laid out again to recover area and power

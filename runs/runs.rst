@@ -179,3 +179,16 @@ L23 and T68 carry the scan restitch's fault that commit 1ea09c0 mends
 (runs/repairs.rst, section 4). C6's cells are sign-off's count of
 synthesized cells; C7's and C8's are placed cells, as for C4, and their
 overflow is that of the congestion maps of L24 and T69.
+
+The runs of the repairs of release 1.3 are listed in this table
+(runs/hangs.rst). T70's WNS and hold are the flow's figures after the
+port-path step at SS and FF. C9's cells are placed cells and its overflow
+is that of the congestion maps of L24 and T70.
+
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+Run    Level      Stage       WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Cells     Commit
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
+T70    dse_top    eco         +13.7      0         +7.7     n/r       n/r    n/r       4fcea7e
+C9     dse_lane   sign-off    +29.9      0         +16.2    77        0      41,782    8982226
+C9     dse_top    sign-off    +11.5      0         +10.9    2,538     0      50,629    8982226
+=====  =========  ==========  =========  ========  =======  ========  =====  ========  ==========
