@@ -132,8 +132,12 @@ Sign-off's worst setup, +11.5 ps, is the low record macro's read data into
 the dispatcher's r0 gate, the path that was also T68's worst (+28.3 ps).
 Setup fell from +38.3 ps on T69. The RTL change adds one term to the
 eviction's read enable and one to the rule load's start, both in the
-pager, and the worst setup path is not in the pager. Why the dispatcher's paths lost slack in the new placement has
-not been analysed. The global route of T70 ends with 2,538 tracks of
+pager, and the worst setup path is not in the pager. The tree stage's log of T70 names one
+root gate that the useful-skew step left in place: "useful_skew:
+u_data_path.u_dispatcher.u_r1_gate.u_gate does not drive its branch
+through one buffer and stays" (README, section 4.1, gives that risk).
+Whether that, or something else, cost the dispatcher's paths their slack
+has not been analysed. The global route of T70 ends with 2,538 tracks of
 overflow, against 3,128 on T69, in the same strip
 (``doc/images/congestion_dse_top.png``).
 
